@@ -1,0 +1,557 @@
+Interface of lto
+================
+
+``lto`` drives the transmit FIR taps of eight PAM4 lanes from far-end training
+reports. This document gives everything that is visible at the ports and in the
+registers, and the outcome wherever two requests can meet on one address or
+resource. Figures that a testbench needs are stated once, here. The evaluation
+arithmetic and the pipeline are derived in the specification.
+
+Ports
+-----
+
+Every output is driven by a register, except ``rpt_ready`` (see Report port)
+and ``scan_out`` while the chains are not stitched (tied low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, middle
+     - main clock, 903.5 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south, middle
+     - core domain reset, active low
+   * - ``tap_coef``
+     - out
+     - 640
+     - core_clk
+     - south
+     - tap ``i`` of lane ``L`` at bits ``80L + 10i + 9`` down to ``80L + 10i``,
+       two's complement, ``i = k + 3`` for tap ``k`` from pre-3 (``i = 0``) to
+       post-4 (``i = 7``); the main tap is ``i = 3``
+   * - ``tap_update``
+     - out
+     - 8
+     - core_clk
+     - south
+     - bit ``L`` is high for exactly one cycle, in the cycle in which lane
+       ``L``'s new taps first appear on ``tap_coef``
+   * - ``rpt_clk``
+     - in
+     - 1
+     -
+     - west
+     - report clock, 553.4 MHz within 100 ppm
+   * - ``rpt_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - report domain reset, active low
+   * - ``rpt_data``
+     - in
+     - 64
+     - rpt_clk
+     - west
+     - one training report
+   * - ``rpt_valid``
+     - in
+     - 1
+     - rpt_clk
+     - west
+     - ``rpt_data`` holds a report
+   * - ``rpt_ready``
+     - out
+     - 1
+     - rpt_clk
+     - west
+     - a report is taken at a rising edge of ``rpt_clk`` where ``rpt_valid``
+       and ``rpt_ready`` are both high
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - east
+     - register ring clock, 250 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - ring domain reset, active low
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring_clk
+     - east
+     - flit from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - east
+     - ``ring_in_data`` holds a flit
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring_clk
+     - east
+     - flit to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - east
+     - ``ring_out_data`` holds a flit
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects ``scan_clk`` at every clock root and opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - north
+     - 1 shifts the chains
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - north
+     - chain outputs
+
+In functional mode ``scan_mode`` and ``scan_en`` are held at 0.
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously
+and released through a two-stage synchronizer in its domain, so the domain
+leaves reset on the second rising edge of its clock after the pin rises. Every
+other register resets synchronously. Each reset must be held low for at least
+64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock. That
+length covers the reset synchronizers, two edges of every gated clock, and the
+round trip of the reset handshake across the slowest crossing below.
+
+While ``core_rst_n`` is asserted, every regional clock gate is held open and
+every SRAM chip enable is held low.
+
+Each crossing (the report FIFO and the ring handshake) resets both of its sides
+together, in this order. The domain that enters reset blocks its side at once.
+The other domain learns of the reset through a two-stage synchronizer, blocks
+its side, and returns that fact through another synchronizer. Only when a side
+sees both sides blocked does it clear its pointers or handshake state. No
+pointer or handshake signal therefore changes while the other side can still
+act on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``core_rst_n``
+     - Every core register returns to its reset value: registers, taps (all
+       zero), lane state, histogram and refinement queues. SRAM contents are
+       kept. Reports in the FIFO and not yet dispatched are discarded. A ring
+       request in progress is answered not accepted, and a write that it
+       carried is undone by the reset. ``tap_update`` stays low.
+   * - ``rpt_rst_n``
+     - ``rpt_ready`` falls at once. The FIFO is emptied on both sides.
+       Reports already dispatched are completed. The core keeps running.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` falls at the next ``ring_clk`` edge. Flits inside the
+       node are discarded. A request whose handshake already reached the core
+       completes there, but its answer is lost with the packet.
+
+``rpt_ready`` is low while the report domain is in reset, and falls within
+three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those
+edges is discarded. After both domains leave reset, ``rpt_ready`` rises once the
+synchronizers have passed the release, at most six ``rpt_clk`` edges after the
+later release. The ring node answers every request for this node with status
+*in reset* (not accepted) from the assertion of either ring or core reset until
+both have been released and synchronized.
+
+Report port
+-----------
+
+A report is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - lane
+     - lane ``L`` of the report
+   * - 4:3
+     - phase
+     - sampling phase ``p``, 0 to 3
+   * - 17:5
+     - position
+     - ``m``, the PRBS13Q symbol index of the decided symbol, 0 to 8190; 8191
+       is taken as 0
+   * - 25:18
+     - error
+     - slicer error, signed
+   * - 26
+     - error sign
+     - 1 when the error is negative
+   * - 63:27
+     -
+     - ignored
+
+Every report taken is counted in its lane's histogram and refines its lane's
+replica, in the order in which the reports were taken. ``rpt_ready`` falls only
+when the FIFO is full, and the FIFO fills only when the dispatcher waits on a
+full refinement queue, a full hold queue, or a histogram that is busy with the
+previous report of the same lane or with a ring access.
+
+Histogram
+---------
+
+Each lane has 256 bins of 32 bits. A report increments bin ``error + 128``
+(the error byte with its top bit inverted). A count saturates at
+``2^32 - 1``. A histogram takes one report every two cycles. A ring access to
+a histogram waits for the read-modify-write in progress and then takes the port
+ahead of further reports. A read-and-clear and an update of the same bin are
+ordered as they reach the port, so the update is counted either in the value
+that is read, or in the cleared bin, never lost and never counted twice.
+
+Replica and refinement
+----------------------
+
+The replica of lane ``L`` holds 512 signed 16-bit samples ``h[n]``,
+``n = 4u + p`` for UI ``u`` from 0 to 127 and phase ``p``. Word ``w`` of the lane
+(0 to 31) holds samples ``16w`` to ``16w + 15``, sample ``16w + j`` in bits
+``16j + 15`` to ``16j``. Lanes ``2k`` and ``2k + 1`` share replica SRAM ``k``.
+
+The local copy of the PRBS13 sequence is ``b[i] = b[i-1] xor b[i-2] xor b[i-12]
+xor b[i-13]`` with ``b[0]`` to ``b[12]`` equal to 1, of period 8191. PRBS13Q
+symbol ``q`` takes bits ``b[2q mod 8191]`` (most significant) and
+``b[(2q + 1) mod 8191]``, Gray coded, so its sign ``s(q)`` is +1 when
+``b[2q mod 8191]`` is 1 and -1 otherwise.
+
+Each report (lane ``L``, phase ``p``, position ``m``, error sign ``e``, with
+``e = -1`` when bit 26 is 1) refines one word. Each lane keeps one word counter
+for each phase. The report takes ``w``, the counter of its lane and phase, and
+advances that counter by one modulo 32. For each ``i`` from 0 to 3, with
+``u = 4w + i``, sample ``h[4u + p]`` moves by ``R * e * s((m + u0 - u) mod
+8191)``, where ``R`` is the replica step and ``u0`` the lane's cursor UI, and
+saturates to the 16-bit range. The write-back replaces the whole word.
+
+A refinement counts as applied when it is written back. The refinements of one
+lane are applied in the order of their reports. A refinement's read and write
+are atomic against a ring write of that SRAM. A ring write (replica write
+command) and a refinement of the same word are ordered as they reach the port.
+The word then holds either the ring data, or the ring data with the
+refinement's step applied. The refined old word is never left.
+
+When the sequencer selects lane ``L`` for evaluation, every later refinement of
+``L`` is parked in a hold queue of 16 entries. The evaluation starts once no
+earlier refinement of ``L`` is queued or in flight. The number of refinements
+of ``L`` applied at that moment is stored in the lane's ``APPLIED_AT_START``
+register, and the evaluation therefore sees exactly refinements 1 to ``N`` of
+the lane since the last core reset. Parked refinements are released in order
+after the evaluation's last replica read. A ring replica write to the lane
+under evaluation waits for that read too.
+
+Evaluation and tap update
+-------------------------
+
+An evaluation of lane ``L`` computes the equalized pulse
+
+    ``y[n] = sum over k from -3 to 4 of c[k] * h[n - 4k]``, with ``h`` outside
+    0 to 511 taken as 0,
+
+for ``n`` from 0 to 511, with the lane's taps ``c[k]`` as they stood when the
+evaluation started. From ``y``, with the lane's cursor UI ``u0`` and its
+decision phase ``P``:
+
+* ``A(p) = y[4u0 + p]``, the main cursor at phase ``p``;
+* ``ISI(p)``, the sum of ``|y[4u + p]|`` over every ``u`` other than ``u0``;
+* ``r[k] = y[4(u0 + k) + P]`` for ``k`` other than 0, and
+  ``r[0] = A(P) - 256 * CURSOR_TARGET``.
+
+Convergence is decided first. The evaluation is *under threshold* when
+``|r[k]| < 256 * CONVERGE_THRESHOLD`` for every ``k`` other than 0. The lane's
+count of consecutive evaluations under threshold then becomes its old value
+plus one (at most 15), or 0. The lane is converged while that count is at least
+``E``, the evaluations needed (0 counts as 1). A converged lane's taps are not
+changed and ``tap_update`` does not pulse.
+
+Otherwise the taps are stepped and clamped, with ``S`` the tap step, ``G`` the
+main-tap floor and ``F' = max(FULL_SCALE, G)``:
+
+1. ``s[k] = c[k] - S * sign(r[k])``, limited to -512 to 511, where
+   ``sign(0) = 0``; then ``s[0]`` is raised to ``G`` if below it.
+2. With ``Ns``, the sum of ``|s[k]|`` over ``k`` other than 0: if
+   ``s[0] + Ns <= F'``, the new taps are ``s``.
+3. Otherwise, if ``Ns <= F' - G``, the new taps are ``s`` with the main tap
+   ``F' - Ns``.
+4. Otherwise the non-main steps are withheld. With ``No``, the sum of
+   ``|c[k]|`` over ``k`` other than 0: if ``No <= F' - G``, the new taps are
+   the old non-main taps and the main tap ``min(s[0], F' - No)``.
+5. Otherwise each old non-main tap is limited to ``-B`` to ``B`` with
+   ``B = floor((F' - G) / 8)``, and the main tap is ``min(s[0], F' - Nb)``,
+   with ``Nb`` the sum of the limited magnitudes.
+
+So at every strobe the main tap is at least ``G`` and the sum of tap
+magnitudes is at most ``F'``. A new ``FULL_SCALE`` or floor takes effect at each
+lane's next update. The new taps reach ``tap_coef`` at most 11 ``core_clk``
+edges after the evaluation's last replica read takes its address.
+
+The eye estimator takes ``H(p) = A(p) - 3 * ISI(p)`` for each phase, the eye
+width as the number of phases with ``H(p) > 0``, and the best phase as the
+``p`` of the largest ``H(p)`` (the lowest on a tie). The best phase becomes the
+lane's decision phase ``P`` for its next evaluation.
+
+Lane schedule
+-------------
+
+While ``run`` is set, the sequencer runs sweeps. A sweep visits lanes 0 to 7 in
+order and evaluates each enabled lane that is not converged, and on every sweep
+whose index is a multiple of ``N`` (the revisit period, 0 for never) also each
+enabled converged lane. Sweeps are numbered from 0 after ``run`` is set. A lane
+is started only after its previous update (strobe, convergence decision and eye
+estimate) is complete. One lane takes ``8 * ceil(512 / C)`` cycles with ``C`` MAC columns, and lanes
+follow each other with no idle cycle when their refinements have drained, so
+a sweep of eight lanes takes ``64 * ceil(512 / C)`` cycles (2,048 at
+``C = 16``) plus the lane overhead derived in the specification.
+
+Clearing ``run`` lets the evaluation in progress finish and starts no other.
+
+Register ring
+-------------
+
+The ring carries packets of four consecutive valid flits. The node counts
+valid flits modulo 4, and a cycle without ``ring_in_valid`` restarts the count.
+Every flit leaves on ``ring_out_data`` exactly 8 ``ring_clk`` edges after it was
+taken from ``ring_in_data``, and ``ring_out_valid`` follows ``ring_in_valid``
+with the same delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Sent
+     - Changed by this node, when it answers
+   * - 0, header
+     - 15 request, 14 write, 13:8 hops, 7:0 tag
+     - request 1; hops is the number of nodes to pass
+     - request cleared; a request with hops not 0 leaves with hops minus 1
+   * - 1, address
+     - 15:0 register address
+     - address
+     - never
+   * - 2, data
+     - 15:0
+     - write data, or anything for a read
+     - read data of an accepted read
+   * - 3, status
+     - 0 accepted, 1 busy, 2 in reset, 15:3 unchanged
+     - 0
+     - status bits 2:0 set as below
+
+A packet whose header has request 1 and hops 0 is for this node, which answers
+it. Exactly one of the status bits is set in an answer. *Accepted* means the
+access was done. *Busy* means that the previous access of this node was still
+crossing, and nothing was done. *In reset* means that a domain of the node was
+in reset and nothing was done. The sender repeats an access that was not
+accepted. A read leaves its data in flit 2, and a write takes effect before
+its status flit leaves. An access crosses to the core through a four-phase
+request and acknowledge, both idle at 0; its address and data stay stable while
+the request is high, and the read data while the acknowledge is high. A request
+arriving before the previous handshake has returned to idle is answered busy.
+Requests two packets apart or more are never busy.
+
+Registers
+---------
+
+Registers are 16 bits wide. A field that is not listed reads 0, and writes to
+it are ignored. An address that is not listed reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0000
+     - ``ID``
+     - R
+     - 15:0 0x4C54
+     - 0x4C54
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 7:0 lane enable, 8 ``run``
+     - 0
+   * - 0x0002
+     - ``STATUS``
+     - R
+     - 7:0 lane converged, 8 memory command busy, 9 evaluation in progress
+     - 0
+   * - 0x0003
+     - ``FULL_SCALE``
+     - RW
+     - 11:0 ``F``, the limit on the sum of tap magnitudes
+     - 1023
+   * - 0x0004
+     - ``MAIN_FLOOR``
+     - RW
+     - 8:0 ``G``
+     - 64
+   * - 0x0005
+     - ``CURSOR_TARGET``
+     - RW
+     - 15:0 target, unsigned
+     - 0x1000
+   * - 0x0006
+     - ``CONVERGE_THRESHOLD``
+     - RW
+     - 15:0 threshold, unsigned
+     - 0x0040
+   * - 0x0007
+     - ``CONVERGE_CONFIG``
+     - RW
+     - 3:0 evaluations needed ``E``, 7:4 revisit period ``N``
+     - 0x0084
+   * - 0x0008
+     - ``STEP``
+     - RW
+     - 3:0 tap step ``S``, 11:8 replica step ``R``
+     - 0x0101
+   * - 0x0009
+     - ``MEMORY_COMMAND``
+     - RW
+     - 15:14 operation, 13:11 lane, 7:0 word or bin
+     - 0
+   * - 0x000A
+     - ``HISTOGRAM_LOW``
+     - R
+     - 15:0 of the last histogram read
+     - 0
+   * - 0x000B
+     - ``HISTOGRAM_HIGH``
+     - R
+     - 31:16 of the last histogram read
+     - 0
+   * - 0x000C
+     - ``SWEEP_COUNT``
+     - R
+     - sweeps started since ``run`` was set, modulo 65536
+     - 0
+   * - 0x0010 + j
+     - ``STAGING[j]``
+     - RW
+     - sample ``j`` (0 to 15) of the replica staging word
+     - 0
+   * - 0x0040 + 16L + i
+     - ``TAP[L][i]``
+     - RW
+     - 9:0 tap ``i`` of lane ``L``, as on ``tap_coef``
+     - 0
+   * - 0x0048 + 16L
+     - ``CURSOR_UI[L]``
+     - RW
+     - 6:0 ``u0``, 3 to 123
+     - 8
+   * - 0x0049 + 16L
+     - ``PHASE[L]``
+     - RW
+     - 1:0 decision phase ``P`` for the next evaluation
+     - 0
+   * - 0x004A + 16L
+     - ``EYE_HEIGHT[L]``
+     - R
+     - ``H`` of the best phase shifted right by 12 bits, saturated to 16-bit
+       two's complement
+     - 0
+   * - 0x004B + 16L
+     - ``EYE_WIDTH[L]``
+     - R
+     - 2:0 eye width in phases
+     - 0
+   * - 0x004C + 16L
+     - ``APPLIED_AT_START[L]``
+     - R
+     - refinements applied when the last evaluation started, modulo 65536
+     - 0
+   * - 0x004D + 16L
+     - ``APPLIED[L]``
+     - R
+     - refinements applied, modulo 65536
+     - 0
+   * - 0x004E + 16L
+     - ``EVALUATIONS[L]``
+     - R
+     - evaluations completed, modulo 65536
+     - 0
+   * - 0x004F + 16L
+     - ``CONVERGE_STATE[L]``
+     - R
+     - 3:0 evaluations under threshold in a row, 4 converged
+     - 0
+
+``TAP``, ``CURSOR_UI`` and ``PHASE`` of a lane can be written only while the
+lane is disabled; a write to an enabled lane's register is accepted and has no
+effect. A ``TAP`` write puts the value on ``tap_coef`` and pulses
+``tap_update`` of that lane in the cycle after it. A ``CURSOR_UI`` write outside
+3 to 123 stores the nearer end of that range. A ``TAP`` read returns the value
+on ``tap_coef``; a read that meets an update of the same lane returns the
+value either before or after it. A lane that is disabled while it is being
+evaluated completes that evaluation.
+
+A write to ``MEMORY_COMMAND`` starts a memory command, unless one is still
+busy (``STATUS`` bit 8), in which case the write is ignored. The operations are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Action
+   * - 0
+     - replica read: word ``index`` (4:0) of the lane into ``STAGING``
+   * - 1
+     - replica write: ``STAGING`` into word ``index`` (4:0) of the lane
+   * - 2
+     - histogram read: bin ``index`` of the lane into ``HISTOGRAM_LOW`` and
+       ``HISTOGRAM_HIGH``
+   * - 3
+     - histogram read and clear: as 2, and the bin is set to 0
+
+A command finishes within 300 ``core_clk`` cycles (a replica write can wait for
+the end of an evaluation of its lane). Writing ``STAGING`` while a replica read
+is busy leaves either value in each register.
