@@ -552,6 +552,7 @@ busy (``STATUS`` bit 8), in which case the write is ignored. The operations are:
    * - 3
      - histogram read and clear: as 2, and the bin is set to 0
 
-A command finishes within 300 ``core_clk`` cycles (a replica write can wait for
-the end of an evaluation of its lane). Writing ``STAGING`` while a replica read
+A command finishes within 300 ``core_clk`` cycles at 16 or 20 columns and
+within 550 at 8 or 12, because a replica write can wait for the last read of
+an evaluation of its lane. Writing ``STAGING`` while a replica read
 is busy leaves either value in each register.

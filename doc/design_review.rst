@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by working concrete cases
+through it: the data flow and pipeline, area against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, resets and
+crossings, and the design's own hazards. Findings R1 to R10 come from the first
+review and S1 to S6 from the second. The fixes are carried by the specification
+and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With groups in ascending order the lane's last word is read by group 30,
+       and group 31 then runs eight more tap cycles. New taps reached the pins
+       25 edges after the last read instead of 11, and a lane evaluated twice in
+       a row began on stale taps.
+     - high
+     - Groups run in rotated order and end on the group that holds ``r[+4]``,
+       with taps from post-4 to pre-3 in each group. The last group reads in a
+       fixed slot three edges before its pre-1 select, which puts the taps at
+       the pins at edge 10. The decision phase comes from the previous
+       evaluation, and a lane starts only after its previous update.
+     - tap loop assertion in every testbench run, ``single_lane``, model test
+       of the group order at each cursor UI
+   * - R2
+     - The reduction was clocked only for the last groups and the update, while
+       the cursor, the residuals and the ISI sums leave the accumulators in
+       other groups. Eye, residuals and steps were taken from data that was
+       not registered.
+     - high
+     - Magnitudes, per-phase sums and residual capture sit beside the columns
+       under the array gates, which stay open through the evaluation. The
+       update gate covers only the eye estimator and the tap update.
+     - ``single_lane`` with clock gating active and the cursor at UI 8 and 100,
+       with ``A(p)``, ``r[k]``, eye height and taps checked against the model,
+       and a cover point on the array gates at each group end
+   * - R3
+     - A report for the lane under evaluation held the in-order dispatcher until
+       that lane's last read, about 230 cycles. A full-rate stream was accepted
+       at 9 to 19%, and the histograms of idle lanes starved.
+     - high
+     - The dispatcher passes each report to its histogram and parks only the
+       refinements of a selected or evaluated lane, in a hold queue of 16.
+       ``rpt_ready`` falls only when a queue or the FIFO is full.
+     - ``workload`` (lanes in turn) and ``backpressure`` (random lanes) at the
+       full ``rpt_clk`` rate, with accepted reports per sweep and ``rpt_ready``
+       duty
+   * - R4
+     - The reports that an evaluation saw depended on the synchronizer phase and
+       on refinements draining between its reads, and a refinement written back
+       after a ring write of the same word lost the ring data. Taps could not
+       be predicted.
+     - medium
+     - A lane starts only with none of its older refinements queued or in
+       flight, and the applied count is kept in ``APPLIED_AT_START``. A
+       refinement's read and write are atomic against ring writes, and a ring
+       write to the lane under evaluation waits for its last read.
+     - ``ppm_fast`` and ``ppm_slow`` (taps checked exactly against the model
+       from the applied count), ``collision`` (a ring write of word ``w`` in
+       each cycle from ``t - 1`` to ``t + 3`` of a refinement of ``w``)
+   * - R5
+     - At 24 columns a group needs four words and the sweep misses
+       33,600 / 24. At a lane boundary a three-word window stalled, and words
+       -1 and 32 read the neighbouring lane.
+     - medium
+     - ``C`` is a multiple of 4 from 8 to 20, the window holds four words with
+       a prefetch register, and words outside the lane are forced to zero.
+       ``sweep_cycles`` is measured between consecutive sweep starts.
+     - model test of sweep cycles at ``C`` = 8, 12, 16 and 20, ``workload`` at
+       each ``C``, model test of ``y`` across a boundary from lane 0 to lane 1
+   * - R6
+     - Gated flip-flops with synchronous reset saw no clock edge during reset.
+       Taps, strobes and lane enables were unknown afterwards, and a histogram
+       write could be left pending.
+     - high
+     - All regional gates are open and all SRAM chip enables low while the core
+       reset is asserted, and the minimum reset length covers two edges of each
+       gated clock.
+     - four-state reset simulation from all X, ``resets`` (core reset at its
+       minimum length in each cycle of a histogram update and of a tap update)
+   * - R7
+     - Toggle handshakes that reset on one side only let a ring reset alone run
+       a write of 0 to address 0, and a core reset alone replay the last
+       request.
+     - high
+     - A four-phase handshake idle at 0 on both sides, with each side's reset
+       carried to the other. Requests are answered *in reset* until both sides
+       are out of reset.
+     - ``ring`` and ``resets`` (odd and even numbers of writes, each reset alone
+       in each phase of a request, all registers read back)
+   * - R8
+     - Two writes two flits apart reached the node while the first was still
+       crossing. With no queue and no back-pressure, the first landed with mixed
+       data or the second was dropped and reported accepted.
+     - high
+     - A request that meets a busy handshake is answered busy and repeated by
+       the sender. The forwarding latency of 8 ring edges covers the handshake,
+       so packets two apart are not busy.
+     - ``ring`` (requests at each spacing from 1 to 8 flits with the
+       ``core_clk`` phase swept)
+   * - R9
+     - A clamp by the main tap alone fails when the non-main taps exceed the
+       full-scale limit. The main tap inverts, or the sum at the pins exceeds
+       the limit.
+     - medium
+     - A main-tap floor, and a rule that lowers the main tap first and then
+       withholds or limits the non-main steps, keep the sum within the limit at
+       each strobe.
+     - ``clamp``, model test of the clamp rule with the non-main sum above the
+       limit
+   * - R10
+     - About 9,650 flip-flops and 7,760 um2 of cells at 16 columns put the
+       first outline at 66% utilization.
+     - medium
+     - The core is about 191 x 120 um, revised from the first synthesis and the
+       growth measured to routing before it is fixed at RTL freeze.
+     - first synthesis area report, placed-design check
+   * - S1
+     - The refinement step does not depend on the stored sample. A sample
+       beyond the taps' reach, such as +100 at UI ``u0 + 20`` on an unchanged
+       channel, keeps moving with the uncancelled error until it saturates.
+     - high
+     - None yet. A fix needs the error that the replica and current taps
+       predict for each report, which costs hardware or refinement rate. It is
+       stated as a known limitation of the specification.
+     - model test with an exact response and +100 at ``u0 + 20``, which fails
+       and is kept open
+   * - S2
+     - Refinement correlated UI ``u`` with symbol ``m - u``, which puts the main
+       cursor at UI 0 while evaluation reads it at ``u0``. Post-cursor ISI was
+       learned ``u0`` UIs early and pre-cursor ISI was not learned.
+     - high
+     - UI ``u`` is correlated with symbol ``m + u0 - u`` modulo 8191.
+     - model test at ``u0 = 10`` (``h[10]`` follows symbol ``m``, ``h[9]``
+       symbol ``m + 1``), ``workload`` taps against the model
+   * - S3
+     - With one lane at the full report rate, new refinements kept entering its
+       queue before its start, so the lane was never idle and was not evaluated
+       again.
+     - high
+     - A lane's new refinements are parked from its selection, and only the
+       older ones drain before it starts.
+     - ``hot_lane`` (one lane at the full rate, evaluations continue)
+   * - S4
+     - With one word counter per lane and phases arriving in turn, each word was
+       refined at one phase only, and 96 of the 128 pairs of word and phase
+       were not refined.
+     - medium
+     - One word counter for each lane and phase.
+     - ``phase_cycle``, model test of the word counters
+   * - S5
+     - After a stall the dispatcher issued reports of one lane in consecutive
+       cycles, and the histogram, which takes one update every two cycles, lost
+       the second. At the full rate a ring access could not get the port.
+     - high
+     - The dispatcher holds a report while its lane's histogram is busy, and a
+       ring access takes the port after the read-modify-write in progress,
+       ahead of further reports.
+     - ``backpressure`` (a burst of one lane after a stall, each report
+       counted), ``collision`` (histogram read and clear against updates of the
+       same bin)
+   * - S6
+     - A peer reset asserted asynchronously into a running domain could reset
+       one FIFO pointer an edge before the other, and the dispatcher took a
+       stale entry as a new report. The ring handshake had the same hazard.
+     - high
+     - Each crossing blocks first and clears only when both sides are blocked,
+       with synchronizers on both edges of the peer reset.
+     - ``resets`` (each reset at its minimum length, alone and together, in
+       each cycle of a FIFO transfer and of a ring handshake)

@@ -1,0 +1,1074 @@
+Specification of lto
+====================
+
+``lto`` sets the transmit FIR taps of an octal of 106.25 Gb/s PAM4 lanes during
+link training. Far-end training reports refine a replica of each lane's pulse
+response. A MAC array convolves that replica with the lane's current taps to
+predict the far-end eye and the residual inter-symbol interference, and the tap
+update takes a sign-sign step, clamps it to the DAC full-scale limit and drives
+the new taps to the DACs on the south edge. Each lane also counts its slicer
+errors in a histogram that is read over the register ring. The block is one flat
+level in ASAP7 with about 50,000 instances and 12 SRAMs, and its main clock
+``core_clk`` runs at 1.1068 GHz (903.5 ps).
+
+Ports, registers and the rules that can be seen at them are given in the
+interface document. Figures below are for the planned 16 MAC columns unless a
+column count is named.
+
+Evaluation
+----------
+
+Equalized pulse
+~~~~~~~~~~~~~~~
+
+Lane ``L`` holds 512 signed 16-bit samples ``h[n]``, ``n = 4u + p`` for UI
+``u`` from 0 to 127 and phase ``p`` from 0 to 3, and eight signed 10-bit taps
+``c[k]`` for ``k`` from -3 (pre-3) to 4 (post-4). An evaluation computes
+
+    ``y[n] = sum over k of c[k] * h[n - 4k]``, with ``h`` outside 0 to 511
+    taken as 0,
+
+for ``n`` from 0 to 511, which is 4,096 multiply-accumulates a lane. The cursor
+``A(p)``, the summed ISI ``ISI(p)`` and the residuals ``r[k]`` are taken from
+``y`` as the interface document defines them (section Evaluation and tap
+update).
+
+Columns and groups
+~~~~~~~~~~~~~~~~~~
+
+The array has ``C`` MAC columns (parameter ``COLUMNS``), a multiple of 4 from 8
+to 20. Outputs are computed in groups of ``C``. Column ``j`` owns output
+``n = gC + j`` of group ``g`` for eight cycles, takes one tap a cycle and
+accumulates in 32 bits. Because ``gC`` is a multiple of 4, column ``j`` always
+carries phase ``j mod 4``, and the per-phase sums need no steering. A lane has
+``G = ceil(512 / C)`` groups and takes ``8G`` cycles. At ``C = 12`` the last
+group reaches outputs 512 to 515, which are discarded.
+
+Twenty-four columns are excluded. A lane would take 22 groups, the last of which
+uses 8 of its 24 columns, and a sweep of 1,408 cycles gives
+``1,408 x 24 = 33,792``, above the throughput goal of 33,600.
+
+Replica words and the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 256-bit replica word holds 16 samples, which are four UIs at all four phases.
+Group ``g`` needs samples ``gC - 16`` to ``gC + C + 11``. That span of
+``C + 28`` samples starts on a multiple of four samples, so it touches three
+words at ``C = 16`` and at most four words at the other counts. The window
+register holds four words (1,024 bits), and each column selects its sample in
+steps of four samples from 11 positions (eight taps and up to three steps of the
+group's offset within a word). Words -1 and 32 lie outside the lane and are
+forced to zero without a read. A group's newest word is read late, straight into
+the window, in time for pre-1. Its other words, at most three, are copied from
+the window when the previous group holds them, or read ahead into a prefetch
+register of three words. Groups and lanes therefore follow each other with no
+idle cycle.
+
+Group order
+~~~~~~~~~~~
+
+Within a group the taps run from post-4 down to pre-3. At ``C = 16`` only the
+pre-cursor taps reach the group's newest word, which is first used by pre-1 in
+the sixth tap cycle. Pre-1 of output ``16g + 12``, for example, reads sample
+``16g + 16``, the first sample of word ``g + 1``. At the other counts the main
+tap can also reach it.
+
+The groups of a lane run in rotated order. The first is the group after the one
+that holds ``r[+4]`` (output ``4u0 + 16 + P``), the order wraps from the lane's
+last group to group 0, and the lane ends on the group that holds ``r[+4]``.
+The residuals are then the last results of the lane, and the tap step follows
+its last accumulate directly. The last group's newest word is also a fresh read
+for almost every cursor position, and the lane ends three tap cycles after its
+last read. In ascending order the lane would end on group 31, whose newest word
+lies outside the lane, eight tap cycles after its last read.
+
+The last group of a lane takes a read in a fixed slot, three edges before its
+pre-1 select, and this read is the lane's last read. At ``C = 16`` the slot
+reads the group's newest word for a cursor UI up to 119. For ``u0`` from 120 to
+123 the group that holds ``r[+4]`` is group 31, whose newest word lies outside
+the lane, and the slot reads word 31 again. At the other column counts the last
+group's newest word can be needed before pre-1, and the slot then repeats the
+newest word of the lane that the group uses. A repeated read returns the data
+already in the window, because neither a refinement nor a ring write reaches the
+lane's words during its evaluation. A lane at ``C = 16`` takes 33 or 34 reads,
+about one every eight cycles.
+
+Widths
+~~~~~~
+
+The accumulator cannot overflow. A product is at most
+``2^15 x 2^9 = 2^24`` in magnitude, and a partial sum of ``y`` has at most
+eight products, so ``|y| <= 2^27`` for any taps, including taps written over the
+ring. That is a sixteenth of the 32-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Held in
+   * - sample ``h``
+     - -32,768 to 32,767
+     - 16 bits signed, saturating on refinement
+   * - tap ``c``
+     - -512 to 511
+     - 10 bits signed
+   * - product
+     - magnitude at most ``2^24``
+     - 26 bits signed
+   * - ``y``, ``A(p)``
+     - magnitude at most ``2^27``
+     - 32 bits signed
+   * - ``ISI(p)``
+     - at most ``127 x 2^27 < 2^34``
+     - 40 bits unsigned
+   * - ``H(p) = A(p) - 3 ISI(p)``
+     - from ``-382 x 2^27 > -2^36`` to ``2^27``
+     - 37 bits signed
+   * - ``r[0] = A(P) - 256 x CURSOR_TARGET``
+     - magnitude below ``2^27 + 2^24 < 2^28``
+     - 32 bits signed
+   * - stepped tap ``c[k] - S x sign(r[k])``
+     - -527 to 526 before limiting
+     - 11 bits signed
+   * - sum of tap magnitudes
+     - at most ``8 x 512 = 4,096``
+     - 13 bits unsigned
+   * - histogram bin
+     - saturates at ``2^32 - 1``
+     - 32 bits, which take ``2^33 x 903.5 ps = 7.8 s`` to saturate at one
+       update every two cycles
+
+Units
+-----
+
+The core units are clocked by ``core_clk``, either from the ungated root or
+through one of the regional gates listed under Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock and region
+     - Function
+   * - ``report_receiver``
+     - ``rpt_clk`` (write side), ``core_clk`` ungated (read side)
+     - input register, 16-entry asynchronous FIFO, Gray pointers, reset
+       handshake of the crossing
+   * - ``report_dispatch``
+     - ungated
+     - decodes a report, sends it to its histogram and to ``replica_update``,
+       holds it while its lane's histogram is busy or its queue is full
+   * - ``replica_update``
+     - ungated (jump-ahead, word counters), replica ``k`` (queue ``k``,
+       ``APPLIED`` counters), array west (hold queue)
+     - PRBS13 jump-ahead, step signs, one word counter per lane and phase,
+       four refinement queues of 8 entries, hold queue of 16 entries
+   * - ``replica_port`` (4)
+     - replica ``k``
+     - wrapper of a 64x256 SRAM, port priority, capture register, write merge
+   * - ``convolution_array``
+     - array west (columns 0 to ``C/2 - 1``, window, prefetch, control), array
+       east (columns ``C/2`` to ``C - 1``)
+     - read addresses, group order, window and prefetch, tap vector latch
+   * - ``mac_column`` (``C``)
+     - array west or east
+     - sample and tap select, 16 x 10 multiply, 32-bit accumulate
+   * - ``group_reduction``
+     - array west and east
+     - magnitudes, per-phase sums, cursor and residual capture
+   * - ``eye_estimator``
+     - update
+     - ``H(p)``, eye width, best phase, decision phase per lane
+   * - ``tap_update``
+     - update
+     - step, clamp, convergence counters
+   * - ``sequencer``
+     - ungated
+     - lane schedule, selection and start, gate enables
+   * - ``histogram_lane`` (8)
+     - lane ``L``
+     - wrapper of a 256x32 SRAM, read-modify-write, ring access
+   * - ``tap_bank`` (8)
+     - lane ``L``
+     - 80 tap bits and the strobe of one lane, at its pins
+   * - ``register_file``
+     - registers
+     - registers, memory commands, staging word, core side of the ring
+       handshake
+   * - ``ring_node``
+     - ``ring_clk``
+     - fixed-latency forwarding, packet decode, ring side of the handshake
+
+The SRAMs, clock gates (``ICGx1_ASAP7_75t_R``), clock muxes, two-stage
+synchronizers and two-stage reset synchronizers stand behind wrappers of their
+own (``sram_64x256``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
+``synchronizer``, ``reset_synchronizer``). The kit has no behavioural model of
+the 64x256 macro, so the project models both macros, with a write that replaces
+the whole word.
+
+A report travels from the receiver's FIFO to the dispatcher, which sends it to
+its lane's histogram and to ``replica_update``. There it takes word ``w`` from
+the counter of its lane and phase and advances that counter. The jump-ahead then
+gives the four symbol signs ``s(q)`` for ``q = (m + u0 - 4w - i) mod 8191``,
+``i`` from 0 to 3. Their bits ``b[2q]`` lie within the 13 bits of PRBS13 state
+at index ``2(m + u0 - 4w - 3) mod 8191``. One jump therefore serves the whole
+word. The refinement then waits in its SRAM's queue, or in the hold queue while
+its lane is selected or under evaluation. With one counter per lane and phase,
+128 reports of a lane, 32 at each phase, visit each of its 32 words at each
+phase. That is about one sweep of reports at the full rate.
+
+Pipeline and loops
+------------------
+
+Tap loop
+~~~~~~~~
+
+The tap loop runs from the edge at which the replica SRAM takes the lane's last
+read address (edge 0) to the edge at which the new taps and the strobe are
+loaded into the tap bank (edge 10). The limit is 11 edges, which leaves one edge
+spare. An assertion in ``lto`` checks the loop of each lane in each testbench
+run.
+
+The budget of a stage is the period less the setup uncertainty, a scan
+flip-flop's clock-to-output (about 99 ps) and its setup (about 36 ps), which
+leaves 741 ps of logic and wire at SS before the 5% derate. The SRAM stages use
+the SRAM's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Unit and place
+     - Logic and wire before the edge
+   * - 0
+     - replica SRAM takes the address of the lane's last read
+     - replica SRAM, in its stack
+     - 727 ps from the array's address register through the port mux to the
+       SRAM pins (50 ps SRAM setup)
+   * - 1
+     - capture register
+     - ``replica_port``, beside the SRAM's pin edge
+     - 600 ps after the 240 ps SRAM read
+   * - 2
+     - newest window slot
+     - ``convolution_array``, centre
+     - 741 ps, about 95 um of wire from the stack
+   * - 3 to 5
+     - sample and tap select for pre-1, pre-2, pre-3
+     - ``mac_column``
+     - 741 ps, 11-position select fed by a 256-bit word fanned out to all
+       columns
+   * - 4 to 6
+     - 16 x 10 products
+     - ``mac_column``
+     - 741 ps
+   * - 5 to 7
+     - accumulate, the last at edge 7, with the residuals captured from it
+     - ``mac_column``, ``group_reduction``
+     - 741 ps
+   * - 8
+     - tap step and convergence count
+     - ``tap_update``
+     - 741 ps
+   * - 9
+     - range, floor and full-scale clamp
+     - ``tap_update``
+     - 741 ps
+   * - 10
+     - tap bank and strobe
+     - ``tap_bank``, south strip at the lane's pins
+     - 741 ps, up to about 100 um from the centre
+
+The residual signs are taken from the last accumulate, and the decision phase
+``P`` comes from the lane's previous evaluation, so the step does not wait for
+the eye estimate. The array latches the lane's 80-bit tap vector at the start,
+and the tap broadcast is not part of the loop.
+
+Histogram read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A histogram reads a bin at one edge and writes the incremented count at the
+next. The SRAM's read data passes through a 32-bit saturating increment straight
+to its write data, with 586 ps for the increment and wire (903.5 ps less 27.1 ps
+of uncertainty, the 240 ps read and the 50 ps setup). The read and the write use
+the clock pin of one SRAM, and no skew enters. The next update of the same lane
+reads two edges after the first read and sees the written count without
+forwarding, so a lane takes one report every two cycles.
+
+The dispatcher holds a report while its lane's histogram is busy, either with
+the previous report's read-modify-write or with a ring access. A ring access
+waits for the read-modify-write in progress and then takes the port ahead of
+further reports. A read-and-clear uses the same two edges and writes 0.
+
+Replica refinement
+~~~~~~~~~~~~~~~~~~
+
+A refinement reads its word at edge 0 and captures it at edge 1. The capture
+register then feeds a merge that moves each of the four samples of the report's
+phase by plus or minus ``R``, as its step sign gives, with 16-bit saturation.
+The SRAM writes the merged word at edge 2, with 727 ps for the merge and wire.
+The port is free at edge 1, where an evaluation read may take it. An evaluation
+read that falls on edge 2 takes the port, and the refinement is then not written
+and starts again from its queue entry, which leaves the queue only when its word
+is written. A refinement counts as applied when it is written. The next
+refinement of the same SRAM reads at edge 3 at the earliest, so a port applies
+at most one refinement every three cycles.
+
+The port serves an evaluation read first, then the refinement in progress, then
+a waiting ring command, then the next refinement. A ring command thus cannot
+split a refinement and is not held back by a stream of them. It waits at most
+for the refinement in progress and, for a replica write to the lane under
+evaluation, for that lane's last read, at most 276 cycles after the lane's start
+at ``C = 16``. That keeps a memory command within the 300 cycles of the
+interface document (section Registers). At ``C = 8`` and 12 the last read comes
+up to 532 and 364 cycles after the start, beyond that bound.
+
+Lane schedule
+-------------
+
+Selection and start
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer visits the lanes as the interface document describes (section Lane
+schedule). The array takes the next lane's start once the current lane has at
+most four groups left, and holds it until the current lane's last group ends. A
+start taken at least two cycles before the current lane's last group begins lets
+the next lane follow with no idle cycle. A later start, or a start into an idle
+array, costs one group of 8 cycles in which the array reads the first group's
+words.
+
+The sequencer selects the next lane when the current lane has three groups left,
+24 cycles before it ends, or at once when the array is idle. A lane that is
+still under evaluation is selected again only after its last read. From the
+first cycle of its selection, each new refinement of the lane is parked in the
+hold queue.
+
+The sequencer starts the selected lane ``L`` in the first cycle in which all of
+these hold:
+
+* ``run`` is set and ``L`` is enabled
+* the update of ``L``'s previous evaluation (strobe or no-strobe decision,
+  convergence and eye estimate) is complete
+* no refinement of ``L`` from before its selection is queued, in the jump-ahead
+  pipeline or at the port
+* the array can take a start
+
+At the start ``APPLIED_AT_START[L]`` takes the lane's applied count, and the
+array takes the lane's taps, cursor UI and decision phase. When ``run`` is
+cleared or the selected lane is disabled before its start, the selection is
+withdrawn and its parked refinements are released.
+
+A lane evaluated back to back with itself waits for its own update, done at edge
+11 after its last read, and for the refinements released at that read to drain,
+up to 16 of them in at most 48 cycles. The array then spends one group reading
+the first group's words.
+
+Sweep length
+~~~~~~~~~~~~
+
+Lanes that follow each other with their older refinements drained have no idle
+cycle between them, so a sweep takes ``64 x ceil(512 / C)`` cycles. The last
+column gives the cycles per sweep that remain for waiting before
+``sweep_cycles x C`` reaches 33,600.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C``
+     - Groups per lane
+     - Cycles per lane
+     - Cycles per sweep
+     - Sweep x ``C``
+     - Cycles to spare
+   * - 8
+     - 64
+     - 512
+     - 4,096
+     - 32,768
+     - 104
+   * - 12
+     - 43
+     - 344
+     - 2,752
+     - 33,024
+     - 48
+   * - 16
+     - 32
+     - 256
+     - 2,048
+     - 32,768
+     - 52
+   * - 20
+     - 26
+     - 208
+     - 1,664
+     - 33,280
+     - 16
+
+At ``C = 16`` a sweep takes 1.85 us and a lane 231 ns.
+
+Queue and FIFO margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rpt_clk`` runs at half the rate of ``core_clk``. The full report rate is one
+report every two core cycles, or one every 16 cycles for each lane when the
+reports are spread evenly. An SRAM queue then receives one refinement every 8
+cycles and is served at up to one every 3. It seldom holds more than two. A
+selected lane has 14 cycles from its selection to the latest start that avoids
+an idle group, enough to drain four older refinements. A fuller queue costs one
+idle group of 8 cycles, and the 52 cycles to spare in a sweep at ``C = 16``
+allow six of them.
+
+A lane is parked from its selection, 24 cycles before its first tap cycle, to
+its last read about 252 cycles after that cycle, 276 cycles in all. That is
+about 17 refinements at the even full rate. The next lane is selected about 20
+cycles before that read and parks about one more. The 16-entry hold queue is
+therefore full for about 20 cycles near the end of each lane, and the dispatcher
+waits. About 10 reports arrive in the FIFO meanwhile. The write side sees the
+read pointer about five entries late (a two-stage synchronizer on each side), so
+11 of the FIFO's 16 entries, 22 core cycles at the full rate, are available to
+the dispatcher's waits before ``rpt_ready`` falls. Estimates of this kind are
+checked by the ``workload`` run, which reports the accepted reports per sweep
+and the ``rpt_ready`` duty.
+
+With all reports on one lane, the hold queue and then the FIFO fill during each
+evaluation of that lane, and ``rpt_ready`` is low for most of it. Evaluations of
+the lane continue because only its older refinements must drain before a start.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Constrained period
+     - Setup uncertainty
+     - Reaches
+   * - ``core_clk``
+     - octal TX PLL divider, 53.125 GBd / 48
+     - 903.5 ps
+     - 27.1 ps
+     - all core logic and the 12 SRAMs
+   * - ``rpt_clk``
+     - RX training-frame decoder, 553.4 MHz within 100 ppm
+     - 1,806.8 ps (the partner at +100 ppm)
+     - 54.2 ps
+     - write side of the report FIFO
+   * - ``ring_clk``
+     - register ring, 250 MHz
+     - 4,000 ps
+     - 120 ps
+     - ``ring_node``
+   * - ``scan_clk``
+     - tester, 100 MHz
+     - 10,000 ps
+     - 300 ps
+     - all scan flip-flops in shift mode
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps on each
+clock. The three functional clocks are asynchronous to each other. A clock mux
+at each functional clock's root (``u_core_clock_mux``, ``u_rpt_clock_mux``,
+``u_ring_clock_mux``) selects ``scan_clk`` when ``scan_mode`` is 1.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Sixteen clock gates stand on the ``core_clk`` trunk, one for each region. The
+test enable of each gate is ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Region
+     - Open for
+   * - ``u_gate_array_west``
+     - columns 0 to ``C/2 - 1``, window, prefetch, array control, west half of
+       the group reduction, hold queue
+     - an evaluation from the selection of its lane to its last accumulate, and
+       the hold queue while it holds or takes an entry
+   * - ``u_gate_array_east``
+     - columns ``C/2`` to ``C - 1``, east half of the group reduction
+     - an evaluation from its start to its last accumulate
+   * - ``u_gate_update``
+     - ``eye_estimator``, ``tap_update``
+     - the end of each lane, from the residuals to the completed update, and a
+       ``PHASE`` write
+   * - ``u_gate_lane_0`` to ``u_gate_lane_7``
+     - ``tap_bank`` and ``histogram_lane`` of lane ``L``
+     - a report of lane ``L``, a tap load, a ``TAP`` write or a histogram
+       command of the lane
+   * - ``u_gate_replica_0`` to ``u_gate_replica_3``
+     - ``replica_port`` ``k``, refinement queue ``k``, ``APPLIED`` counters of
+       lanes ``2k`` and ``2k + 1``
+     - an evaluation read, refinement or ring command on SRAM ``k``, and while
+       queue ``k`` holds an entry
+   * - ``u_gate_registers``
+     - ``register_file``
+     - a ring request, a memory command in progress, or an evaluation to count
+
+The sequencer, the dispatcher, the FIFO's read side, the jump-ahead pipeline
+with the word counters, the synchronizers and the gate enable registers stay
+ungated. A unit that needs its region computes the request in cycle ``t - 1``.
+The sequencer registers the enable at edge ``t``, one flip-flop per gate, and
+the gate passes edge ``t + 1``. Each enable is OR-ed with the core reset, so all
+gates are open while ``core_rst_n`` is asserted.
+
+Gate enable budget
+~~~~~~~~~~~~~~~~~~
+
+A gate on the trunk sees its clock about 150 ps before the leaves, where the
+enable register is clocked, and that lead comes out of the enable's cycle. The
+figures are for RVT cells at SS, which LVT cells improve on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 903.5
+   * - setup uncertainty
+     - -27.1
+   * - gate's lead on the leaves
+     - -150
+   * - clock-to-output of the enable register (``SDFHx1``)
+     - -99
+   * - one level of decode, the OR with the core reset (``OR2x2``)
+     - -53
+   * - enable setup of the gate (``ICGx1``)
+     - -64
+   * - left for the wire and the 5% derate
+     - 510
+
+The sequencer stands at the trunk's split, and the farthest gate is about 100 um
+away.
+
+Crossings
+---------
+
+Report FIFO
+~~~~~~~~~~~
+
+The FIFO has 16 entries with 5-bit pointers, Gray coded across the crossing,
+each passed through a two-stage synchronizer. Only the 27 report bits that are
+used are stored, since bits 63:27 are ignored. ``rpt_ready`` is the only output
+that is not driven by a register, because it must fall at once when the report
+domain enters reset. It is the FIFO's registered full flag gated by the reset
+block of the crossing.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring node crosses an access for this node to the core with a four-phase
+request and acknowledge, both idle at 0. The address and data stay stable while
+the request is high and the read data while the acknowledge is high. Counting
+ring edges from the one that takes a packet's header (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - request raised as the data flit is taken
+     - edge 2
+   * - request through two core stages, register gate opened, access done,
+       acknowledge raised
+     - at most 5 core cycles (4.5 ns), before edge 4
+   * - acknowledge through two ring stages, read data taken into the passing
+       packet, request dropped
+     - by edge 6
+   * - drop through two core stages, acknowledge dropped
+     - at most 3 core cycles (2.7 ns), before edge 7
+   * - acknowledge drop through two ring stages, handshake idle
+     - after edge 8
+
+Flit 2 leaves at edge 10, four edges after its read data is taken, and the
+status flit leaves at edge 11. A packet two packets later raises its request at
+edge 10, after the handshake is idle, so it is never busy. The next packet
+raises its request at edge 6 and is answered busy.
+
+Constraints
+~~~~~~~~~~~
+
+Each crossing path (Gray pointer bits, request and acknowledge, handshake data,
+and the reset and block signals of each crossing) is bounded by a maximum delay
+of 0.9 ns without clock latency, with no hold check. The bound is below the
+903.5 ps period of the fastest clock on either side. A Gray pointer then changes
+at most one bit within any sampling window, and held data settles before the
+first synchronizer stage can pass the request.
+
+Resets
+------
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Each domain has its own active-low reset (``core_rst_n``, ``rpt_rst_n``,
+``ring_rst_n``). A two-stage reset synchronizer in each domain asserts its
+output at once and releases it on the second rising edge of its clock. All other
+registers reset synchronously from that output. While the core reset is
+asserted, all regional gates are open and each SRAM wrapper holds its chip
+enable low.
+
+Each crossing also carries the reset state of each side into the other domain
+through a two-stage synchronizer that passes both the assertion and the release.
+A side's reset therefore does not reach the other domain's registers
+asynchronously.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+When side ``A`` of a crossing enters reset, the crossing is reset in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``A`` blocks its side (``rpt_ready`` low, or no new request or
+       acknowledge)
+     - at once when ``A``'s reset is asserted
+   * - ``B`` samples ``A``'s reset through two stages and blocks its side
+     - at most 3 periods of ``B``
+   * - ``B`` sees both sides blocked and clears its pointer or handshake state
+     - one period of ``B`` later
+   * - ``A`` samples ``B``'s block through two stages and clears its side
+     - at most 3 periods of ``A`` after ``B`` blocks
+
+No pointer or handshake signal changes while the other side can still act on it.
+After both domains leave reset, each side unblocks once it sees the other side
+out of reset through its synchronizer. Both pointers and both handshake halves
+are then at 0.
+
+Each reset alone and together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome at the ports of each reset alone is given in the interface document
+(section Resets).
+
+A core reset alone resets all core registers through the open gates, keeps the
+SRAM contents, discards the reports in the FIFO and in the dispatcher, and
+blocks both crossings. The report domain sees the block within three ``rpt_clk``
+edges and lowers ``rpt_ready``. The ring node answers requests for this node *in
+reset* from the first ring edge that sees the block.
+
+A report reset alone blocks the FIFO at once on its side. The dispatcher
+completes the reports that it has already taken, and the core keeps running.
+
+A ring reset alone discards the flits in the node's pipeline at the next ring
+edge. A request that has already reached the core is carried out there once, and
+both halves of its handshake return to 0 in the reset handshake.
+
+With several resets asserted together, both sides of a crossing block at once,
+and each clears when it sees the other blocked, within three periods of its
+clock. Resets may be released in any order.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 64 ns, 16 periods of ``ring_clk``, the
+slowest functional clock. The longest sequence that a reset must complete is the
+reset handshake of the ring crossing with ``ring_clk`` as side ``B``, which
+takes four ring periods (16 ns) to the ring side's clear, while the core side
+clears within three core periods after the ring side blocks. The ring node's
+synchronous reset (two ring edges, 8 ns) and two edges of each gated clock (1.8
+ns of ``core_clk``) fall within that time. A pulse of 64 ns is four times the
+longest sequence and is sampled by each synchronizer on all three clocks.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``rpt_clk``, ``ring_clk`` at their roots
+     - all functional paths and ports
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at all three roots, all gates open
+     - the chains, ``scan_in`` and ``scan_out``
+
+In shift mode the SRAM wrappers hold their chip enables low, so shifting cannot
+write an SRAM. ``scan_mode`` and ``scan_en`` are constant in each mode and are
+not timed as data.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Port
+budgets count from the mean clock arrival at the port registers, which stand
+next to their pins. The inside budget is the period less the setup uncertainty
+and the outside budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+     - Path inside
+   * - ``tap_coef``, ``tap_update``
+     - ``core_clk``
+     - 450 ps output
+     - 426.4 ps
+     - tap bank register to pin
+   * - ``rpt_data``, ``rpt_valid``
+     - ``rpt_clk``
+     - 810 ps input
+     - 942.6 ps
+     - pin to input register
+   * - ``rpt_ready``
+     - ``rpt_clk``
+     - 810 ps output
+     - 942.6 ps
+     - full flag and reset block to pin
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 1,600 ps input
+     - 2,280 ps
+     - pin to input register
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 1,600 ps output
+     - 2,280 ps
+     - output register to pin
+   * - ``scan_in``
+     - ``scan_clk``, shift mode
+     - 3,000 ps input
+     - 6,700 ps
+     - pin to the first flip-flop of a chain
+   * - ``scan_out``
+     - ``scan_clk``, shift mode
+     - 3,000 ps output
+     - 6,700 ps
+     - last flip-flop of a chain to pin
+
+The scan budget leaves 70% of the shift period to the tester and the top level,
+since a chain's first and last flip-flops can stand anywhere in the core.
+
+The SRAMs have only a typical Liberty view. Read data leaves 218 ps after the
+clock edge, which is taken as 240 ps under a 10% derate, and setup and hold at
+the pins are 50 ps. Figures that rest on these values are estimates.
+
+Synthesis maps to RVT and LVT cells. SLVT cells are kept for paths that would
+otherwise miss timing, within 28% of the cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area, tap cells included and filler and decap
+excluded, over the core area less the macro area. It is 56% at the final
+database. The outline is a rectangle at 1.6 to 1 with its long side south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+     - Derivation
+   * - standard cells
+     - about 7,800 um2
+     - estimate from the kit's cell sizes after the tree and repair at
+       ``C = 16``
+   * - replica SRAMs
+     - 6,224.4 um2
+     - 4 x 33.25 x 46.8 um
+   * - histogram SRAMs
+     - 2,809.0 um2
+     - 8 x 8.36 x 42.0 um
+   * - cell rows at 56%
+     - 13,928.6 um2
+     - 7,800 / 0.56
+   * - core
+     - 22,962 um2
+     - cell rows and macros
+   * - core size
+     - about 191 x 120 um
+     - ``sqrt(1.6 x 22,962) = 191.7`` by 119.8
+
+The outline follows from the first synthesis figures and the growth measured to
+routing, and it is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The macros' signal pins lie on their west edge in R0. Each macro keeps a halo
+of 2.16 um (eight rows) on each side, and macros use only R0, MY, MX or R180.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Place
+   * - replica SRAMs 0 and 1
+     - MY
+     - west stack, against the west edge from the north edge down, pins facing
+       the centre
+   * - replica SRAMs 2 and 3
+     - R0
+     - east stack, against the east edge from the north edge down, pins facing
+       the centre
+   * - histogram SRAMs of even lanes
+     - MY
+     - north row between the stacks, in lane order west to east
+   * - histogram SRAMs of odd lanes
+     - R0
+     - north row, each east of the even lane before it, the two pin edges
+       facing each other across a channel of 8.64 um
+
+The stacks are 95.8 um tall with the halo between their two macros, which leaves
+a strip of about 22 um for cells below them along the south edge. The read data
+of each lane pair crosses less than half the core width to the window. The four
+histogram pairs are spread evenly over the 125 um between the stacks, and each
+pair's channel holds its two ``histogram_lane`` wrappers.
+
+Units and pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+   * - ``convolution_array``, ``mac_column``, ``group_reduction``
+     - centre, under the histogram row, window in the middle with the west
+       columns on its west and the east columns on its east
+   * - ``sequencer``, ``eye_estimator``, ``tap_update``
+     - south of the window, at the trunk's split
+   * - ``replica_port`` ``k``
+     - beside the pin edge of SRAM ``k``
+   * - ``replica_update``
+     - between the report receiver and the array, with each refinement queue
+       beside its port
+   * - ``histogram_lane`` ``L``
+     - in its pair's channel in the north row
+   * - ``tap_bank`` ``L``
+     - south strip, in lane ``L``'s slot against its pins
+   * - ``report_receiver``, ``report_dispatch``
+     - south-west corner, at the report pins
+   * - ``ring_node``, ``register_file``
+     - south-east corner, at the ring pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - south
+     - ``tap_coef``, ``tap_update``
+     - M5
+     - 81 pins of lane ``L`` in slot ``L``, one eighth of the width (about
+       24 um), lanes 0 to 7 west to east
+   * - south, middle
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - between the slots of lanes 3 and 4
+   * - west, lower part
+     - ``rpt_*`` (68 pins)
+     - M4
+     - below the west stack
+   * - east, lower part
+     - ``ring_*`` (36 pins)
+     - M4
+     - below the east stack
+   * - north
+     - ``scan_*`` (35 pins)
+     - M5
+     - between the histogram pairs
+
+Signals route on M1 to M7.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the south edge, passes its clock mux and
+runs north on a balanced trunk of upper-metal buffers to the trunk's split south
+of the window. There it splits into an H whose ends are the region taps. Each
+regional gate stands on the trunk at its tap, and a local tree below the gate
+reaches the flip-flops and SRAM clock pins of its region. The gate of lane ``L``
+stands on the vertical arm between its tap bank in the south strip and its
+histogram in the north row. The ungated leaves hang from the trunk with the same
+insertion as the gated ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at SS
+     - Limit
+     - Plan
+   * - insertion, pin to each flip-flop and SRAM clock pin, gates included
+     - 350 ps
+     - 200 ps from the pin to a gate, 150 ps from the gate to its leaves
+   * - skew over the whole ``core_clk`` domain
+     - 80 ps
+     - one balanced trunk, local trees matched to the 150 ps lead
+   * - ``core_clk`` flip-flops behind a regional gate
+     - at least 85%
+     - about 95% (about 8,840 of 9,340, see Area by unit)
+
+The ``rpt_clk`` and ``ring_clk`` trees are small local trees in the south-west
+and south-east corners. A per-region report at SS gives pin to gate, gate to
+leaf and skew.
+
+Power grid
+----------
+
+The grid has M1 rails along the rows, horizontal straps on M8 and vertical
+straps on M9, and via stacks from M1 to M8 where the straps cross the rails.
+Over each SRAM a macro grid of M5 straps ties the macro's horizontal M4 supply
+stripes and is stacked up to M8 and M9. M2 to M7 carry signals outside the via
+stacks and the macro grids. The block is fed through its M9 straps.
+
+Static drop is judged at SS. The block is one level and takes the whole 3%
+limit on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - supply at SS
+     - 0.63 V
+   * - static drop limit per rail
+     - 3%, 18.9 mV
+   * - 64x256 SRAM
+     - 6 mW, 9.5 mA each, 38.1 mA for four
+   * - 256x32 SRAM
+     - 2 mW, 3.2 mA each, 25.4 mA for eight
+   * - standard cells
+     - from the activity of the ``workload`` run
+
+Test
+----
+
+Sixteen scan chains are stitched by location after global placement. Fourteen
+balanced chains hold the ``core_clk`` flip-flops, one the ``rpt_clk`` flip-flops
+and one the ``ring_clk`` flip-flops, so no chain crosses a domain and no lockup
+latch is needed. From the counts under Area by unit, a core chain holds about
+667 flip-flops, the report chain about 481 and the ring chain about 200, and a
+load takes about 6.7 us of ``scan_clk``. ASAP7's scan flip-flop has only a QN
+output, so the chains invert. The six reset synchronizer flip-flops stay off the
+chains, and no chain ends on the first stage of a synchronizer.
+
+Area by unit
+------------
+
+The expected flip-flop counts at ``C = 16`` follow from the registers that each
+unit needs. The synthesized cell counts and areas by unit are recorded in the
+run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Flip-flops
+   * - ``convolution_array``
+     - window 4 x 256, prefetch 3 x 256, taps of the current and the pending
+       lane 2 x 80, group control and read tags about 110
+     - 2,060
+   * - ``mac_column`` (16)
+     - sample 16, product 26, accumulator 32 each, select and tap copies about
+       40 in all
+     - 1,224
+   * - ``group_reduction``
+     - ``r[k]`` 8 x 32, ``A(p)`` 4 x 32, ``ISI`` 4 x 40, group sums 4 x 35,
+       capture plan about 48
+     - 732
+   * - ``replica_port`` (4)
+     - capture 256 and control about 10, each
+     - 1,064
+   * - ``replica_update``
+     - word counters 8 x 4 x 5, jump-ahead about 4 x 40, refinement queues
+       4 x 8 x 13, hold queue 16 x 15, ``APPLIED`` and ``APPLIED_AT_START``
+       16 x 16
+     - 1,232
+   * - ``report_dispatch``
+     - report fields and state
+     - 38
+   * - ``report_receiver``, ``rpt_clk`` side
+     - input 27, FIFO 16 x 27, pointers 10, synchronizers and reset handshake
+       about 12
+     - 481
+   * - ``report_receiver``, ``core_clk`` side
+     - output 27, pointers 10, synchronizers and reset handshake about 23
+     - 60
+   * - ``sequencer``
+     - sweep count 16, gate enables 16, lane state about 38
+     - 70
+   * - ``eye_estimator``
+     - ``H(p)`` 4 x 44, eye height 8 x 16, width 8 x 3, phase 8 x 2, control
+       about 17
+     - 361
+   * - ``tap_update``
+     - old taps 80, stepped taps and magnitudes 160, lowered, raised and held
+       candidates with magnitudes 480, limited taps and magnitudes 160, new taps
+       80, configuration 73, convergence counts 8 x 4, sums and control about 62
+     - 1,127
+   * - ``histogram_lane`` (8)
+     - bin address 8 and control about 5, each
+     - 104
+   * - ``tap_bank`` (8)
+     - 640 tap bits and 8 strobes
+     - 648
+   * - ``register_file``
+     - configuration 78, memory command 14, histogram 32, staging 256, cursor
+       UI 8 x 7, evaluation counts 8 x 16, handshake about 52
+     - 616
+   * - ``ring_node``
+     - forwarding 8 x 17, address 16, data 16, read data 16, decode,
+       handshake and synchronizers about 16
+     - 200
+   * - reset synchronizers (3)
+     - two stages each
+     - 6
+
+The total is about 10,020 flip-flops, of which 9,338 are on ``core_clk``, 483 on
+``rpt_clk`` and 202 on ``ring_clk``. That is about 4% above the 9,600 behind the
+cell estimate, mostly for the clamp candidates that the tap update registers so
+that its clamp stage only selects. At 0.3645 um2 for ``SDFHx1`` the flip-flops
+take about 3,650 um2, close to half of the 7,800 um2. The ungated ``core_clk``
+flip-flops are the sequencer, the dispatcher, the FIFO's read side, the word
+counters, the jump-ahead pipeline and the synchronizers, about 500 in all. The
+12 SRAMs take 9,033.4 um2.
+
+Known limitations
+-----------------
+
+The replica can drift away from the channel. A refinement steps a sample by the
+error sign times the symbol sign, and neither factor depends on the stored
+value. A sample at a UI that the taps cannot reach (any UI outside ``u0 - 3`` to
+``u0 + 4``) leaves uncancelled ISI in the far-end slicer error, so its
+correlation keeps one sign and the sample moves in one direction until it
+saturates at the 16-bit limit, although the channel has not changed. For
+example, an exact response loaded over the ring with +100 at UI ``u0 + 20``
+rises past 100 instead of settling there. The predicted ISI, the eye height and
+the residuals of that lane drift with it, and the tap steps follow them.
+
+A model that follows the same rule agrees with the RTL, and only a test against
+a fixed channel shows the drift. That model test fails and is kept as an open
+item. A fix needs the error that the replica and the current taps predict for
+each report's position and phase, at the cost of hardware or of a lower
+refinement rate. Until then a replica step ``R`` of 0 keeps a replica loaded
+over the ring as it was loaded.

@@ -1,0 +1,137 @@
+from .evaluation import PHASES, SAMPLE_BITS, SAMPLES, WORD_SAMPLES, WORDS, fits, saturate
+
+PERIOD = 8191
+STATE_BITS = 13
+INITIAL_STATE = (1 << STATE_BITS) - 1
+FEEDBACK_TAPS = (1, 2, 12, 13)
+REPLICA_STEP_MAX = 15
+
+
+def prbs13(length):
+    bits = [1] * min(length, STATE_BITS)
+    for i in range(STATE_BITS, length):
+        value = 0
+        for delay in FEEDBACK_TAPS:
+            value ^= bits[i - delay]
+        bits.append(value)
+    return bits
+
+
+SEQUENCE = prbs13(PERIOD)
+
+
+def bit_at(index):
+    return SEQUENCE[index % PERIOD]
+
+
+def symbol_sign(q):
+    return 1 if bit_at(2 * q) else -1
+
+
+def symbol_level(q):
+    high = bit_at(2 * q)
+    low = bit_at(2 * q + 1)
+    return {(0, 0): -3, (0, 1): -1, (1, 1): 1, (1, 0): 3}[(high, low)]
+
+
+# state bit j holds b[i + j]; a matrix is a list of 13 row masks over the input bits
+def transition_matrix():
+    rows = [1 << (j + 1) for j in range(STATE_BITS - 1)]
+    rows.append(sum(1 << (STATE_BITS - delay) for delay in FEEDBACK_TAPS))
+    return rows
+
+
+def apply_matrix(matrix, state):
+    result = 0
+    for j, row in enumerate(matrix):
+        result |= (bin(row & state).count("1") & 1) << j
+    return result
+
+
+def multiply(left, right):
+    product = []
+    for row in left:
+        mask = 0
+        for j in range(STATE_BITS):
+            if row >> j & 1:
+                mask ^= right[j]
+        product.append(mask)
+    return product
+
+
+def identity():
+    return [1 << j for j in range(STATE_BITS)]
+
+
+def jump_matrices():
+    matrices = [transition_matrix()]
+    for _ in range(STATE_BITS - 1):
+        matrices.append(multiply(matrices[-1], matrices[-1]))
+    return matrices
+
+
+JUMPS = jump_matrices()
+
+
+def state_at(position):
+    if not 0 <= position < 1 << STATE_BITS:
+        raise ValueError(f"position {position} outside 13 bits")
+    state = INITIAL_STATE
+    for k, matrix in enumerate(JUMPS):
+        if position >> k & 1:
+            state = apply_matrix(matrix, state)
+    return state
+
+
+def plain_state(position):
+    return sum(bit_at(position + j) << j for j in range(STATE_BITS))
+
+
+# 2^13 is 1 modulo 8191, so doubling a position is a 13-bit rotate
+def double_position(q):
+    return ((q << 1) | (q >> (STATE_BITS - 1))) & INITIAL_STATE
+
+
+def refinement_signs(position, cursor_ui, word):
+    # one jump to symbol q - 3 covers the four symbols of the word in bits 6, 4, 2 and 0
+    oldest = (position + cursor_ui - 4 * word - 3) % PERIOD
+    state = state_at(double_position(oldest))
+    return [1 if state >> (2 * (3 - i)) & 1 else -1 for i in range(4)]
+
+
+class Replica:
+    def __init__(self, samples=None):
+        self.samples = list(samples) if samples is not None else [0] * SAMPLES
+        if len(self.samples) != SAMPLES or not all(fits(value, SAMPLE_BITS) for value in self.samples):
+            raise ValueError("a replica holds 512 signed 16-bit samples")
+        self.counters = [0] * PHASES
+        self.applied = 0
+
+    def read_word(self, word):
+        value = 0
+        for j in range(WORD_SAMPLES):
+            value |= (self.samples[WORD_SAMPLES * word + j] & 0xFFFF) << (16 * j)
+        return value
+
+    def write_word(self, word, value):
+        for j in range(WORD_SAMPLES):
+            sample = (value >> (16 * j)) & 0xFFFF
+            self.samples[WORD_SAMPLES * word + j] = sample - 0x10000 if sample & 0x8000 else sample
+
+    def refine(self, phase, position, error_sign, cursor_ui, replica_step):
+        if not 0 <= replica_step <= REPLICA_STEP_MAX:
+            raise ValueError(f"replica step {replica_step} outside 0 to 15")
+        word = self.counters[phase]
+        self.counters[phase] = (word + 1) % WORDS
+
+        signs = refinement_signs(position % PERIOD, cursor_ui, word)
+        for i in range(4):
+            n = 4 * (4 * word + i) + phase
+            moved = self.samples[n] + replica_step * error_sign * signs[i]
+            self.samples[n] = saturate(moved, SAMPLE_BITS)
+
+        self.applied += 1
+        return word
+
+    def apply_report(self, report, cursor_ui, replica_step):
+        return self.refine(report.phase, report.position, report.error_sign, cursor_ui, replica_step)
