@@ -1,0 +1,402 @@
+module register_file (
+  input  logic          clk,
+  input  logic          registers_clk,
+  input  logic          reset,
+  input  logic          registers_clock_on,
+  input  logic          access_request,
+  input  logic          access_write,
+  input  logic [15:0]   access_address,
+  input  logic [15:0]   access_data,
+  output logic          access_acknowledge,
+  output logic [15:0]   access_read_data,
+  input  logic          ring_block_request,
+  input  logic          ring_block_acknowledge,
+  output logic          core_block_request,
+  output logic          core_block_acknowledge,
+  output logic [7:0]    lane_enable,
+  output logic          run,
+  output logic [3:0]    revisit_period,
+  output logic [11:0]   full_scale,
+  output logic [8:0]    main_floor,
+  output logic [15:0]   cursor_target,
+  output logic [15:0]   converge_threshold,
+  output logic [3:0]    converge_needed,
+  output logic [3:0]    tap_step,
+  output logic [3:0]    replica_step,
+  output logic [55:0]   cursor_ui,
+  input  logic [7:0]    lane_converged,
+  input  logic [31:0]   converge_count,
+  input  logic          evaluating,
+  input  logic [15:0]   sweep_count,
+  input  logic [127:0]  eye_height,
+  input  logic [23:0]   eye_width,
+  input  logic [15:0]   lane_phase,
+  input  logic [127:0]  applied,
+  input  logic [127:0]  applied_at_start,
+  input  logic [639:0]  taps,
+  input  logic          update_done,
+  input  logic [2:0]    update_lane,
+  output logic [7:0]    tap_write,
+  output logic [2:0]    tap_write_index,
+  output logic [9:0]    tap_write_value,
+  output logic [7:0]    phase_write,
+  output logic [1:0]    phase_write_data,
+  output logic [3:0]    replica_command_valid,
+  output logic          replica_command_write,
+  output logic [5:0]    replica_command_address,
+  output logic [255:0]  staging,
+  input  logic [3:0]    replica_command_done,
+  input  logic [1023:0] replica_capture,
+  output logic [7:0]    histogram_command_valid,
+  output logic          histogram_command_clear,
+  output logic [7:0]    histogram_command_bin,
+  input  logic [7:0]    histogram_command_done,
+  input  logic [255:0]  histogram_command_data,
+  output logic [7:0]    lane_request,
+  output logic [3:0]    replica_request,
+  output logic          register_request
+);
+
+  localparam logic [15:0] ID = 16'h4c54;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0001;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0002;
+  localparam logic [15:0] ADDRESS_FULL_SCALE = 16'h0003;
+  localparam logic [15:0] ADDRESS_MAIN_FLOOR = 16'h0004;
+  localparam logic [15:0] ADDRESS_CURSOR_TARGET = 16'h0005;
+  localparam logic [15:0] ADDRESS_CONVERGE_THRESHOLD = 16'h0006;
+  localparam logic [15:0] ADDRESS_CONVERGE_CONFIG = 16'h0007;
+  localparam logic [15:0] ADDRESS_STEP = 16'h0008;
+  localparam logic [15:0] ADDRESS_MEMORY_COMMAND = 16'h0009;
+  localparam logic [15:0] ADDRESS_HISTOGRAM_LOW = 16'h000a;
+  localparam logic [15:0] ADDRESS_HISTOGRAM_HIGH = 16'h000b;
+  localparam logic [15:0] ADDRESS_SWEEP_COUNT = 16'h000c;
+
+  localparam logic [1:0] OPERATION_REPLICA_READ = 2'd0;
+  localparam logic [1:0] OPERATION_REPLICA_WRITE = 2'd1;
+
+  typedef enum logic [1:0] {
+    MEMORY_IDLE,
+    MEMORY_ARM,
+    MEMORY_ISSUE
+  } memory_state_t;
+
+  // ring handshake, ungated
+  logic          request_seen;
+  logic          ring_request_seen;
+  logic          ring_acknowledge_seen;
+  logic          core_clear;
+  logic          core_blocked;
+  logic          core_block_register;
+  logic          access_go;
+  logic          access_pending;
+  logic [7:0]    evaluations_pending;
+
+  // registers, gated
+  logic [7:0]    control_lane_enable;
+  logic          control_run;
+  logic [7:0]    converge_config;
+  logic [1:0]    memory_operation;
+  logic [2:0]    memory_lane;
+  logic [7:0]    memory_index;
+  memory_state_t memory_state;
+  logic [31:0]   histogram_value;
+  logic [6:0]    lane_cursor_ui [8];
+  logic [15:0]   evaluations [8];
+
+  // address decode
+  logic          write_access;
+  logic          lane_block;
+  logic [2:0]    block_lane;
+  logic [3:0]    block_offset;
+  logic          staging_block;
+  logic [15:0]   read_value;
+  logic [6:0]    cursor_ui_written;
+  logic          memory_busy;
+  logic          memory_replica;
+
+  // reset handshake, core side
+  synchronizer u_ring_request_sync (
+    .clk      (clk),
+    .clear    (1'b0),
+    .data_in  (ring_block_request),
+    .data_out (ring_request_seen)
+  );
+
+  synchronizer u_ring_acknowledge_sync (
+    .clk      (clk),
+    .clear    (reset),
+    .data_in  (ring_block_acknowledge),
+    .data_out (ring_acknowledge_seen)
+  );
+
+  assign core_clear = ring_request_seen || (core_block_register && ring_acknowledge_seen);
+  assign core_blocked = reset || core_block_register || ring_request_seen;
+
+  always_ff @(posedge clk) begin
+    core_block_register <= reset || (core_block_register && !ring_acknowledge_seen);
+    core_block_acknowledge <= ring_request_seen;
+  end
+
+  // the ring node sees a core reset from its first edge
+  assign core_block_request = reset || core_block_register;
+
+  // Access handshake. The acknowledge and the read data leave at the edge
+  // that starts the access, and a write lands in the gated registers one edge
+  // later, long before the ring node can see the acknowledge. An access that
+  // has started completes even if the ring side blocks meanwhile, and its
+  // answer is then lost with the packet.
+  synchronizer u_access_request_sync (
+    .clk      (clk),
+    .clear    (core_clear),
+    .data_in  (access_request),
+    .data_out (request_seen)
+  );
+
+  assign access_pending = request_seen && !access_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_go <= 1'b0;
+    end else begin
+      access_go <= access_pending && !core_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      access_acknowledge <= 1'b0;
+    end else if (access_pending && !core_blocked) begin
+      access_acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      access_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_pending && !core_blocked) begin
+      access_read_data <= read_value;
+    end
+  end
+
+  // address and data come from the ring side and are stable while the request is high
+  assign write_access = access_go && access_write;
+  assign lane_block = access_address[15:8] == 8'd0 && access_address[7:4] >= 4'd4 && access_address[7:4] <= 4'd11;
+  assign block_lane = 3'(access_address[7:4] - 4'd4);
+  assign block_offset = access_address[3:0];
+  assign staging_block = access_address[15:4] == 12'h001;
+  assign memory_busy = memory_state != MEMORY_IDLE;
+  assign memory_replica = memory_operation == OPERATION_REPLICA_READ || memory_operation == OPERATION_REPLICA_WRITE;
+
+  // lane registers can be written only while the lane is disabled
+  always_comb begin
+    tap_write = 8'd0;
+    phase_write = 8'd0;
+    if (write_access && lane_block && !control_lane_enable[block_lane]) begin
+      if (!block_offset[3]) begin
+        tap_write[block_lane] = 1'b1;
+      end
+      if (block_offset == 4'h9) begin
+        phase_write[block_lane] = 1'b1;
+      end
+    end
+  end
+
+  assign tap_write_index = block_offset[2:0];
+  assign tap_write_value = access_data[9:0];
+  assign phase_write_data = access_data[1:0];
+
+  // cursor UI writes outside 3 to 123 store the nearer end
+  always_comb begin
+    if (access_data[6:0] < 7'd3) begin
+      cursor_ui_written = 7'd3;
+    end else if (access_data[6:0] > 7'd123) begin
+      cursor_ui_written = 7'd123;
+    end else begin
+      cursor_ui_written = access_data[6:0];
+    end
+  end
+
+  // register writes and memory commands
+  always_ff @(posedge registers_clk) begin
+    if (reset) begin
+      control_lane_enable <= 8'd0;
+      control_run <= 1'b0;
+      full_scale <= 12'd1023;
+      main_floor <= 9'd64;
+      cursor_target <= 16'h1000;
+      converge_threshold <= 16'h0040;
+      converge_config <= 8'h84;
+      tap_step <= 4'd1;
+      replica_step <= 4'd1;
+      memory_operation <= 2'd0;
+      memory_lane <= 3'd0;
+      memory_index <= 8'd0;
+      memory_state <= MEMORY_IDLE;
+      histogram_value <= 32'd0;
+      staging <= 256'd0;
+      for (int l = 0; l < 8; l++) begin
+        lane_cursor_ui[l] <= 7'd8;
+      end
+    end else begin
+      if (write_access) begin
+        case (access_address)
+          ADDRESS_CONTROL: begin
+            control_lane_enable <= access_data[7:0];
+            control_run <= access_data[8];
+          end
+          ADDRESS_FULL_SCALE: full_scale <= access_data[11:0];
+          ADDRESS_MAIN_FLOOR: main_floor <= access_data[8:0];
+          ADDRESS_CURSOR_TARGET: cursor_target <= access_data;
+          ADDRESS_CONVERGE_THRESHOLD: converge_threshold <= access_data;
+          ADDRESS_CONVERGE_CONFIG: converge_config <= access_data[7:0];
+          ADDRESS_STEP: begin
+            tap_step <= access_data[3:0];
+            replica_step <= access_data[11:8];
+          end
+          ADDRESS_MEMORY_COMMAND: begin
+            if (!memory_busy) begin
+              memory_operation <= access_data[15:14];
+              memory_lane <= access_data[13:11];
+              memory_index <= access_data[7:0];
+              memory_state <= MEMORY_ARM;
+            end
+          end
+          default: ;
+        endcase
+        if (staging_block) begin
+          staging[16*access_address[3:0] +: 16] <= access_data;
+        end
+        if (lane_block && block_offset == 4'h8 && !control_lane_enable[block_lane]) begin
+          lane_cursor_ui[block_lane] <= cursor_ui_written;
+        end
+      end
+
+      // the unit's region is asked for in the cycle before the command reaches it
+      if (memory_state == MEMORY_ARM) begin
+        memory_state <= MEMORY_ISSUE;
+      end
+      if (memory_state == MEMORY_ISSUE) begin
+        if (memory_replica && replica_command_done[memory_lane[2:1]]) begin
+          memory_state <= MEMORY_IDLE;
+          if (memory_operation == OPERATION_REPLICA_READ) begin
+            staging <= replica_capture[256*memory_lane[2:1] +: 256];
+          end
+        end
+        if (!memory_replica && histogram_command_done[memory_lane]) begin
+          memory_state <= MEMORY_IDLE;
+          histogram_value <= histogram_command_data[32*memory_lane +: 32];
+        end
+      end
+    end
+  end
+
+  assign lane_enable = control_lane_enable;
+  assign run = control_run;
+  assign revisit_period = converge_config[7:4];
+  assign converge_needed = converge_config[3:0];
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      cursor_ui[7*l +: 7] = lane_cursor_ui[l];
+    end
+  end
+
+  always_comb begin
+    replica_command_valid = 4'd0;
+    histogram_command_valid = 8'd0;
+    if (memory_state == MEMORY_ISSUE) begin
+      if (memory_replica) begin
+        replica_command_valid[memory_lane[2:1]] = 1'b1;
+      end else begin
+        histogram_command_valid[memory_lane] = 1'b1;
+      end
+    end
+  end
+
+  assign replica_command_write = memory_operation == OPERATION_REPLICA_WRITE;
+  assign replica_command_address = {memory_lane[0], memory_index[4:0]};
+  assign histogram_command_clear = memory_operation[0];
+  assign histogram_command_bin = memory_index;
+
+  // evaluations are counted at the next edge that the registers' gate passes
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (reset) begin
+        evaluations_pending[l] <= 1'b0;
+      end else if (update_done && update_lane == 3'(l)) begin
+        evaluations_pending[l] <= 1'b1;
+      end else if (registers_clock_on) begin
+        evaluations_pending[l] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge registers_clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (reset) begin
+        evaluations[l] <= 16'd0;
+      end else if (evaluations_pending[l]) begin
+        evaluations[l] <= evaluations[l] + 16'd1;
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    read_value = 16'd0;
+    case (access_address)
+      ADDRESS_ID: read_value = ID;
+      ADDRESS_CONTROL: read_value = {7'd0, control_run, control_lane_enable};
+      ADDRESS_STATUS: read_value = {6'd0, evaluating, memory_busy, lane_converged};
+      ADDRESS_FULL_SCALE: read_value = {4'd0, full_scale};
+      ADDRESS_MAIN_FLOOR: read_value = {7'd0, main_floor};
+      ADDRESS_CURSOR_TARGET: read_value = cursor_target;
+      ADDRESS_CONVERGE_THRESHOLD: read_value = converge_threshold;
+      ADDRESS_CONVERGE_CONFIG: read_value = {8'd0, converge_config};
+      ADDRESS_STEP: read_value = {4'd0, replica_step, 4'd0, tap_step};
+      ADDRESS_MEMORY_COMMAND: read_value = {memory_operation, memory_lane, 3'd0, memory_index};
+      ADDRESS_HISTOGRAM_LOW: read_value = histogram_value[15:0];
+      ADDRESS_HISTOGRAM_HIGH: read_value = histogram_value[31:16];
+      ADDRESS_SWEEP_COUNT: read_value = sweep_count;
+      default: ;
+    endcase
+    if (staging_block) begin
+      read_value = staging[16*access_address[3:0] +: 16];
+    end
+    if (lane_block) begin
+      case (block_offset)
+        4'h8: read_value = {9'd0, lane_cursor_ui[block_lane]};
+        4'h9: read_value = {14'd0, lane_phase[2*block_lane +: 2]};
+        4'ha: read_value = eye_height[16*block_lane +: 16];
+        4'hb: read_value = {13'd0, eye_width[3*block_lane +: 3]};
+        4'hc: read_value = applied_at_start[16*block_lane +: 16];
+        4'hd: read_value = applied[16*block_lane +: 16];
+        4'he: read_value = evaluations[block_lane];
+        4'hf: read_value = {11'd0, lane_converged[block_lane], converge_count[4*block_lane +: 4]};
+        default: read_value = {6'd0, taps[80*block_lane + 10*block_offset[2:0] +: 10]};
+      endcase
+    end
+  end
+
+  // Gate requests, two cycles ahead of the edge that needs them: an access
+  // is asked for while it waits, a memory command from its arm cycle on, an
+  // evaluation count while it is pending.
+  assign register_request = access_pending || access_go || memory_busy || evaluations_pending != 8'd0;
+
+  always_comb begin
+    lane_request = 8'd0;
+    replica_request = 4'd0;
+    if (memory_busy && memory_replica) begin
+      replica_request[memory_lane[2:1]] = 1'b1;
+    end
+    if (memory_busy && !memory_replica) begin
+      lane_request[memory_lane] = 1'b1;
+    end
+    if ((access_pending || access_go) && access_write && lane_block && !block_offset[3]) begin
+      lane_request[block_lane] = 1'b1;
+    end
+  end
+
+endmodule
