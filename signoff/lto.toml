@@ -21,3 +21,81 @@ sdc = ["constraints/lto_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lto_shift.sdc"]
+
+# the tester's budgets on every port in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# scan ports in functional mode, timed on each chain's own clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# resets, asserted asynchronously and released through two-stage reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rpt_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_synchronizer.reset_reg", "u_rpt_reset_synchronizer.reset_reg", "u_ring_reset_synchronizer.reset_reg"]
+modes = ["func"]
+reason = "a domain in reset raises its block request at once, and the peer takes it through a two-stage synchronizer"
+
+# report FIFO pointers, Gray coded
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_receiver.write_gray[*]_reg", "u_report_receiver.read_gray[*]_reg"]
+gated_by = ["u_report_receiver.u_core_request_sync.data_out_reg", "u_report_receiver.rpt_block_request_reg",
+  "u_report_receiver.u_core_acknowledge_sync.data_out_reg", "u_report_receiver.u_rpt_request_sync.data_out_reg",
+  "u_report_receiver.core_block_request_reg", "u_report_receiver.u_rpt_acknowledge_sync.data_out_reg"]
+reason = "Gray pointers of the report FIFO, cleared only while both sides are blocked in the reset handshake"
+
+# peer resets: each side's block request and acknowledge of the reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_receiver.core_block_request_reg", "u_report_receiver.core_block_acknowledge_reg",
+  "u_report_receiver.rpt_block_request_reg", "u_report_receiver.rpt_block_acknowledge_reg",
+  "u_register_file.core_block_register_reg", "u_register_file.core_block_acknowledge_reg",
+  "u_ring_node.ring_block_register_reg", "u_ring_node.ring_block_acknowledge_reg"]
+gated_by = ["u_core_reset_synchronizer.reset_reg", "u_rpt_reset_synchronizer.reset_reg", "u_ring_reset_synchronizer.reset_reg"]
+reason = "level handshake that carries a reset into the other domain, held until it is acknowledged"
+
+# ring access handshake, four-phase
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request_reg", "u_register_file.access_acknowledge_reg"]
+gated_by = ["u_register_file.u_ring_request_sync.data_out_reg", "u_register_file.core_block_register_reg",
+  "u_register_file.u_ring_acknowledge_sync.data_out_reg", "u_ring_node.u_core_request_sync.data_out_reg",
+  "u_ring_node.ring_block_register_reg", "u_ring_node.u_core_acknowledge_sync.data_out_reg"]
+reason = "four-phase request and acknowledge, idle at 0, cleared only while both sides are blocked"
+
+# data held stable under a synchronized pointer or handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_report_receiver.entries[*][*]_reg"]
+reason = "a FIFO entry is read only after the write pointer that covers it has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address[*]_reg", "u_ring_node.access_data[*]_reg", "u_ring_node.access_write_reg"]
+reason = "address and write data stay stable while the access request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_read_data[*]_reg"]
+reason = "read data stays stable while the acknowledge is high"
+
+# scan stitched after placement; both enables held at 0 in functional mode
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"

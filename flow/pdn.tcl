@@ -1,0 +1,46 @@
+source flow/libraries.tcl
+read_db $::env(BUILD)/floorplan/lto.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set width $::env(PDN_STRAP_WIDTH)
+set pitch $::env(PDN_STRAP_PITCH)
+set spacing [expr {$pitch / 2 - $width}]
+
+# rails, and M9 straps fed at the block's M9 pins; the rails run parallel to
+# M8, so they reach the M9 straps directly
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+
+# the via stacks down to the rails cross every signal layer, so each stays two
+# cuts wide, and V6 and V8 arrays need the wider cut pitch to meet spacing
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
+
+# SRAM supply pins are M4 stripes, reached by M5 straps across each macro and
+# M8 straps over it up to the M9 straps
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x32} -voltage_domains CORE \
+    -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_MACRO_STRAP_WIDTH) -pitch $::env(PDN_MACRO_STRAP_PITCH) \
+    -offset [expr {$::env(PDN_MACRO_STRAP_PITCH) / 4}]
+add_pdn_stripe -grid sram -layer M8 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen -failed_via_report $::env(BUILD)/pdn/failed_vias.rpt
+
+# M8 and M9 carry no resistance in the kit's RC table
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(BUILD)/pdn/$net.unconnected.txt
+}
+
+write_db $::env(BUILD)/pdn/lto.odb

@@ -1,0 +1,39 @@
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export THREADS ?= 8
+
+# synthesis
+export COLUMNS ?= 16
+export SYNTH_PERIOD_PS ?= 903.5
+export SYNTH_VT ?= L
+export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# floorplan
+export FLOORPLAN_UTILIZATION ?= 0.56
+export FLOORPLAN_UTILIZATION_MARGIN ?= 0.08
+export FLOORPLAN_ASPECT ?= 1.6
+export FLOORPLAN_GROWTH ?= 1.18
+export FLOORPLAN_MARGIN ?= 2.16
+export FLOORPLAN_HALO ?= 2.16 1.08
+export FLOORPLAN_REPLICA_CHANNEL ?= 3.24
+export FLOORPLAN_HISTOGRAM_CHANNEL ?= 4.32
+export FLOORPLAN_PIN_LAYER_HORIZONTAL ?= M4
+export FLOORPLAN_PIN_LAYER_VERTICAL ?= M5
+export TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
+export SCAN_FLOP ?= SDFHx1_ASAP7_75t_L
+
+# power grid
+export PDN_STRAP_WIDTH ?= 0.8
+export PDN_STRAP_PITCH ?= 5.4
+export PDN_MACRO_STRAP_WIDTH ?= 0.12
+export PDN_MACRO_STRAP_PITCH ?= 4.32
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export PLACE_PAD ?= 1
+export SCAN_CHAINS_CORE ?= 14
+export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_SL
+
+# routing
+export ROUTE_MIN_LAYER ?= M2
+export ROUTE_MAX_LAYER ?= M7
