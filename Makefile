@@ -18,6 +18,7 @@ OPENDB = flow/opendb.sh
 COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 
 .PHONY: synth floorplan pdn global-place place ci-flow check-floorplan times
+.PHONY: model-test bench early xcheck test
 .PHONY: do-synth do-floorplan do-pdn do-global-place do-place
 
 synth:
@@ -83,8 +84,27 @@ do-place:
 
 ci-flow: global-place
 
+CHECKED_DB ?= $(BUILD)/place/lto.odb
+
 check-floorplan:
-	$(OPENDB) flow/check_floorplan.py $(BUILD)/place/lto.odb $(BUILD)/synth/modules.txt
+	$(OPENDB) flow/check_floorplan.py $(CHECKED_DB) $(BUILD)/synth/modules.txt
+
+# ci: model, bench, flow through global placement, early sign-off and own checks
+SIGNOFF_OUT ?= build/signoff
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	signoff run signoff/lto.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: place
+	signoff run signoff/lto.toml --early $(BUILD)/place/lto.odb --out $(SIGNOFF_OUT)/early
+
+xcheck:
+	$(PYTHON) checks/xcheck.py --out $(BUILD)/xcheck
+
+test: model-test bench ci-flow place early check-floorplan
 
 times:
 	@for stage in synth floorplan pdn global_place place; do \

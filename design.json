@@ -38,11 +38,24 @@
   ],
   "bench": {
     "top": "lto_tb",
-    "files": ["tb/lto_tb.sv"],
+    "files": ["tb/lto_reference.sv", "tb/lto_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=clamp",
+      "+test=ring",
+      "+test=resets",
+      "+test=reset_cycles",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=collision",
+      "+test=histogram",
+      "+test=hot_lane",
+      "+test=phases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lto_model/__init__.py",

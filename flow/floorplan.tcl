@@ -59,7 +59,8 @@ for {set candidate [expr {$rows - 4}]} {$candidate < $rows + 4} {incr candidate}
     }
 }
 set core_height [expr {$best_rows * $row}]
-set core_width [expr {round($core_area / $core_height / $site) * $site}]
+# the aspect is held exactly, so the row choice moves the utilization a little instead
+set core_width [expr {round($aspect * $core_height / $site) * $site}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
