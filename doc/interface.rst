@@ -180,8 +180,9 @@ act on it.
      - Every core register returns to its reset value: registers, taps (all
        zero), lane state, histogram and refinement queues. SRAM contents are
        kept. Reports in the FIFO and not yet dispatched are discarded. A ring
-       request in progress is answered not accepted, and a write that it
-       carried is undone by the reset. ``tap_update`` stays low.
+       request in progress is answered *in reset*, and a write that it
+       carried is undone by the reset. A read whose data had already been
+       placed in its packet is answered accepted. ``tap_update`` stays low.
    * - ``rpt_rst_n``
      - ``rpt_ready`` falls at once. The FIFO is emptied on both sides.
        Reports already dispatched are completed. The core keeps running.

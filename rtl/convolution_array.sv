@@ -147,6 +147,9 @@ module convolution_array #(
   logic                  draining;
 
   // start and lane preparation
+  // Ready rises a few groups before the lane's last group, which leaves the
+  // sequencer time to select and drain the next lane before its first words
+  // must be fetched in that last group.
   assign ready = !pending_valid && (!group_valid || lane_remaining <= 6'(READY_LEAD));
   assign start_taken = start && ready;
   assign cursor_reach = pending_cursor + 7'd4;
@@ -199,6 +202,9 @@ module convolution_array #(
   end
 
   // group sequence
+  // A lane that finds the array idle, or that was not prepared when the
+  // previous lane entered its last group, is primed by an eight-step pass
+  // that only fetches its first group's words (group_pseudo).
   assign advance = group_valid ? step == 3'd7 : pending_prepared;
   assign consume_pending = advance && upcoming_valid && upcoming_pending;
   assign upcoming_next_base = upcoming_base == 7'(LAST_BASE) ? 7'd0 : upcoming_base + 7'(QUADS);
@@ -284,6 +290,8 @@ module convolution_array #(
     end
   end
 
+  // The result lane changes as the lane's last group begins, before its last
+  // read, so the tap vector selected by it is settled before the step.
   assign residual_lane = result_lane;
   assign eye_lane = result_lane;
 
@@ -305,31 +313,21 @@ module convolution_array #(
   assign upcoming_shift = 2'(upcoming_base[6:2] - group_base[6:2]);
   assign contiguous = group_valid && !group_pseudo && !upcoming_pending && upcoming_base != 7'd0;
 
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      early[s] = (s != 0 || upcoming_base[6:2] != 5'd0) && (2'(s) < upcoming_late_slot || (2'(s) == upcoming_late_slot && upcoming_reused));
-      zero[s] = (s == 0 && upcoming_base[6:2] == 5'd0) || 2'(s) > upcoming_late_slot;
-      copy[s] = contiguous && early[s] && 3'(s) + 3'(upcoming_shift) <= 3'(group_late_slot);
-      fetch[s] = upcoming_valid && early[s] && !copy[s];
+  generate
+    for (genvar s = 0; s < 3; s++) begin : slot
+      assign early[s] = (s != 0 || upcoming_base[6:2] != 5'd0) && (2'(s) < upcoming_late_slot || (2'(s) == upcoming_late_slot && upcoming_reused));
+      if (s == 0) begin : lowest
+        assign zero[s] = upcoming_base[6:2] == 5'd0;
+      end else begin : higher
+        assign zero[s] = 2'(s) > upcoming_late_slot;
+      end
+      assign copy[s] = contiguous && early[s] && 3'(s) + 3'(upcoming_shift) <= 3'(group_late_slot);
+      assign fetch[s] = upcoming_valid && early[s] && !copy[s];
     end
-  end
+  endgenerate
 
-  always_comb begin
-    prefetch_request = 1'b0;
-    prefetch_slot = 2'd0;
-    if (step == 3'd0 && fetch[0]) begin
-      prefetch_request = 1'b1;
-      prefetch_slot = 2'd0;
-    end
-    if (step == 3'd3 && fetch[1]) begin
-      prefetch_request = 1'b1;
-      prefetch_slot = 2'd1;
-    end
-    if (step == 3'd4 && fetch[2]) begin
-      prefetch_request = 1'b1;
-      prefetch_slot = 2'd2;
-    end
-  end
+  assign prefetch_request = (step == 3'd0 && fetch[0]) || (step == 3'd3 && fetch[1]) || (step == 3'd4 && fetch[2]);
+  assign prefetch_slot = step == 3'd0 ? 2'd0 : (step == 3'd3 ? 2'd1 : 2'd2);
 
   assign request_word = late_request ? group_late_word : upcoming_base[6:2] - 5'd1 + 5'(prefetch_slot);
   assign request_lane = late_request ? lane_id : upcoming_lane;

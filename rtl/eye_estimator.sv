@@ -15,6 +15,16 @@ module eye_estimator (
 );
 
   logic signed [43:0] height_next [4];
+  logic [43:0]        cursor_wide [4];
+  logic [43:0]        isi_once [4];
+  logic [43:0]        isi_twice [4];
+
+  // The keep attribute holds the compressor and prefix nets. Without it
+  // synthesis folds the adders into ripple chains of about twice the delay.
+  (* keep *) logic [43:0] merge_sum [4];
+  (* keep *) logic [43:0] merge_carry [4];
+  (* keep *) logic [43:0] generate_bits [4][7];
+  (* keep *) logic [43:0] propagate_bits [4][6];
   logic signed [43:0] height [4];
   logic               height_valid;
   logic [2:0]         height_lane;
@@ -33,15 +43,41 @@ module eye_estimator (
   logic [15:0]        best_saturated;
 
   // height per phase, H = A - 3 * ISI
+  // Both subtrahends are inverted, and the two missing ones enter the free
+  // low bit of the carry vector and the carry-in.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      height_next[p] = 44'(signed'(cursor[32*p +: 32])) - signed'({4'd0, isi[40*p +: 40]}) - signed'({3'd0, isi[40*p +: 40], 1'b0});
+      logic [42:0] majority;
+      cursor_wide[p] = 44'(signed'(cursor[32*p +: 32]));
+      isi_once[p] = ~{4'd0, isi[40*p +: 40]};
+      isi_twice[p] = ~{3'd0, isi[40*p +: 40], 1'b0};
+      majority = (cursor_wide[p][42:0] & isi_once[p][42:0]) | (cursor_wide[p][42:0] & isi_twice[p][42:0]) | (isi_once[p][42:0] & isi_twice[p][42:0]);
+      merge_sum[p] = cursor_wide[p] ^ isi_once[p] ^ isi_twice[p];
+      merge_carry[p] = {majority, 1'b1};
+      generate_bits[p][0] = merge_sum[p] & merge_carry[p];
+      propagate_bits[p][0] = merge_sum[p] ^ merge_carry[p];
+      generate_bits[p][0][0] = generate_bits[p][0][0] | propagate_bits[p][0][0];
+      for (int level = 0; level < 6; level++) begin
+        for (int i = 0; i < 44; i++) begin
+          if (i >= (1 << level)) begin
+            generate_bits[p][level+1][i] = generate_bits[p][level][i] | (propagate_bits[p][level][i] & generate_bits[p][level][i-(1<<level)]);
+          end else begin
+            generate_bits[p][level+1][i] = generate_bits[p][level][i];
+          end
+          if (level < 5) begin
+            propagate_bits[p][level+1][i] = i >= (2 << level) ? propagate_bits[p][level][i] & propagate_bits[p][level][i-(1<<level)] : 1'b0;
+          end
+        end
+      end
+      height_next[p] = signed'(propagate_bits[p][0] ^ {generate_bits[p][6][42:0], 1'b1});
     end
   end
 
   always_ff @(posedge clk) begin
     if (eye_valid) begin
-      height <= height_next;
+      for (int p = 0; p < 4; p++) begin
+        height[p] <= height_next[p];
+      end
       height_lane <= eye_lane;
     end
   end
@@ -71,8 +107,9 @@ module eye_estimator (
         best_next = 2'(p);
       end
     end
-    width_next = 3'(open[0]) + 3'(open[1]) + 3'(open[2]) + 3'(open[3]);
   end
+
+  assign width_next = 3'(open[0]) + 3'(open[1]) + 3'(open[2]) + 3'(open[3]);
 
   always_ff @(posedge clk) begin
     if (height_valid) begin

@@ -27,14 +27,34 @@ module histogram_lane (
   logic [31:0]    write_data;
   logic [31:0]    read_data;
   logic [31:0]    incremented;
+  (* keep *) logic [31:0] byte_incremented;
+  (* keep *) logic [3:0]  byte_full;
+  logic [3:0]     byte_carry;
 
   // A ring command waits for the update in progress and then holds the port,
   // so the dispatcher sends no further report to this lane meanwhile.
   assign busy = update_valid || command_valid || command_state != COMMAND_IDLE;
   assign command_start = command_valid && command_state == COMMAND_IDLE && !write_pending && !update_valid;
 
-  // the read data goes through the increment straight back to the write port
-  assign incremented = read_data == 32'hffff_ffff ? read_data : read_data + 32'd1;
+  // The read data goes through the increment straight back to the write port.
+  // Each byte is incremented on its own and kept, so that synthesis does not
+  // ripple the carry through all 32 bits after the SRAM's read time.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      byte_incremented[8*b +: 8] = read_data[8*b +: 8] + 8'd1;
+      byte_full[b] = read_data[8*b +: 8] == 8'hff;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      byte_carry[b] = byte_full != 4'hf;
+      for (int c = 0; c < b; c++) begin
+        byte_carry[b] = byte_carry[b] && byte_full[c];
+      end
+      incremented[8*b +: 8] = byte_carry[b] ? byte_incremented[8*b +: 8] : read_data[8*b +: 8];
+    end
+  end
 
   always_comb begin
     chip_enable = 1'b0;

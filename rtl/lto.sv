@@ -51,9 +51,11 @@ module lto #(
   // reports
   logic          head_valid;
   logic [26:0]   head_data;
+  logic [7:0]    head_lane;
   logic          pop;
   logic [2:0]    pop_lane;
   logic [7:0]    histogram_busy;
+  logic [7:0]    histogram_port_busy;
   logic [7:0]    histogram_valid;
   logic [7:0]    histogram_bin;
   logic [7:0]    dispatch_lane_request;
@@ -62,6 +64,7 @@ module lto #(
   logic [1:0]    refine_phase;
   logic [12:0]   refine_position;
   logic          refine_error_sign;
+  logic [6:0]    refine_cursor;
   logic          refine_to_hold;
   logic          refine_parked;
   logic [7:0]    refine_ready;
@@ -77,6 +80,9 @@ module lto #(
   logic [7:0]    entry_phase;
   logic [15:0]   entry_down;
   logic [15:0]   entry_step;
+  logic [3:0]    entry_next_valid;
+  logic [3:0]    entry_next_lane;
+  logic [19:0]   entry_next_word;
   logic [3:0]    entry_applied;
   logic [127:0]  applied;
   logic [127:0]  applied_at_start;
@@ -335,6 +341,7 @@ module lto #(
     .reset      (core_reset),
     .head_valid (head_valid),
     .head_data  (head_data),
+    .head_lane  (head_lane),
     .pop        (pop)
   );
 
@@ -343,12 +350,14 @@ module lto #(
     .reset             (core_reset),
     .head_valid        (head_valid),
     .head_data         (head_data),
+    .head_lane         (head_lane),
     .pop               (pop),
     .pop_lane          (pop_lane),
     .histogram_busy    (histogram_busy),
     .refine_ready      (refine_ready),
     .refine_hold       (refine_hold),
     .refine_park       (refine_park),
+    .cursor_ui         (cursor_ui),
     .histogram_valid   (histogram_valid),
     .histogram_bin     (histogram_bin),
     .refine_valid      (refine_valid),
@@ -356,6 +365,7 @@ module lto #(
     .refine_phase      (refine_phase),
     .refine_position   (refine_position),
     .refine_error_sign (refine_error_sign),
+    .refine_cursor     (refine_cursor),
     .refine_to_hold    (refine_to_hold),
     .refine_parked     (refine_parked),
     .lane_request      (dispatch_lane_request)
@@ -377,7 +387,7 @@ module lto #(
     .refine_ready      (refine_ready),
     .refine_hold       (refine_hold),
     .refine_park       (refine_park),
-    .cursor_ui         (cursor_ui),
+    .refine_cursor     (refine_cursor),
     .replica_step      (replica_step),
     .select_valid      (select_valid),
     .select_lane       (select_lane),
@@ -393,6 +403,9 @@ module lto #(
     .entry_phase       (entry_phase),
     .entry_down        (entry_down),
     .entry_step        (entry_step),
+    .entry_next_valid  (entry_next_valid),
+    .entry_next_lane   (entry_next_lane),
+    .entry_next_word   (entry_next_word),
     .entry_applied     (entry_applied),
     .applied           (applied),
     .applied_at_start  (applied_at_start),
@@ -412,6 +425,9 @@ module lto #(
     .entry_phase     (entry_phase[1:0]),
     .entry_down      (entry_down[3:0]),
     .entry_step      (entry_step[3:0]),
+    .entry_next_valid (entry_next_valid[0]),
+    .entry_next_lane  (entry_next_lane[0]),
+    .entry_next_word  (entry_next_word[4:0]),
     .entry_applied   (entry_applied[0]),
     .command_valid   (replica_command_valid[0]),
     .command_write   (replica_command_write),
@@ -433,6 +449,9 @@ module lto #(
     .entry_phase     (entry_phase[3:2]),
     .entry_down      (entry_down[7:4]),
     .entry_step      (entry_step[7:4]),
+    .entry_next_valid (entry_next_valid[1]),
+    .entry_next_lane  (entry_next_lane[1]),
+    .entry_next_word  (entry_next_word[9:5]),
     .entry_applied   (entry_applied[1]),
     .command_valid   (replica_command_valid[1]),
     .command_write   (replica_command_write),
@@ -454,6 +473,9 @@ module lto #(
     .entry_phase     (entry_phase[5:4]),
     .entry_down      (entry_down[11:8]),
     .entry_step      (entry_step[11:8]),
+    .entry_next_valid (entry_next_valid[2]),
+    .entry_next_lane  (entry_next_lane[2]),
+    .entry_next_word  (entry_next_word[14:10]),
     .entry_applied   (entry_applied[2]),
     .command_valid   (replica_command_valid[2]),
     .command_write   (replica_command_write),
@@ -475,6 +497,9 @@ module lto #(
     .entry_phase     (entry_phase[7:6]),
     .entry_down      (entry_down[15:12]),
     .entry_step      (entry_step[15:12]),
+    .entry_next_valid (entry_next_valid[3]),
+    .entry_next_lane  (entry_next_lane[3]),
+    .entry_next_word  (entry_next_word[19:15]),
     .entry_applied   (entry_applied[3]),
     .command_valid   (replica_command_valid[3]),
     .command_write   (replica_command_write),
@@ -490,7 +515,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[0]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[0]),
+    .busy          (histogram_port_busy[0]),
     .command_valid (histogram_command_valid[0]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -503,7 +528,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[1]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[1]),
+    .busy          (histogram_port_busy[1]),
     .command_valid (histogram_command_valid[1]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -516,7 +541,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[2]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[2]),
+    .busy          (histogram_port_busy[2]),
     .command_valid (histogram_command_valid[2]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -529,7 +554,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[3]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[3]),
+    .busy          (histogram_port_busy[3]),
     .command_valid (histogram_command_valid[3]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -542,7 +567,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[4]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[4]),
+    .busy          (histogram_port_busy[4]),
     .command_valid (histogram_command_valid[4]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -555,7 +580,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[5]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[5]),
+    .busy          (histogram_port_busy[5]),
     .command_valid (histogram_command_valid[5]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -568,7 +593,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[6]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[6]),
+    .busy          (histogram_port_busy[6]),
     .command_valid (histogram_command_valid[6]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -581,7 +606,7 @@ module lto #(
     .reset         (core_reset),
     .update_valid  (histogram_valid[7]),
     .update_bin    (histogram_bin),
-    .busy          (histogram_busy[7]),
+    .busy          (histogram_port_busy[7]),
     .command_valid (histogram_command_valid[7]),
     .command_clear (histogram_command_clear),
     .command_bin   (histogram_command_bin),
@@ -884,6 +909,13 @@ module lto #(
 
   assign read_data = replica_capture[256*read_sram_delivered +: 256];
 
+  // A histogram is busy with the update that the dispatcher sent in the cycle
+  // before, or with a ring command from its issue to its end. Both come from
+  // registers here, which keeps the histograms' own busy flags off the pop.
+  assign histogram_busy = histogram_valid | histogram_command_valid;
+
+  assert property (@(posedge core_clock) core_reset || histogram_busy == histogram_port_busy);
+
   // region requests, to which the sequencer adds evaluation reads and tap updates
   assign lane_request = dispatch_lane_request | register_lane_request;
   assign replica_request = update_replica_request | register_replica_request;
@@ -895,23 +927,27 @@ module lto #(
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       last_read_taken[l] = last_read && last_read_lane == 3'(l);
-      loop_closed[l] = tap_update[l] || (update_done && update_lane == 3'(l) && !update_strobed);
+      loop_closed[l] = update_done && update_lane == 3'(l) && !update_strobed;
     end
   end
 
+  // new taps reach the pins at most 11 edges after the last read takes its address; a lane that
+  // converges has no strobe, and that decision is registered with the eye results one edge later
   for (genvar l = 0; l < 8; l++) begin : tap_loop
-    assert property (@(posedge core_clock) core_reset || !$past(last_read_taken[l], 12) ||
+    assert property (@(posedge core_clock) core_reset || !$past(last_read_taken[l], 13) ||
       loop_closed[l] ||
-      $past(loop_closed[l], 1) ||
-      $past(loop_closed[l], 2) ||
-      $past(loop_closed[l], 3) ||
-      $past(loop_closed[l], 4) ||
-      $past(loop_closed[l], 5) ||
-      $past(loop_closed[l], 6) ||
-      $past(loop_closed[l], 7) ||
-      $past(loop_closed[l], 8) ||
-      $past(loop_closed[l], 9) ||
-      $past(loop_closed[l], 10));
+      $past(loop_closed[l] || tap_update[l], 1) ||
+      $past(loop_closed[l] || tap_update[l], 2) ||
+      $past(loop_closed[l] || tap_update[l], 3) ||
+      $past(loop_closed[l] || tap_update[l], 4) ||
+      $past(loop_closed[l] || tap_update[l], 5) ||
+      $past(loop_closed[l] || tap_update[l], 6) ||
+      $past(loop_closed[l] || tap_update[l], 7) ||
+      $past(loop_closed[l] || tap_update[l], 8) ||
+      $past(loop_closed[l] || tap_update[l], 9) ||
+      $past(loop_closed[l] || tap_update[l], 10) ||
+      $past(loop_closed[l] || tap_update[l], 11) ||
+      $past(loop_closed[l] || tap_update[l], 12));
   end
 
 endmodule

@@ -91,6 +91,16 @@ module register_file (
   logic          core_block_register;
   logic          access_go;
   logic          access_pending;
+  logic          request_capture;
+  logic          request_captured;
+  logic          request_decoded;
+  logic [7:0]    lane_select;
+  logic [15:0]   offset_select;
+  logic [12:0]   global_select;
+  logic          staging_select;
+  logic          request_write;
+  logic [15:0]   request_address;
+  logic [15:0]   request_data;
   logic [7:0]    evaluations_pending;
 
   // registers, gated
@@ -99,6 +109,7 @@ module register_file (
   logic [7:0]    converge_config;
   logic [1:0]    memory_operation;
   logic [2:0]    memory_lane;
+  logic [3:0]    memory_sram;
   logic [7:0]    memory_index;
   memory_state_t memory_state;
   logic [31:0]   histogram_value;
@@ -115,6 +126,7 @@ module register_file (
   logic [6:0]    cursor_ui_written;
   logic          memory_busy;
   logic          memory_replica;
+  logic [255:0]  replica_read_data;
 
   // reset handshake, core side
   synchronizer u_ring_request_sync (
@@ -142,11 +154,13 @@ module register_file (
   // the ring node sees a core reset from its first edge
   assign core_block_request = reset || core_block_register;
 
-  // Access handshake. The acknowledge and the read data leave at the edge
-  // that starts the access, and a write lands in the gated registers one edge
-  // later, long before the ring node can see the acknowledge. An access that
-  // has started completes even if the ring side blocks meanwhile, and its
-  // answer is then lost with the packet.
+  // Access handshake. Address, data and direction are captured in the core
+  // domain at the edge after the request is seen, so that only register to
+  // register paths cross. The acknowledge and the read data leave at the next
+  // edge, and a write lands in the gated registers one edge later, long
+  // before the ring node can see the acknowledge. An access that has started
+  // completes even if the ring side blocks meanwhile, and its answer is then
+  // lost with the packet.
   synchronizer u_access_request_sync (
     .clk      (clk),
     .clear    (core_clear),
@@ -154,7 +168,49 @@ module register_file (
     .data_out (request_seen)
   );
 
-  assign access_pending = request_seen && !access_acknowledge;
+  assign request_capture = request_seen && !request_captured && !core_blocked;
+
+  always_ff @(posedge clk) begin
+    if (core_clear || !request_seen) begin
+      request_captured <= 1'b0;
+    end else if (request_capture) begin
+      request_captured <= 1'b1;
+    end
+  end
+
+  // the ring side holds these stable while its request is high
+  always_ff @(posedge clk) begin
+    if (request_capture) begin
+      request_write <= access_write;
+      request_address <= access_address;
+      request_data <= access_data;
+    end
+  end
+
+  // The address is decoded into one-hot selects at the next edge, and the
+  // access starts from them one edge later.
+  always_ff @(posedge clk) begin
+    if (core_clear || !request_seen) begin
+      request_decoded <= 1'b0;
+    end else begin
+      request_decoded <= request_captured;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      lane_select[l] <= lane_block && block_lane == 3'(l);
+    end
+    for (int j = 0; j < 16; j++) begin
+      offset_select[j] <= block_offset == 4'(j);
+    end
+    for (int g = 0; g < 13; g++) begin
+      global_select[g] <= request_address == 16'(g);
+    end
+    staging_select <= staging_block;
+  end
+
+  assign access_pending = request_decoded && !access_acknowledge;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,12 +236,11 @@ module register_file (
     end
   end
 
-  // address and data come from the ring side and are stable while the request is high
-  assign write_access = access_go && access_write;
-  assign lane_block = access_address[15:8] == 8'd0 && access_address[7:4] >= 4'd4 && access_address[7:4] <= 4'd11;
-  assign block_lane = 3'(access_address[7:4] - 4'd4);
-  assign block_offset = access_address[3:0];
-  assign staging_block = access_address[15:4] == 12'h001;
+  assign write_access = access_go && request_write;
+  assign lane_block = request_address[15:8] == 8'd0 && request_address[7:4] >= 4'd4 && request_address[7:4] <= 4'd11;
+  assign block_lane = 3'(request_address[7:4] - 4'd4);
+  assign block_offset = request_address[3:0];
+  assign staging_block = request_address[15:4] == 12'h001;
   assign memory_busy = memory_state != MEMORY_IDLE;
   assign memory_replica = memory_operation == OPERATION_REPLICA_READ || memory_operation == OPERATION_REPLICA_WRITE;
 
@@ -193,28 +248,26 @@ module register_file (
   always_comb begin
     tap_write = 8'd0;
     phase_write = 8'd0;
-    if (write_access && lane_block && !control_lane_enable[block_lane]) begin
-      if (!block_offset[3]) begin
-        tap_write[block_lane] = 1'b1;
-      end
-      if (block_offset == 4'h9) begin
-        phase_write[block_lane] = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      if (write_access && lane_select[l] && !control_lane_enable[l]) begin
+        tap_write[l] = !block_offset[3];
+        phase_write[l] = offset_select[9];
       end
     end
   end
 
   assign tap_write_index = block_offset[2:0];
-  assign tap_write_value = access_data[9:0];
-  assign phase_write_data = access_data[1:0];
+  assign tap_write_value = request_data[9:0];
+  assign phase_write_data = request_data[1:0];
 
   // cursor UI writes outside 3 to 123 store the nearer end
   always_comb begin
-    if (access_data[6:0] < 7'd3) begin
+    if (request_data[6:0] < 7'd3) begin
       cursor_ui_written = 7'd3;
-    end else if (access_data[6:0] > 7'd123) begin
+    end else if (request_data[6:0] > 7'd123) begin
       cursor_ui_written = 7'd123;
     end else begin
-      cursor_ui_written = access_data[6:0];
+      cursor_ui_written = request_data[6:0];
     end
   end
 
@@ -232,8 +285,11 @@ module register_file (
       replica_step <= 4'd1;
       memory_operation <= 2'd0;
       memory_lane <= 3'd0;
+      memory_sram <= 4'd1;
       memory_index <= 8'd0;
       memory_state <= MEMORY_IDLE;
+      replica_command_valid <= 4'd0;
+      histogram_command_valid <= 8'd0;
       histogram_value <= 32'd0;
       staging <= 256'd0;
       for (int l = 0; l < 8; l++) begin
@@ -241,51 +297,63 @@ module register_file (
       end
     end else begin
       if (write_access) begin
-        case (access_address)
-          ADDRESS_CONTROL: begin
-            control_lane_enable <= access_data[7:0];
-            control_run <= access_data[8];
-          end
-          ADDRESS_FULL_SCALE: full_scale <= access_data[11:0];
-          ADDRESS_MAIN_FLOOR: main_floor <= access_data[8:0];
-          ADDRESS_CURSOR_TARGET: cursor_target <= access_data;
-          ADDRESS_CONVERGE_THRESHOLD: converge_threshold <= access_data;
-          ADDRESS_CONVERGE_CONFIG: converge_config <= access_data[7:0];
-          ADDRESS_STEP: begin
-            tap_step <= access_data[3:0];
-            replica_step <= access_data[11:8];
-          end
-          ADDRESS_MEMORY_COMMAND: begin
-            if (!memory_busy) begin
-              memory_operation <= access_data[15:14];
-              memory_lane <= access_data[13:11];
-              memory_index <= access_data[7:0];
-              memory_state <= MEMORY_ARM;
-            end
-          end
-          default: ;
-        endcase
-        if (staging_block) begin
-          staging[16*access_address[3:0] +: 16] <= access_data;
+        if (global_select[ADDRESS_CONTROL[3:0]]) begin
+          control_lane_enable <= request_data[7:0];
+          control_run <= request_data[8];
         end
-        if (lane_block && block_offset == 4'h8 && !control_lane_enable[block_lane]) begin
-          lane_cursor_ui[block_lane] <= cursor_ui_written;
+        if (global_select[ADDRESS_FULL_SCALE[3:0]]) begin
+          full_scale <= request_data[11:0];
+        end
+        if (global_select[ADDRESS_MAIN_FLOOR[3:0]]) begin
+          main_floor <= request_data[8:0];
+        end
+        if (global_select[ADDRESS_CURSOR_TARGET[3:0]]) begin
+          cursor_target <= request_data;
+        end
+        if (global_select[ADDRESS_CONVERGE_THRESHOLD[3:0]]) begin
+          converge_threshold <= request_data;
+        end
+        if (global_select[ADDRESS_CONVERGE_CONFIG[3:0]]) begin
+          converge_config <= request_data[7:0];
+        end
+        if (global_select[ADDRESS_STEP[3:0]]) begin
+          tap_step <= request_data[3:0];
+          replica_step <= request_data[11:8];
+        end
+        if (global_select[ADDRESS_MEMORY_COMMAND[3:0]] && !memory_busy) begin
+          memory_operation <= request_data[15:14];
+          memory_lane <= request_data[13:11];
+          memory_sram <= 4'd1 << request_data[13:12];
+          memory_index <= request_data[7:0];
+          memory_state <= MEMORY_ARM;
+        end
+        if (staging_select) begin
+          staging[16*block_offset +: 16] <= request_data;
+        end
+        for (int l = 0; l < 8; l++) begin
+          if (lane_select[l] && offset_select[8] && !control_lane_enable[l]) begin
+            lane_cursor_ui[l] <= cursor_ui_written;
+          end
         end
       end
 
       // the unit's region is asked for in the cycle before the command reaches it
       if (memory_state == MEMORY_ARM) begin
         memory_state <= MEMORY_ISSUE;
+        replica_command_valid <= memory_replica ? memory_sram : 4'd0;
+        histogram_command_valid <= memory_replica ? 8'd0 : 8'd1 << memory_lane;
       end
       if (memory_state == MEMORY_ISSUE) begin
-        if (memory_replica && replica_command_done[memory_lane[2:1]]) begin
+        if (memory_replica && (replica_command_done & memory_sram) != 4'd0) begin
           memory_state <= MEMORY_IDLE;
+          replica_command_valid <= 4'd0;
           if (memory_operation == OPERATION_REPLICA_READ) begin
-            staging <= replica_capture[256*memory_lane[2:1] +: 256];
+            staging <= replica_read_data;
           end
         end
         if (!memory_replica && histogram_command_done[memory_lane]) begin
           memory_state <= MEMORY_IDLE;
+          histogram_command_valid <= 8'd0;
           histogram_value <= histogram_command_data[32*memory_lane +: 32];
         end
       end
@@ -303,22 +371,20 @@ module register_file (
     end
   end
 
-  always_comb begin
-    replica_command_valid = 4'd0;
-    histogram_command_valid = 8'd0;
-    if (memory_state == MEMORY_ISSUE) begin
-      if (memory_replica) begin
-        replica_command_valid[memory_lane[2:1]] = 1'b1;
-      end else begin
-        histogram_command_valid[memory_lane] = 1'b1;
-      end
-    end
-  end
-
   assign replica_command_write = memory_operation == OPERATION_REPLICA_WRITE;
   assign replica_command_address = {memory_lane[0], memory_index[4:0]};
   assign histogram_command_clear = memory_operation[0];
   assign histogram_command_bin = memory_index;
+
+  // the command's SRAM is kept one-hot so that its capture register is selected in one level
+  always_comb begin
+    replica_read_data = 256'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (memory_sram[k]) begin
+        replica_read_data = replica_read_data | replica_capture[256*k +: 256];
+      end
+    end
+  end
 
   // evaluations are counted at the next edge that the registers' gate passes
   always_ff @(posedge clk) begin
@@ -343,40 +409,51 @@ module register_file (
     end
   end
 
-  // read data
+  // read data, an and-or of the one-hot selects
   always_comb begin
-    read_value = 16'd0;
-    case (access_address)
-      ADDRESS_ID: read_value = ID;
-      ADDRESS_CONTROL: read_value = {7'd0, control_run, control_lane_enable};
-      ADDRESS_STATUS: read_value = {6'd0, evaluating, memory_busy, lane_converged};
-      ADDRESS_FULL_SCALE: read_value = {4'd0, full_scale};
-      ADDRESS_MAIN_FLOOR: read_value = {7'd0, main_floor};
-      ADDRESS_CURSOR_TARGET: read_value = cursor_target;
-      ADDRESS_CONVERGE_THRESHOLD: read_value = converge_threshold;
-      ADDRESS_CONVERGE_CONFIG: read_value = {8'd0, converge_config};
-      ADDRESS_STEP: read_value = {4'd0, replica_step, 4'd0, tap_step};
-      ADDRESS_MEMORY_COMMAND: read_value = {memory_operation, memory_lane, 3'd0, memory_index};
-      ADDRESS_HISTOGRAM_LOW: read_value = histogram_value[15:0];
-      ADDRESS_HISTOGRAM_HIGH: read_value = histogram_value[31:16];
-      ADDRESS_SWEEP_COUNT: read_value = sweep_count;
-      default: ;
-    endcase
-    if (staging_block) begin
-      read_value = staging[16*access_address[3:0] +: 16];
+    logic [15:0] global_value [13];
+    logic [15:0] lane_value [8][16];
+    global_value[ADDRESS_ID[3:0]] = ID;
+    global_value[ADDRESS_CONTROL[3:0]] = {7'd0, control_run, control_lane_enable};
+    global_value[ADDRESS_STATUS[3:0]] = {6'd0, evaluating, memory_busy, lane_converged};
+    global_value[ADDRESS_FULL_SCALE[3:0]] = {4'd0, full_scale};
+    global_value[ADDRESS_MAIN_FLOOR[3:0]] = {7'd0, main_floor};
+    global_value[ADDRESS_CURSOR_TARGET[3:0]] = cursor_target;
+    global_value[ADDRESS_CONVERGE_THRESHOLD[3:0]] = converge_threshold;
+    global_value[ADDRESS_CONVERGE_CONFIG[3:0]] = {8'd0, converge_config};
+    global_value[ADDRESS_STEP[3:0]] = {4'd0, replica_step, 4'd0, tap_step};
+    global_value[ADDRESS_MEMORY_COMMAND[3:0]] = {memory_operation, memory_lane, 3'd0, memory_index};
+    global_value[ADDRESS_HISTOGRAM_LOW[3:0]] = histogram_value[15:0];
+    global_value[ADDRESS_HISTOGRAM_HIGH[3:0]] = histogram_value[31:16];
+    global_value[ADDRESS_SWEEP_COUNT[3:0]] = sweep_count;
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < 8; i++) begin
+        lane_value[l][i] = {6'd0, taps[80*l + 10*i +: 10]};
+      end
+      lane_value[l][8] = {9'd0, lane_cursor_ui[l]};
+      lane_value[l][9] = {14'd0, lane_phase[2*l +: 2]};
+      lane_value[l][10] = eye_height[16*l +: 16];
+      lane_value[l][11] = {13'd0, eye_width[3*l +: 3]};
+      lane_value[l][12] = applied_at_start[16*l +: 16];
+      lane_value[l][13] = applied[16*l +: 16];
+      lane_value[l][14] = evaluations[l];
+      lane_value[l][15] = {11'd0, lane_converged[l], converge_count[4*l +: 4]};
     end
-    if (lane_block) begin
-      case (block_offset)
-        4'h8: read_value = {9'd0, lane_cursor_ui[block_lane]};
-        4'h9: read_value = {14'd0, lane_phase[2*block_lane +: 2]};
-        4'ha: read_value = eye_height[16*block_lane +: 16];
-        4'hb: read_value = {13'd0, eye_width[3*block_lane +: 3]};
-        4'hc: read_value = applied_at_start[16*block_lane +: 16];
-        4'hd: read_value = applied[16*block_lane +: 16];
-        4'he: read_value = evaluations[block_lane];
-        4'hf: read_value = {11'd0, lane_converged[block_lane], converge_count[4*block_lane +: 4]};
-        default: read_value = {6'd0, taps[80*block_lane + 10*block_offset[2:0] +: 10]};
-      endcase
+    read_value = 16'd0;
+    for (int g = 0; g < 13; g++) begin
+      if (global_select[g]) begin
+        read_value = read_value | global_value[g];
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      if (staging_select && offset_select[j]) begin
+        read_value = read_value | staging[16*j +: 16];
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (lane_select[l] && offset_select[j]) begin
+          read_value = read_value | lane_value[l][j];
+        end
+      end
     end
   end
 
@@ -389,13 +466,13 @@ module register_file (
     lane_request = 8'd0;
     replica_request = 4'd0;
     if (memory_busy && memory_replica) begin
-      replica_request[memory_lane[2:1]] = 1'b1;
+      replica_request = memory_sram;
     end
     if (memory_busy && !memory_replica) begin
       lane_request[memory_lane] = 1'b1;
     end
-    if ((access_pending || access_go) && access_write && lane_block && !block_offset[3]) begin
-      lane_request[block_lane] = 1'b1;
+    if ((access_pending || access_go) && request_write && !block_offset[3]) begin
+      lane_request = lane_request | lane_select;
     end
   end
 

@@ -14,7 +14,7 @@ module replica_update (
   output logic [7:0]   refine_ready,
   output logic [7:0]   refine_hold,
   output logic [7:0]   refine_park,
-  input  logic [55:0]  cursor_ui,
+  input  logic [6:0]   refine_cursor,
   input  logic [3:0]   replica_step,
   input  logic         select_valid,
   input  logic [2:0]   select_lane,
@@ -30,6 +30,9 @@ module replica_update (
   output logic [7:0]   entry_phase,
   output logic [15:0]  entry_down,
   output logic [15:0]  entry_step,
+  output logic [3:0]   entry_next_valid,
+  output logic [3:0]   entry_next_lane,
+  output logic [19:0]  entry_next_word,
   input  logic [3:0]   entry_applied,
   output logic [127:0] applied,
   output logic [127:0] applied_at_start,
@@ -59,7 +62,7 @@ module replica_update (
   logic [2:0]  stage_lane [1:STAGES];
   logic [1:0]  stage_phase [1:STAGES];
   logic [4:0]  stage_word [1:STAGES];
-  logic        stage_error_sign [1:STAGES-1];
+  logic        stage_error_sign [1:STAGES];
   logic        stage_hold [1:STAGES];
   logic        stage_parked [1:STAGES];
   logic [3:0]  stage_step [1:STAGES];
@@ -69,11 +72,12 @@ module replica_update (
   logic [7:0]  stage3_position;
   logic [12:0] stage4_state;
   logic [3:0]  stage4_position;
+  logic [3:0]  stage5_sign;
   logic [3:0]  stage5_down;
   logic [12:0] jump_first;
   logic [12:0] jump_second;
   logic [12:0] jump_third;
-  logic [3:0]  symbol_down;
+  logic [3:0]  symbol_sign;
   logic [12:0] symbol;
 
   // parking
@@ -99,24 +103,36 @@ module replica_update (
   logic [1:0]  kept_phase [HOLD_DEPTH];
   logic [3:0]  kept_down [HOLD_DEPTH];
   logic [3:0]  kept_step [HOLD_DEPTH];
-  logic [4:0]  hold_count;
-  logic [4:0]  kept_count;
   logic [7:0]  hold_has_lane;
   logic [3:0]  hold_releasable;
-  logic        release_entry;
-  logic [3:0]  release_index;
-  logic [2:0]  release_lane;
+  logic [3:0]  release_room;
+  logic        release_eligible [HOLD_DEPTH];
+  logic        release_first [HOLD_DEPTH];
+  logic        release_shift [HOLD_DEPTH];
+  (* keep *) logic [HOLD_DEPTH/4-1:0] release_group;
+  logic        release_lane;
+  logic [4:0]  release_word;
+  logic [1:0]  release_phase;
+  logic [3:0]  release_down;
+  logic [3:0]  release_step;
   logic [3:0]  release_to;
   logic        hold_insert;
+  logic        insert_here [HOLD_DEPTH];
 
   // reservations
   logic [7:0]  pipe_holds_lane;
-  logic [4:0]  pipe_hold_count;
-  logic [3:0]  pipe_queue_count [4];
   logic [4:0]  hold_reserved;
-  logic [4:0]  queue_reserved [4];
-  logic [3:0]  queue_free;
+  logic [3:0]  queue_reserved [4];
   logic [3:0]  stage_enqueue;
+  logic [3:0]  stage_enqueue_next;
+  logic [7:0]  hold_route;
+  logic [7:0]  hold_route_next;
+  logic        hold_room;
+  logic        hold_room_next;
+  logic [3:0]  queue_room;
+  logic [3:0]  queue_room_next;
+  logic        pop_to_hold;
+  logic [3:0]  pop_to_queue;
   logic [3:0]  enqueue;
   logic [15:0] enqueue_entry [4];
 
@@ -175,7 +191,7 @@ module replica_update (
     stage_hold[1] <= refine_to_hold;
     stage_parked[1] <= refine_parked && !park_end[refine_lane];
     stage_step[1] <= replica_step;
-    stage1_sum <= add_mod8191(refine_position, {6'd0, cursor_ui[7*refine_lane +: 7]});
+    stage1_sum <= add_mod8191(refine_position, {6'd0, refine_cursor});
   end
 
   // stages 2 to 5 carry the entry along
@@ -200,7 +216,7 @@ module replica_update (
       stage_parked[s] <= stage_parked[s-1] && !park_end[stage_lane[s-1]];
       stage_step[s] <= stage_step[s-1];
     end
-    for (int s = 2; s < STAGES; s++) begin
+    for (int s = 2; s <= STAGES; s++) begin
       stage_error_sign[s] <= stage_error_sign[s-1];
     end
   end
@@ -250,51 +266,39 @@ module replica_update (
     .advanced (jump_third)
   );
 
-  // UI 4w+i takes b[j + 6 - 2i], and a sample steps down when the error sign and the symbol sign differ
+  // UI 4w+i takes b[j + 6 - 2i], and a sample steps down when the error sign
+  // and the symbol sign differ. The error sign is applied after the register,
+  // since the last jump fills its stage.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      symbol_down[i] = !(stage_error_sign[4] ^ jump_third[6 - 2*i]);
+      symbol_sign[i] = jump_third[6 - 2*i];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage5_down <= symbol_down;
+    stage5_sign <= symbol_sign;
   end
 
-  // reservations for entries on their way
+  assign stage5_down = ~(stage5_sign ^ {4{stage_error_sign[STAGES]}});
+
+  // lanes with entries on their way to the hold queue
   always_comb begin
     pipe_holds_lane = 8'd0;
-    pipe_hold_count = 5'd0;
-    for (int k = 0; k < 4; k++) begin
-      pipe_queue_count[k] = 4'd0;
-    end
-    if (refine_valid) begin
-      if (refine_to_hold) begin
-        pipe_holds_lane[refine_lane] = 1'b1;
-        pipe_hold_count = pipe_hold_count + 5'd1;
-      end else begin
-        pipe_queue_count[refine_lane[2:1]] = pipe_queue_count[refine_lane[2:1]] + 4'd1;
-      end
+    if (refine_valid && refine_to_hold) begin
+      pipe_holds_lane[refine_lane] = 1'b1;
     end
     for (int s = 1; s <= STAGES; s++) begin
-      if (stage_valid[s]) begin
-        if (stage_hold[s]) begin
-          pipe_holds_lane[stage_lane[s]] = 1'b1;
-          pipe_hold_count = pipe_hold_count + 5'd1;
-        end else begin
-          pipe_queue_count[stage_lane[s][2:1]] = pipe_queue_count[stage_lane[s][2:1]] + 4'd1;
-        end
+      if (stage_valid[s] && stage_hold[s]) begin
+        pipe_holds_lane[stage_lane[s]] = 1'b1;
       end
     end
   end
 
   always_comb begin
-    hold_count = 5'd0;
     hold_has_lane = 8'd0;
     hold_releasable = 4'd0;
     for (int i = 0; i < HOLD_DEPTH; i++) begin
       if (hold_valid[i]) begin
-        hold_count = hold_count + 5'd1;
         hold_has_lane[hold_lane[i]] = 1'b1;
         if (!hold_parked[i]) begin
           hold_releasable[hold_lane[i][2:1]] = 1'b1;
@@ -303,40 +307,129 @@ module replica_update (
     end
   end
 
-  assign hold_reserved = hold_count + pipe_hold_count;
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      queue_reserved[k] = 5'(queue_count[k]) + 5'(pipe_queue_count[k]);
       stage_enqueue[k] = stage_valid[STAGES] && !stage_hold[STAGES] && stage_lane[STAGES][2:1] == 2'(k);
-      queue_free[k] = queue_reserved[k] < 5'(QUEUE_DEPTH) && !stage_enqueue[k];
+      stage_enqueue_next[k] = stage_valid[STAGES-1] && !stage_hold[STAGES-1] && stage_lane[STAGES-1][2:1] == 2'(k);
     end
   end
-
-  // release the oldest entry that is no longer parked and whose queue has room
-  always_comb begin
-    release_entry = 1'b0;
-    release_index = 4'd0;
-    for (int i = HOLD_DEPTH - 1; i >= 0; i--) begin
-      if (hold_valid[i] && !hold_parked[i] && queue_free[hold_lane[i][2:1]]) begin
-        release_entry = 1'b1;
-        release_index = 4'(i);
-      end
-    end
-  end
-
-  assign release_lane = hold_lane[release_index];
-  assign release_to = release_entry ? 4'd1 << release_lane[2:1] : 4'd0;
 
   // A lane's refinements keep their order, so a lane with entries in the hold
   // queue or on their way to it sends its new ones there too.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      refine_hold[l] = park_now[l] || hold_has_lane[l] || pipe_holds_lane[l];
-      if (refine_hold[l]) begin
-        refine_ready[l] = hold_reserved < 5'(HOLD_DEPTH);
-      end else begin
-        refine_ready[l] = queue_reserved[l/2] + 5'(release_to[l/2]) < 5'(QUEUE_DEPTH);
+      refine_hold[l] = hold_route[l] || park_now[l];
+      refine_ready[l] = refine_hold[l] ? hold_room : queue_room[l/2];
+    end
+  end
+
+  // Reserved entries count those queued and those on their way, from the pop
+  // to the write. Room and routing are registered from the counts of the
+  // cycle before and include that cycle's pop and release. A release in the
+  // hold queue and a write from an SRAM queue are seen one cycle late, and
+  // each SRAM queue keeps two entries spare for a pop and a release in the
+  // same cycle.
+  assign pop_to_hold = pop && refine_hold[pop_lane];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_reserved <= 5'd0;
+      for (int k = 0; k < 4; k++) begin
+        queue_reserved[k] <= 4'd0;
+      end
+    end else begin
+      hold_reserved <= hold_reserved + 5'(pop_to_hold) - 5'(release_to != 4'd0);
+      for (int k = 0; k < 4; k++) begin
+        queue_reserved[k] <= queue_reserved[k] + 4'(pop_to_queue[k]) + 4'(release_to[k]) - 4'(entry_applied[k]);
+      end
+    end
+  end
+
+  // the reserved counts cover every queued entry and never pass the depths
+  for (genvar k = 0; k < 4; k++) begin : reserved_check
+    assert property (@(posedge clk) reset || (queue_count[k] <= queue_reserved[k] && queue_reserved[k] <= 4'(QUEUE_DEPTH)));
+  end
+
+  assert property (@(posedge clk) reset || hold_reserved <= 5'(HOLD_DEPTH));
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pop_to_queue[k] = pop && !refine_hold[pop_lane] && pop_lane[2:1] == 2'(k);
+      case ({pop_to_queue[k], release_to[k]})
+        2'b00: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 2);
+        2'b11: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 4);
+        default: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 3);
+      endcase
+    end
+    hold_room_next = pop_to_hold ? hold_reserved < 5'(HOLD_DEPTH - 1) : hold_reserved < 5'(HOLD_DEPTH);
+    for (int l = 0; l < 8; l++) begin
+      hold_route_next[l] = hold_has_lane[l] || pipe_holds_lane[l] || (pop_to_hold && pop_lane == 3'(l));
+    end
+  end
+
+  // a release takes the queue's write port only when the pipeline does not
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_route <= 8'd0;
+      hold_room <= 1'b1;
+      queue_room <= 4'hf;
+      release_room <= 4'hf;
+    end else begin
+      hold_route <= hold_route_next;
+      hold_room <= hold_room_next;
+      queue_room <= queue_room_next;
+      release_room <= queue_room_next & ~stage_enqueue_next;
+    end
+  end
+
+  // release the oldest entry that is no longer parked and whose queue has room
+  always_comb begin
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      release_eligible[i] = hold_valid[i] && !hold_parked[i] && release_room[hold_lane[i][2:1]];
+    end
+  end
+
+  // The eligible entries are combined in groups of four, which are kept so
+  // that synthesis builds a two-level prefix rather than a chain of sixteen.
+  always_comb begin
+    for (int g = 0; g < HOLD_DEPTH / 4; g++) begin
+      release_group[g] = release_eligible[4*g] || release_eligible[4*g+1] || release_eligible[4*g+2] || release_eligible[4*g+3];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      release_shift[i] = 1'b0;
+      for (int g = 0; g < i / 4; g++) begin
+        release_shift[i] = release_shift[i] || release_group[g];
+      end
+      for (int j = 4 * (i / 4); j <= i; j++) begin
+        release_shift[i] = release_shift[i] || release_eligible[j];
+      end
+    end
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      release_first[i] = release_eligible[i];
+      if (i > 0) begin
+        release_first[i] = release_eligible[i] && !release_shift[i-1];
+      end
+    end
+  end
+
+  always_comb begin
+    release_to = 4'd0;
+    release_lane = 1'b0;
+    release_word = 5'd0;
+    release_phase = 2'd0;
+    release_down = 4'd0;
+    release_step = 4'd0;
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      if (release_first[i]) begin
+        release_to = release_to | 4'd1 << hold_lane[i][2:1];
+        release_lane = release_lane | hold_lane[i][0];
+        release_word = release_word | hold_word[i];
+        release_phase = release_phase | hold_phase[i];
+        release_down = release_down | hold_down[i];
+        release_step = release_step | hold_step[i];
       end
     end
   end
@@ -346,7 +439,7 @@ module replica_update (
 
   always_comb begin
     for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (release_entry && 4'(i) >= release_index) begin
+      if (release_shift[i]) begin
         if (i < HOLD_DEPTH - 1) begin
           kept_valid[i] = hold_valid[i+1];
           kept_parked[i] = hold_parked[i+1];
@@ -376,13 +469,21 @@ module replica_update (
     end
   end
 
-  assign kept_count = hold_count - 5'(release_entry);
+  // valid entries are contiguous from the head, so the tail is the first free slot
+  always_comb begin
+    for (int i = 0; i < HOLD_DEPTH; i++) begin
+      insert_here[i] = hold_insert && !kept_valid[i];
+      if (i > 0) begin
+        insert_here[i] = hold_insert && !kept_valid[i] && kept_valid[i-1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD_DEPTH; i++) begin
       if (reset) begin
         hold_valid[i] <= 1'b0;
-      end else if (hold_insert && kept_count == 5'(i)) begin
+      end else if (insert_here[i]) begin
         hold_valid[i] <= 1'b1;
       end else begin
         hold_valid[i] <= kept_valid[i];
@@ -392,7 +493,7 @@ module replica_update (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (hold_insert && kept_count == 5'(i)) begin
+      if (insert_here[i]) begin
         hold_parked[i] <= stage_parked[STAGES] && !park_end[stage_lane[STAGES]];
         hold_lane[i] <= stage_lane[STAGES];
         hold_word[i] <= stage_word[STAGES];
@@ -417,7 +518,7 @@ module replica_update (
       if (stage_enqueue[k]) begin
         enqueue_entry[k] = pack_entry(stage_lane[STAGES][0], stage_word[STAGES], stage_phase[STAGES], stage5_down, stage_step[STAGES]);
       end else begin
-        enqueue_entry[k] = pack_entry(release_lane[0], hold_word[release_index], hold_phase[release_index], hold_down[release_index], hold_step[release_index]);
+        enqueue_entry[k] = pack_entry(release_lane, release_word, release_phase, release_down, release_step);
       end
     end
   end
@@ -445,6 +546,7 @@ module replica_update (
     logic [15:0] count [2];
     logic [15:0] snapshot [2];
     logic [15:0] head;
+    logic [5:0]  second;
     logic [2:0]  offset [QUEUE_DEPTH];
 
     // refinement queue
@@ -462,13 +564,16 @@ module replica_update (
       end
     end
 
+    // The free slot at the tail is written in every cycle, so the enqueue
+    // decision reaches only the pointer.
     always_ff @(posedge replica_clk[k]) begin
-      if (enqueue[k]) begin
+      if (queue_count[k] != 4'(QUEUE_DEPTH)) begin
         entries[write_pointer[2:0]] <= enqueue_entry[k];
       end
     end
 
     assign head = entries[read_pointer[2:0]];
+    assign second = entries[read_pointer[2:0] + 3'd1][15:10];
     assign queue_count[k] = write_pointer - read_pointer;
     assign entry_valid[k] = write_pointer != read_pointer;
     assign entry_lane[k] = head[15];
@@ -476,6 +581,9 @@ module replica_update (
     assign entry_phase[2*k +: 2] = head[9:8];
     assign entry_down[4*k +: 4] = head[7:4];
     assign entry_step[4*k +: 4] = head[3:0];
+    assign entry_next_valid[k] = queue_count[k] >= 4'd2;
+    assign entry_next_lane[k] = second[5];
+    assign entry_next_word[5*k +: 5] = second[4:0];
 
     always_comb begin
       queue_lane_busy[k] = 2'd0;

@@ -3,12 +3,14 @@ module report_dispatch (
   input  logic        reset,
   input  logic        head_valid,
   input  logic [26:0] head_data,
+  input  logic [7:0]  head_lane,
   output logic        pop,
   output logic [2:0]  pop_lane,
   input  logic [7:0]  histogram_busy,
   input  logic [7:0]  refine_ready,
   input  logic [7:0]  refine_hold,
   input  logic [7:0]  refine_park,
+  input  logic [55:0] cursor_ui,
   output logic [7:0]  histogram_valid,
   output logic [7:0]  histogram_bin,
   output logic        refine_valid,
@@ -16,13 +18,14 @@ module report_dispatch (
   output logic [1:0]  refine_phase,
   output logic [12:0] refine_position,
   output logic        refine_error_sign,
+  output logic [6:0]  refine_cursor,
   output logic        refine_to_hold,
   output logic        refine_parked,
   output logic [7:0]  lane_request
 );
 
   assign pop_lane = head_data[2:0];
-  assign pop = head_valid && !histogram_busy[pop_lane] && refine_ready[pop_lane];
+  assign pop = head_valid && (head_lane & ~histogram_busy & refine_ready) != 8'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -34,17 +37,18 @@ module report_dispatch (
     end
   end
 
-  // the bin is the signed error plus 128
+  // The fields follow the head in every cycle and are used only in the cycle
+  // after a pop, which keeps the pop off their enables. The bin is the signed
+  // error plus 128.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      histogram_bin <= {~head_data[25], head_data[24:18]};
-      refine_lane <= head_data[2:0];
-      refine_phase <= head_data[4:3];
-      refine_position <= head_data[17:5];
-      refine_error_sign <= head_data[26];
-      refine_to_hold <= refine_hold[pop_lane];
-      refine_parked <= refine_park[pop_lane];
-    end
+    histogram_bin <= {~head_data[25], head_data[24:18]};
+    refine_lane <= head_data[2:0];
+    refine_phase <= head_data[4:3];
+    refine_position <= head_data[17:5];
+    refine_error_sign <= head_data[26];
+    refine_cursor <= cursor_ui[7*pop_lane +: 7];
+    refine_to_hold <= refine_hold[pop_lane];
+    refine_parked <= refine_park[pop_lane];
   end
 
   // the lane's histogram reads in the cycle after the pop and writes in the next

@@ -8,6 +8,7 @@ module report_receiver (
   input  logic        reset,
   output logic        head_valid,
   output logic [26:0] head_data,
+  output logic [7:0]  head_lane,
   input  logic        pop
 );
 
@@ -203,6 +204,7 @@ module report_receiver (
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_data <= entries[read_pointer[3:0]];
+      head_lane <= 8'd1 << entries[read_pointer[3:0]][2:0];
     end
   end
 

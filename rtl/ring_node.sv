@@ -24,6 +24,7 @@ module ring_node (
     STATUS_NONE,
     STATUS_LAUNCHED,
     STATUS_ACCEPTED,
+    STATUS_DELIVERED,
     STATUS_BUSY,
     STATUS_IN_RESET
   } status_t;
@@ -178,7 +179,8 @@ module ring_node (
 
   // The outcome of an answer travels with its flits: a launched access turns
   // accepted when the acknowledge arrives, and a read only while its data flit
-  // is still inside. Seeing either side blocked meanwhile turns it in reset.
+  // is still inside. Seeing either side blocked meanwhile turns it in reset,
+  // except a read whose data has been handed over, which stays accepted.
   always_comb begin
     read_data_waiting = 1'b0;
     for (int s = 1; s < LAST; s++) begin
@@ -192,7 +194,10 @@ module ring_node (
 
   function automatic status_t progress(input status_t status, input logic acknowledged, input logic blocked);
     progress = status;
-    if (status == STATUS_LAUNCHED && acknowledged) begin
+    if (status == STATUS_LAUNCHED && acknowledged && launch_read) begin
+      progress = STATUS_DELIVERED;
+    end
+    if (status == STATUS_LAUNCHED && acknowledged && !launch_read) begin
       progress = STATUS_ACCEPTED;
     end
     if ((status == STATUS_LAUNCHED || status == STATUS_ACCEPTED) && blocked) begin
@@ -266,6 +271,7 @@ module ring_node (
     end
     case (stage_answer_status[LAST-1])
       STATUS_ACCEPTED: output_data[2:0] = ring_blocked ? 3'b100 : 3'b001;
+      STATUS_DELIVERED: output_data[2:0] = 3'b001;
       STATUS_BUSY: output_data[2:0] = 3'b010;
       STATUS_LAUNCHED, STATUS_IN_RESET: output_data[2:0] = 3'b100;
       default: ;

@@ -160,14 +160,14 @@ module sequencer (
   assign evaluating = |pending;
 
   // regional clock gate enables
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      lane_open_next[l] = lane_request[l] || (update_active && update_target == 3'(l)) || (last_read && last_read_lane == 3'(l));
+  generate
+    for (genvar l = 0; l < 8; l++) begin : lane_gate
+      assign lane_open_next[l] = lane_request[l] || (update_active && update_target == 3'(l)) || (last_read && last_read_lane == 3'(l));
     end
-    for (int k = 0; k < 4; k++) begin
-      replica_open_next[k] = replica_request[k] || reading[2*k] || reading[2*k+1] || read_tail[k] || (launch && select_lane[2:1] == 2'(k));
+    for (genvar k = 0; k < 4; k++) begin : replica_gate
+      assign replica_open_next[k] = replica_request[k] || reading[2*k] || reading[2*k+1] || read_tail[k] || (launch && select_lane[2:1] == 2'(k));
     end
-  end
+  endgenerate
 
   // one enable register per gate, kept apart for placement at each gate
   (* keep *)

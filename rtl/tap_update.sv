@@ -47,9 +47,10 @@ module tap_update (
   logic signed [9:0]  down_tap [8];
   logic signed [9:0]  up_tap [8];
   logic signed [9:0]  hold_tap [8];
-  logic [9:0]         down_magnitude [8];
-  logic [9:0]         up_magnitude [8];
   logic [9:0]         hold_magnitude [8];
+  logic [13:0]        down_cost [8];
+  logic [13:0]        up_cost [8];
+  logic [13:0]        hold_cost [8];
   logic signed [9:0]  limited_tap [8];
   logic [9:0]         limited_magnitude [8];
   logic [11:0]        full_limit;
@@ -72,15 +73,38 @@ module tap_update (
   logic [2:0]         step_lane;
   logic               step_under;
   logic signed [9:0]  stepped_tap [8];
-  logic [9:0]         stepped_magnitude [8];
+  logic [13:0]        stepped_cost [8];
 
-  logic [12:0]        stepped_sum;
-  logic [13:0]        stepped_total;
+  logic [13:0]        full_term;
+  logic [13:0]        headroom_term;
+  logic [13:0]        cost [7];
+  logic               total_fits;
+  logic               rest_fits;
+  logic               steps_kept;
   logic signed [9:0]  main_stepped;
   logic signed [9:0]  main_room;
   logic signed [9:0]  main_old_cap;
   logic signed [9:0]  main_limited_cap;
+  logic signed [9:0]  main_fallback;
+  logic signed [9:0]  fallback_tap [8];
   logic signed [9:0]  clamped_tap [8];
+  logic [13:0]        limit_left [3];
+
+  // The keep attribute holds the compressor and prefix nets. Without it
+  // synthesis folds the adders into ripple chains of about twice the delay.
+  (* keep *) logic [27:0] tree_low;
+  (* keep *) logic [27:0] tree_high;
+  (* keep *) logic [27:0] tree_total;
+  (* keep *) logic [27:0] tree_middle;
+  (* keep *) logic [27:0] tree_full;
+  (* keep *) logic [27:0] tree_rest;
+  (* keep *) logic [27:0] tree_total_side;
+  (* keep *) logic [27:0] tree_full_join;
+  (* keep *) logic [27:0] tree_rest_join;
+  (* keep *) logic [27:0] tree_total_join;
+  (* keep *) logic [27:0] limit_rows [3];
+  (* keep *) logic [13:0] generate_bits [3][5];
+  (* keep *) logic [13:0] propagate_bits [3][4];
 
   logic [3:0]         count [8];
   logic [3:0]         needed;
@@ -139,8 +163,9 @@ module tap_update (
       down_tap[i] <= lowered_tap[i];
       up_tap[i] <= raised_tap[i];
       hold_tap[i] <= held_tap[i];
-      down_magnitude[i] <= lowered_tap[i] < 0 ? 10'(-lowered_tap[i]) : 10'(lowered_tap[i]);
-      up_magnitude[i] <= raised_tap[i] < 0 ? 10'(-raised_tap[i]) : 10'(raised_tap[i]);
+      down_cost[i] <= lowered_tap[i] < 0 ? 14'(lowered_tap[i]) : -14'(lowered_tap[i]);
+      up_cost[i] <= raised_tap[i] < 0 ? 14'(raised_tap[i]) : -14'(raised_tap[i]);
+      hold_cost[i] <= held_tap[i] < 0 ? 14'(held_tap[i]) : -14'(held_tap[i]);
       hold_magnitude[i] <= held_tap[i] < 0 ? 10'(-held_tap[i]) : 10'(held_tap[i]);
       limited_magnitude[i] <= limited_magnitude_next[i];
       limited_tap[i] <= old_tap[i] < 0 ? -signed'(limited_magnitude_next[i]) : signed'(limited_magnitude_next[i]);
@@ -199,44 +224,87 @@ module tap_update (
       for (int i = 0; i < 8; i++) begin
         if (positive[i]) begin
           stepped_tap[i] <= down_tap[i];
-          stepped_magnitude[i] <= down_magnitude[i];
+          stepped_cost[i] <= down_cost[i];
         end else if (negative[i]) begin
           stepped_tap[i] <= up_tap[i];
-          stepped_magnitude[i] <= up_magnitude[i];
+          stepped_cost[i] <= up_cost[i];
         end else begin
           stepped_tap[i] <= hold_tap[i];
-          stepped_magnitude[i] <= hold_magnitude[i];
+          stepped_cost[i] <= hold_cost[i];
         end
       end
     end
   end
 
   // full-scale clamp
+  // The stepped magnitudes arrive negated, so each limit less the sum of
+  // magnitudes is one carry-save tree and one adder, whose sign decides.
+  function automatic logic [27:0] compress(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [12:0] majority;
+    majority = (a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]);
+    compress = {majority, 1'b0, a ^ b ^ c};
+  endfunction
+
+  assign full_term = {2'd0, full_limit};
+  assign headroom_term = {2'd0, headroom};
+
   always_comb begin
-    stepped_sum = 13'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (i != MAIN) begin
-        stepped_sum = stepped_sum + {3'd0, stepped_magnitude[i]};
-      end
+    for (int i = 0; i < 7; i++) begin
+      cost[i] = stepped_cost[i < MAIN ? i : i + 1];
     end
   end
 
+  assign tree_low = compress(cost[0], cost[1], cost[2]);
+  assign tree_high = compress(cost[3], cost[4], cost[5]);
+  assign tree_total = compress(cost[6], full_term, stepped_cost[MAIN]);
+  assign tree_middle = compress(tree_low[27:14], tree_low[13:0], tree_high[13:0]);
+  assign tree_full = compress(tree_high[27:14], cost[6], full_term);
+  assign tree_rest = compress(tree_high[27:14], cost[6], headroom_term);
+  assign tree_total_side = compress(tree_high[27:14], tree_total[27:14], tree_total[13:0]);
+  assign tree_full_join = compress(tree_middle[27:14], tree_middle[13:0], tree_full[13:0]);
+  assign tree_rest_join = compress(tree_middle[27:14], tree_middle[13:0], tree_rest[13:0]);
+  assign tree_total_join = compress(tree_middle[27:14], tree_middle[13:0], tree_total_side[13:0]);
+  assign limit_rows[0] = compress(tree_full_join[27:14], tree_full_join[13:0], tree_full[27:14]);
+  assign limit_rows[1] = compress(tree_rest_join[27:14], tree_rest_join[13:0], tree_rest[27:14]);
+  assign limit_rows[2] = compress(tree_total_join[27:14], tree_total_join[13:0], tree_total_side[27:14]);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      generate_bits[k][0] = limit_rows[k][27:14] & limit_rows[k][13:0];
+      propagate_bits[k][0] = limit_rows[k][27:14] ^ limit_rows[k][13:0];
+      for (int level = 0; level < 4; level++) begin
+        for (int i = 0; i < 14; i++) begin
+          if (i >= (1 << level)) begin
+            generate_bits[k][level+1][i] = generate_bits[k][level][i] | (propagate_bits[k][level][i] & generate_bits[k][level][i-(1<<level)]);
+          end else begin
+            generate_bits[k][level+1][i] = generate_bits[k][level][i];
+          end
+          if (level < 3) begin
+            propagate_bits[k][level+1][i] = i >= (2 << level) ? propagate_bits[k][level][i] & propagate_bits[k][level][i-(1<<level)] : 1'b0;
+          end
+        end
+      end
+      limit_left[k] = propagate_bits[k][0] ^ {generate_bits[k][4][12:0], 1'b0};
+    end
+  end
+
+  assign main_room = 10'(limit_left[0]);
+  assign rest_fits = !limit_left[1][13];
+  assign total_fits = !limit_left[2][13];
+  assign steps_kept = total_fits || rest_fits;
+
   assign main_stepped = stepped_tap[MAIN];
-  assign stepped_total = {1'b0, stepped_sum} + {4'd0, stepped_magnitude[MAIN]};
-  assign main_room = 10'(signed'({2'd0, full_limit}) - signed'({1'b0, stepped_sum}));
   assign main_old_cap = 14'(main_stepped) < old_cap ? main_stepped : 10'(old_cap);
   assign main_limited_cap = 14'(main_stepped) < limited_cap ? main_stepped : 10'(limited_cap);
+  assign main_fallback = old_fits ? main_old_cap : main_limited_cap;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (stepped_total <= {2'd0, full_limit}) begin
-        clamped_tap[i] = stepped_tap[i];
-      end else if (stepped_sum <= {1'b0, headroom}) begin
-        clamped_tap[i] = i == MAIN ? main_room : stepped_tap[i];
-      end else if (old_fits) begin
-        clamped_tap[i] = i == MAIN ? main_old_cap : old_tap[i];
+      fallback_tap[i] = old_fits ? old_tap[i] : limited_tap[i];
+      if (i == MAIN) begin
+        clamped_tap[i] = total_fits ? main_stepped : (rest_fits ? main_room : main_fallback);
       end else begin
-        clamped_tap[i] = i == MAIN ? main_limited_cap : limited_tap[i];
+        clamped_tap[i] = steps_kept ? stepped_tap[i] : fallback_tap[i];
       end
     end
   end
