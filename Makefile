@@ -96,7 +96,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	signoff run signoff/lto.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/lto.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 early: place
 	signoff run signoff/lto.toml --early $(BUILD)/place/lto.odb --out $(SIGNOFF_OUT)/early
@@ -104,7 +104,7 @@ early: place
 xcheck:
 	$(PYTHON) checks/xcheck.py --out $(BUILD)/xcheck
 
-test: model-test bench ci-flow place early check-floorplan
+test: model-test bench xcheck ci-flow place early check-floorplan
 
 times:
 	@for stage in synth floorplan pdn global_place place; do \

@@ -7,6 +7,7 @@ set_dont_use $::env(PLACE_DONT_USE)
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 global_connect

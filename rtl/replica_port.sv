@@ -124,8 +124,12 @@ module replica_port (
             state <= IDLE;
             planned <= 1'b0;
             planned_write <= 1'b0;
+          end else if (performed && planned_write) begin
+            state <= COMMAND_DONE;
+            planned <= 1'b0;
+            planned_write <= 1'b0;
           end else if (performed) begin
-            state <= planned_write ? COMMAND_DONE : COMMAND_CAPTURE;
+            state <= COMMAND_CAPTURE;
             planned <= 1'b0;
             planned_write <= 1'b0;
           end

@@ -99,3 +99,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# own checks, each shown to fail on a planted fault
+[[fault]]
+patch = "tests/faults/strobe_without_reset.patch"
+command = "python3 checks/xcheck.py --out build/xcheck-fault"
+says = "XCHECK FAIL"
