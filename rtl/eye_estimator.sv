@@ -138,9 +138,15 @@ module eye_estimator (
       eye_done <= best_valid;
       if (best_valid) begin
         done_lane <= best_lane;
-        lane_phase[2*best_lane +: 2] <= best;
-        eye_height[16*best_lane +: 16] <= best_saturated;
-        eye_width[3*best_lane +: 3] <= width;
+        // one constant slice per index: Verilator mis-evaluates the negative-base
+        // part-select that Yosys writes for a variable-index write
+        for (int l = 0; l < 8; l++) begin
+          if (best_lane == 3'(l)) begin
+            lane_phase[2*l +: 2] <= best;
+            eye_height[16*l +: 16] <= best_saturated;
+            eye_width[3*l +: 3] <= width;
+          end
+        end
       end
       for (int l = 0; l < 8; l++) begin
         if (phase_write[l]) begin

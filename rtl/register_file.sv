@@ -327,8 +327,12 @@ module register_file (
           memory_index <= request_data[7:0];
           memory_state <= MEMORY_ARM;
         end
-        if (staging_select) begin
-          staging[16*block_offset +: 16] <= request_data;
+        // one constant slice per index: Verilator mis-evaluates the negative-base
+        // part-select that Yosys writes for a variable-index write
+        for (int j = 0; j < 16; j++) begin
+          if (staging_select && block_offset == 4'(j)) begin
+            staging[16*j +: 16] <= request_data;
+          end
         end
         for (int l = 0; l < 8; l++) begin
           if (lane_select[l] && offset_select[8] && !control_lane_enable[l]) begin

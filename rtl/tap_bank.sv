@@ -15,8 +15,12 @@ module tap_bank (
   // a ring write that meets an update lands on top of it
   always_comb begin
     taps_next = load ? new_taps : taps;
-    if (write) begin
-      taps_next[10*write_index +: 10] = write_value;
+    // one constant slice per index: Verilator mis-evaluates the negative-base
+    // part-select that Yosys writes for a variable-index write
+    for (int i = 0; i < 8; i++) begin
+      if (write && write_index == 3'(i)) begin
+        taps_next[10*i +: 10] = write_value;
+      end
     end
   end
 
