@@ -954,21 +954,21 @@ module lto_tb;
       end
     endtask
 
-    task automatic read_replica(int lane, output int replica [SAMPLES]);
+    task automatic read_replica(int lane, output int replica [SAMPLES], input int word_count = WORDS);
       ring_packet commands [WORDS];
       ring_packet polls [WORDS];
       ring_packet reads [WORDS][16];
       int value;
       bit redo;
       lock_memory();
-      for (int w = 0; w < WORDS; w++) begin
+      for (int w = 0; w < word_count; w++) begin
         commands[w] = post(1, ADDRESS_MEMORY_COMMAND, (OPERATION_REPLICA_READ << 14) | (lane << 11) | w);
         polls[w] = post(0, ADDRESS_STATUS, 0);
         for (int j = 0; j < 16; j++)
           reads[w][j] = post(0, ADDRESS_STAGING + j, 0);
       end
-      wait_packet(reads[WORDS-1][15]);
-      for (int w = 0; w < WORDS; w++) begin
+      wait_packet(reads[word_count-1][15]);
+      for (int w = 0; w < word_count; w++) begin
         redo = commands[w].status != STATUS_ACCEPTED || polls[w].status != STATUS_ACCEPTED || polls[w].answer[2][8];
         for (int j = 0; j < 16; j++)
           if (reads[w][j].status != STATUS_ACCEPTED)
@@ -986,7 +986,7 @@ module lto_tb;
       end
       memory_locked = 0;
       for (int j = 0; j < 16; j++) begin
-        staging_shadow[j] = replica[16*(WORDS-1)+j];
+        staging_shadow[j] = replica[16*(word_count-1)+j];
         register_shadow[ADDRESS_STAGING + j] = staging_shadow[j] & 'hffff;
       end
     endtask

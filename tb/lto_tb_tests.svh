@@ -166,9 +166,9 @@
       if (value[7:0] != converged_lanes)
         fail($sformatf("STATUS converged bits %b, expected %b", value[7:0], converged_lanes[7:0]));
 
-      // revisits of a converged lane on every sweep
+      // revisits of a converged lane on every sweep, long enough for its count to stop at 15
       register_write(ADDRESS_CONVERGE_CONFIG, 'h13);
-      repeat (2500) @(posedge core_clk);
+      repeat (5000) @(posedge core_clk);
       compared = 0;
       for (int attempt = 0; attempt < 4 && !compared; attempt++) begin
         reads[0] = post(0, lane_address(lane, OFFSET_EVALUATIONS), 0);
@@ -194,6 +194,9 @@
                          reads[1].answer[2], state.count | (state.converged ? 16 : 0)));
         if (reads[2].answer[2] != state.phase)
           fail($sformatf("lane %0d after revisits: PHASE %0d, expected %0d", lane, reads[2].answer[2], state.phase));
+        if (state.count != 15 || reads[0].answer[2] - evaluations_at_convergence < 13)
+          fail($sformatf("lane %0d: only %0d revisits, count %0d, not enough to hold the count at 15", lane,
+                         reads[0].answer[2] - evaluations_at_convergence, state.count));
       end
       if (!compared)
         fail("revisit registers could not be read between two evaluations");
@@ -207,6 +210,47 @@
     note($sformatf("%0d eye register checks", eye_checks));
     if (eye_checks < 20)
       fail($sformatf("only %0d evaluations had their eye registers read in time", eye_checks));
+    eye_carries();
+  endtask
+
+  // each phase's ISI is 0xff04 + 0x00fc, whose carry runs from bit 3 through bits 4 to 15 into bit 16
+  // the four phases tie, so a wrong sum at any one of them moves the best phase or the height
+  // the cursor meets its target and the floor is 0, so each evaluation keeps the taps and repeats the sums
+  task automatic eye_carries();
+    int replica [SAMPLES];
+    int taps [TAPS];
+    int lane;
+    int base;
+    lane = 4;
+    register_write(ADDRESS_CONVERGE_THRESHOLD, 0);
+    register_write(ADDRESS_CURSOR_TARGET, 'h10000 / 256);
+    register_write(ADDRESS_MAIN_FLOOR, 0);
+    register_write(lane_address(lane, OFFSET_CURSOR_UI), 8);
+    for (int n = 0; n < SAMPLES; n++)
+      replica[n] = 0;
+    for (int p = 0; p < 4; p++) begin
+      replica[4*8+p] = 16384;
+      replica[4*30+p] = 'hff04 / 4;
+      replica[4*71+p] = 'h00fc / 4;
+    end
+    load_replica(lane, replica);
+    model_load(lane, replica);
+    taps = '{0, 0, 0, 4, 0, 0, 0, 0};
+    set_taps(lane, taps);
+    base = strobe_count[lane];
+    start_lanes('{lane}, 0);
+    wait_strobes(lane, base + 2, 4000);
+    stop_lanes();
+    if (!same_taps(model_state[lane].taps, taps))
+      fail($sformatf("lane %0d taps %s after ISI carries, expected them kept", lane, taps_text(model_state[lane].taps)));
+    for (int p = 0; p < 4; p++)
+      if (model_state[lane].result.isi[p] != 'h10000 || model_state[lane].result.cursor[p] != 'h10000)
+        fail($sformatf("reference ISI %0d and cursor %0d at phase %0d, expected 65536 for both", model_state[lane].result.isi[p],
+                       model_state[lane].result.cursor[p], p));
+    expect_register(lane_address(lane, OFFSET_EYE_HEIGHT), model_state[lane].result.eye_height, "EYE_HEIGHT after ISI carries");
+    expect_register(lane_address(lane, OFFSET_EYE_WIDTH), model_state[lane].result.width, "EYE_WIDTH after ISI carries");
+    expect_register(lane_address(lane, OFFSET_PHASE), model_state[lane].phase, "PHASE after ISI carries");
+    lane_mode[lane] = LANE_FREE;
   endtask
 
   // finds taps and a full scale that put the next update of a stopped lane exactly on the limit of rule 3 or 4
@@ -268,6 +312,8 @@
     int base;
     int floor_value;
     int full_scale;
+    int replica [SAMPLES];
+    int pinned;
     lanes = '{0, 1, 2, 3};
 
     // the non-main sum is above the new full scale
@@ -293,6 +339,28 @@
     end
     note($sformatf("directed clamp rules: 2:%0d 3:%0d 4:%0d 5:%0d", rule_hits[2], rule_hits[3], rule_hits[4],
                    rule_hits[5]));
+
+    // taps at the ends of their range under a flat replica, whose eye is closed far beyond the height's range
+    register_write(ADDRESS_FULL_SCALE, 4095);
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int n = 0; n < SAMPLES; n++)
+        replica[n] = direction == 0 ? 20000 : -20000;
+      load_replica(0, replica);
+      model_load(0, replica);
+      taps = '{0, 0, 511, 100, -512, 0, 0, 0};
+      set_taps(0, taps);
+      base = strobe_count[0];
+      start_lanes('{0}, 0);
+      wait_strobes(0, base + 1, 4000);
+      stop_lanes();
+      pinned = direction == 0 ? pin_tap(0, 4) : pin_tap(0, 2);
+      if (pinned != (direction == 0 ? -512 : 511))
+        fail($sformatf("tap stepped beyond its range reads %0d", pinned));
+      if (model_state[0].result.eye_height != -32768 || model_state[0].result.width != 0)
+        fail("flat replica does not close the eye in the reference");
+      expect_register(lane_address(0, OFFSET_EYE_HEIGHT), model_state[0].result.eye_height, "EYE_HEIGHT of a closed eye");
+      expect_register(lane_address(0, OFFSET_EYE_WIDTH), model_state[0].result.width, "EYE_WIDTH of a closed eye");
+    end
 
     // random limits, steps and taps on four lanes
     load_lane(1, 30, 0.8, 0.2, 1500.0, 1.2, 600.0);
@@ -325,6 +393,80 @@
     for (int rule = 2; rule <= 5; rule++)
       if (rule_hits[rule] == 0)
         fail($sformatf("clamp rule %0d never used", rule));
+  endtask
+
+  // replica writes and reads of the other lane of an SRAM while the evaluated lane's reads take its port
+  task automatic shared_port_accesses(int evaluated);
+    int other;
+    int word;
+    int command;
+    int shared_words [4][16];
+    int samples [16];
+    ring_packet writes [$];
+    ring_packet first;
+    ring_packet poll;
+    ring_packet staging_reads [16];
+    bit redo;
+    other = evaluated ^ 1;
+    lock_memory();
+    for (int w = 0; w < 4; w++) begin
+      for (int j = 0; j < 16; j++)
+        shared_words[w][j] = $urandom_range(65535) - 32768;
+      write_replica_word(other, w, shared_words[w]);
+    end
+
+    // even trials write a word, odd trials read it back
+    for (int trial = 0; trial < 32; trial++) begin
+      repeat ($urandom_range(40)) @(posedge core_clk);
+      word = (trial / 2) % 4;
+      writes.delete();
+      if (trial % 2 == 0) begin
+        for (int j = 0; j < 16; j++) begin
+          samples[j] = $urandom_range(65535) - 32768;
+          writes.push_back(post(1, ADDRESS_STAGING + j, samples[j] & 'hffff));
+        end
+      end
+      command = ((trial % 2 == 0 ? OPERATION_REPLICA_WRITE : OPERATION_REPLICA_READ) << 14) | (other << 11) | word;
+      first = post(1, ADDRESS_MEMORY_COMMAND, command);
+      poll = post(0, ADDRESS_STATUS, 0);
+      if (trial % 2 == 1)
+        for (int j = 0; j < 16; j++)
+          staging_reads[j] = post(0, ADDRESS_STAGING + j, 0);
+      wait_packet(trial % 2 == 1 ? staging_reads[15] : poll);
+      redo = first.status != STATUS_ACCEPTED || poll.status != STATUS_ACCEPTED || poll.answer[2][8];
+      foreach (writes[j])
+        if (writes[j].status != STATUS_ACCEPTED)
+          redo = 1;
+      if (trial % 2 == 1)
+        for (int j = 0; j < 16; j++)
+          if (staging_reads[j].status != STATUS_ACCEPTED)
+            redo = 1;
+      if (trial % 2 == 0) begin
+        if (redo)
+          write_replica_word(other, word, samples);
+        for (int j = 0; j < 16; j++) begin
+          shared_words[word][j] = samples[j];
+          staging_shadow[j] = samples[j];
+          register_shadow[ADDRESS_STAGING + j] = samples[j] & 'hffff;
+        end
+      end else if (redo) begin
+        memory_command(OPERATION_REPLICA_READ, other, word);
+        for (int j = 0; j < 16; j++)
+          expect_register(ADDRESS_STAGING + j, shared_words[word][j], "replica read beside an evaluation");
+      end else begin
+        for (int j = 0; j < 16; j++)
+          if (staging_reads[j].answer[2] != (shared_words[word][j] & 'hffff))
+            fail($sformatf("replica word %0d of lane %0d beside an evaluation of lane %0d: sample %0d reads %h, expected %h",
+                           word, other, evaluated, j, staging_reads[j].answer[2], shared_words[word][j] & 'hffff));
+      end
+      if (trial % 2 == 1)
+        for (int j = 0; j < 16; j++) begin
+          staging_shadow[j] = shared_words[word][j];
+          register_shadow[ADDRESS_STAGING + j] = shared_words[word][j] & 'hffff;
+        end
+    end
+    memory_locked = 0;
+    register_shadow[ADDRESS_MEMORY_COMMAND] = command & 'hf8ff;
   endtask
 
   // ring protocol and register map
@@ -464,9 +606,17 @@
     end
     if (!conclusive)
       fail("no memory command write reached the register while a replica write was waiting");
+
+    shared_port_accesses(2);
     stop_lanes();
-    register_shadow[ADDRESS_MEMORY_COMMAND] = command & 'hf8ff;
+    load_replica(6, replica);
+    model_load(6, replica);
+    write_tap(6, MAIN, 100);
+    start_lanes('{6}, 0);
+    shared_port_accesses(6);
+    stop_lanes();
     forget_lane(2);
+    forget_lane(6);
     register_known[ADDRESS_SWEEP_COUNT] = 0;
     check_registers(addresses, "after the busy memory command");
 
@@ -1243,57 +1393,72 @@
   endtask
 
   // every report for the one enabled lane
-  task automatic test_hot_lane();
+  task automatic hot_lane(int lane, int cursor_ui, int watched_bins [$], int cycles);
     longint already_read [LANES][256];
-    longint start_cycle;
+    longint stop_cycle;
     longint gap;
     longint worst;
     int base;
+    int strobes;
     for (int b = 0; b < 256; b++)
-      already_read[3][b] = 0;
-    lane_bins[3] = '{40, 90, 140, 230};
+      already_read[lane][b] = 0;
+    lane_bins[lane] = watched_bins;
 
-    write_settings(2, 0, 0, 'h84);
-    load_lane(3, 12, 1.0, 0.1, 700.0, 1.6, 350.0);
-    write_tap(3, MAIN, 220);
-    clear_lane_bins('{3});
+    load_lane(lane, cursor_ui, 1.0, 0.1, 700.0, 1.6, 350.0);
+    write_tap(lane, MAIN, 220);
+    clear_lane_bins('{lane});
     valid_cycles = 0;
     ready_cycles = 0;
-    stream_start(STREAM_ROUND_ROBIN, '{3});
+    stream_start(STREAM_ROUND_ROBIN, '{lane});
     repeat (100) @(posedge core_clk);
-    base = strobe_count[3];
-    start_lanes('{3}, 0);
-    start_cycle = core_cycle;
-    repeat (8000) @(posedge core_clk);
+    base = strobe_count[lane];
+    start_lanes('{lane}, 0);
+    repeat (cycles) @(posedge core_clk);
+    stop_cycle = core_cycle;
     stream_stop();
     stop_lanes();
+
+    // the gap after the last strobe counts too, so a lane that never starts again is seen
+    strobes = strobe_count[lane] - base;
     worst = 0;
-    for (int k = base; k + 1 < strobe_count[3]; k++) begin
-      gap = strobe_history[3][k+1] - strobe_history[3][k];
+    for (int k = base; k + 1 < strobe_count[lane]; k++) begin
+      gap = strobe_history[lane][k+1] - strobe_history[lane][k];
       if (gap > worst)
         worst = gap;
     end
-    note($sformatf("hot lane: %0d strobes, longest gap %0d cycles, rpt_ready duty %0d%%", strobe_count[3] - base, worst,
+    if (strobes > 0 && stop_cycle - strobe_history[lane][strobe_count[lane] - 1] > worst)
+      worst = stop_cycle - strobe_history[lane][strobe_count[lane] - 1];
+    note($sformatf("hot lane %0d: %0d strobes, longest gap %0d cycles, rpt_ready duty %0d%%", lane, strobes, worst,
                    ready_cycles * 100 / valid_cycles));
-    if (strobe_count[3] - base < 12)
-      fail($sformatf("only %0d strobes of the hot lane in 8000 cycles", strobe_count[3] - base));
+    if (strobes < cycles / 700)
+      fail($sformatf("only %0d strobes of hot lane %0d in %0d cycles", strobes, lane, cycles));
     if (worst > 2048)
-      fail($sformatf("hot lane waited %0d cycles between strobes", worst));
-    if (core_cycle - strobe_history[3][strobe_count[3] - 1] > 4000)
-      fail("strobes of the hot lane stopped");
-    check_lane_bins('{3}, already_read);
-    check_counters('{3});
+      fail($sformatf("hot lane %0d waited %0d cycles for a strobe", lane, worst));
+    check_lane_bins('{lane}, already_read);
+    check_counters('{lane});
+  endtask
+
+  // the hold queue fills with parked refinements of the lane while its released ones drain
+  task automatic test_hot_lane();
+    write_settings(2, 0, 0, 'h84);
+    hot_lane(3, 12, '{40, 90, 140, 230}, 8000);
+    hot_lane(1, 40, '{20, 70, 160, 250}, 4000);
   endtask
 
   // one lane's reports with phases 0, 1, 2, 3, ... so every word and phase is refined
   task automatic test_phases();
     int replica [SAMPLES];
     int readback [SAMPLES];
+    int blank [SAMPLES];
     logic [63:0] reports [$];
     int value;
     int guard;
     int mismatches;
     int position;
+    int phase;
+    bit negative;
+    int neighbours [2];
+    neighbours = '{0, 1};
 
     write_settings(1, 9, 'h40, 'h84);
     register_write(lane_address(6, OFFSET_CURSOR_UI), 50);
@@ -1303,15 +1468,33 @@
     replica[16*20+11] = 32767;
     replica[16*31+15] = -32768;
     replica[16*9+2] = 32766;
+    for (int j = 0; j < 16; j++)
+      replica[16*5+j] = 32760;
     load_replica(6, replica);
     model_load(6, replica);
 
+    // lanes 0 and 1 share no SRAM with lane 6, so their word counters must ignore its reports
+    for (int n = 0; n < SAMPLES; n++)
+      blank[n] = 0;
+    foreach (neighbours[i]) begin
+      load_replica(neighbours[i], blank);
+      model_load(neighbours[i], blank);
+    end
+
+    // both refinements of word 5 at each phase step its first UI up, into saturation
     for (int i = 0; i < 256; i++) begin
       position = i % 37 == 5 ? 8191 : i % 41 == 7 ? 0 : $urandom_range(8190);
-      reports.push_back(make_report(6, i % 4, position, $urandom_range(255) - 128, 1'($urandom_range(1)),
-                                    37'({$urandom, $urandom})));
+      negative = 1'($urandom_range(1));
+      if (i % 128 >= 20 && i % 128 < 24)
+        negative = symbol_sign(modulo(report_position(make_report(6, 0, position, 0, 0, '0)) + 50 - 20, PRBS_PERIOD)) < 0;
+      reports.push_back(make_report(6, i % 4, position, $urandom_range(255) - 128, negative, 37'({$urandom, $urandom})));
       if (i % 5 == 2)
         reports.push_back(random_report(7));
+      if (i % 4 == 1) begin
+        phase = $urandom_range(3);
+        reports.push_back(make_report(neighbours[(i / 4) % 2], phase, $urandom_range(8190), $urandom_range(255) - 128,
+                                      1'($urandom_range(1)), 37'({$urandom, $urandom})));
+      end
     end
     send_reports(reports);
 
@@ -1323,6 +1506,9 @@
     if (value != lane_taken[6])
       fail($sformatf("APPLIED[6] reads %0d after %0d reports", value, lane_taken[6]));
     model_advance(6, lane_taken[6]);
+    for (int j = 0; j < 4; j++)
+      if (model_replica[6][16*5+j] != 32767)
+        fail($sformatf("reference did not saturate sample %0d of word 5", j));
     read_replica(6, readback);
     mismatches = 0;
     for (int n = 0; n < SAMPLES; n++)
@@ -1334,5 +1520,15 @@
       end
     if (mismatches > 0)
       fail($sformatf("%0d of 512 replica samples differ", mismatches));
-    check_counters('{6, 7});
+
+    // the words that lanes 0 and 1 refined
+    foreach (neighbours[i]) begin
+      model_advance(neighbours[i], lane_taken[neighbours[i]]);
+      read_replica(neighbours[i], readback, 12);
+      for (int n = 0; n < 16 * 12; n++)
+        if (readback[n] != model_replica[neighbours[i]][n])
+          fail($sformatf("lane %0d sample %0d (word %0d, phase %0d) reads %0d, expected %0d", neighbours[i], n, n / 16,
+                         n % 4, readback[n], model_replica[neighbours[i]][n]));
+    end
+    check_counters('{0, 1, 6, 7});
   endtask
