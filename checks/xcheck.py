@@ -1,4 +1,4 @@
-"""Four-state Icarus run: no output of lto is unknown after reset.
+"""Four-state Icarus run: no functional output of lto is unknown after reset.
 
 With --netlist the final netlist replaces the RTL.
 """

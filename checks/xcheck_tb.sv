@@ -34,19 +34,22 @@ module xcheck_tb;
   always #0.9034 rpt_clk = ~rpt_clk;
   always #2.0 ring_clk = ~ring_clk;
 
-  // every output is judged from the first core edge after release
+  // every functional output is judged from the first core edge after release.
+  // scan_out is left out, because in a stitched netlist it shows the last
+  // flop of each chain, which need not be reset and matters only in shift mode.
   task automatic check_outputs(input string when);
     checks = checks + 1;
     if ($isunknown(tap_update) || $isunknown(tap_coef) || $isunknown(rpt_ready) ||
-        $isunknown(ring_out_valid) || $isunknown(scan_out)) begin
+        $isunknown(ring_out_valid)) begin
       errors = errors + 1;
       if (errors < 10)
-        $display("unknown output %s at %0t ns: tap_update=%b rpt_ready=%b ring_out_valid=%b scan_out=%h",
-                 when, $time, tap_update, rpt_ready, ring_out_valid, scan_out);
+        $display("unknown output %s at %t: tap_update=%b rpt_ready=%b ring_out_valid=%b",
+                 when, $realtime, tap_update, rpt_ready, ring_out_valid);
     end
   endtask
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     core_rst_n = 0;
     rpt_rst_n = 0;
     ring_rst_n = 0;
@@ -72,7 +75,7 @@ module xcheck_tb;
     end
 
     if (errors == 0)
-      $display("XCHECK PASS: %0d samples, no unknown output after reset", checks);
+      $display("XCHECK PASS: %0d samples, no unknown functional output after reset, scan_out not judged", checks);
     else
       $display("XCHECK FAIL: %0d of %0d samples had an unknown output", errors, checks);
     $finish;
