@@ -1,10 +1,16 @@
 include = "signoff/lto.limits.toml"
 design = "design.json"
+# about 120,000 cells: gate-level runs and extraction take several times a small block's
+patience = 4
+
+# the build folder of the run to judge (signoff run ... -D run=NAME)
+[vars]
+run = "lto"
 
 [files]
-synth = "build/lto/synth/lto.v"
-odb = "build/lto/final/lto.odb"
-gds = "build/lto/final/lto.gds"
+synth = "build/$run/synth/lto.v"
+odb = "build/$run/final/lto.odb"
+gds = "build/$run/final/lto.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
