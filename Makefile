@@ -17,9 +17,9 @@ OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENDB = flow/opendb.sh
 COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 
-.PHONY: synth floorplan pdn global-place place ci-flow check-floorplan times
-.PHONY: model-test bench early xcheck test
-.PHONY: do-synth do-floorplan do-pdn do-global-place do-place
+.PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan times
+.PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final
+.PHONY: do-synth do-floorplan do-pdn do-global-place do-place do-cts do-global-route do-route do-final
 
 synth:
 	@$(STAGE) synth --dir $(BUILD)/synth \
@@ -82,12 +82,129 @@ do-place:
 	$(OPENROAD) flow/detail_place.tcl | tee $(BUILD)/place/3_detail.log
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place/outlines.tsv $(BUILD)/place/lto.png
 
+cts: place
+	@$(STAGE) cts --dir $(BUILD)/cts \
+	  --inputs $(BUILD)/place/lto.odb flow/corners.tcl $(COMMON) flow/clock_trunk.py flow/clock_tree.tcl \
+	    flow/sram_clock.py flow/post_cts.tcl constraints/lto_func.sdc \
+	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
+
+do-cts:
+	mkdir -p $(BUILD)/cts
+	$(OPENDB) flow/clock_trunk.py $(BUILD)/place/lto.odb $(BUILD)/cts/1_trunk.odb $(BUILD)/cts/sram_clock_pins.json \
+	  | tee $(BUILD)/cts/1_trunk.log
+	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/cts/2_tree.log
+	$(OPENDB) flow/sram_clock.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/3_sram_clock.odb $(BUILD)/cts/sram_clock_pins.json \
+	  | tee $(BUILD)/cts/3_sram_clock.log
+	$(OPENROAD) flow/post_cts.tcl | tee $(BUILD)/cts/4_repair.log
+
+global-route: cts
+	@$(STAGE) global_route --dir $(BUILD)/route \
+	  --inputs $(BUILD)/cts/lto.odb flow/corners.tcl $(COMMON) flow/global_route.tcl constraints/lto_func.sdc \
+	  --vars 'ROUTE_*' 'CTS_*' 'PLACE_*' --outputs $(BUILD)/route/2_repaired.odb \
+	  -- $(MAKE) --no-print-directory do-global-route
+
+do-global-route:
+	mkdir -p $(BUILD)/route
+	$(OPENROAD) flow/global_route.tcl | tee $(BUILD)/route/1_global.log
+
+route: global-route
+	@$(STAGE) detail_route --dir $(BUILD)/route \
+	  --inputs $(BUILD)/route/2_repaired.odb $(COMMON) flow/detail_route.tcl \
+	  --vars 'ROUTE_*' --outputs $(BUILD)/route/lto.odb -- $(MAKE) --no-print-directory do-route
+
+do-route:
+	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/route/2_detail.log
+
+final: route
+	@$(STAGE) final --dir $(BUILD)/final \
+	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/final.tcl flow/timing_view.tcl constraints/lto_func.sdc \
+	  --vars 'FINAL_*' --outputs $(BUILD)/final/lto.odb $(BUILD)/final/lto.gds \
+	  -- $(MAKE) --no-print-directory do-final
+
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+do-final:
+	mkdir -p $(BUILD)/final
+	$(OPENROAD) flow/final.tcl | tee $(BUILD)/final/1_final.log
+	grep -v '^set_driving_cell' $(BUILD)/final/lto.sdc > $(BUILD)/final/lto_view.sdc
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl > $(BUILD)/final/view_$$corner.log; \
+	done
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)/final
+	GDS_ALLOW_EMPTY='$(FINAL_EMPTY_CELLS)' klayout -zz -rd design_name=lto -rd in_def=$(BUILD)/final/lto.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final/lto.gds \
+	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  | tee $(BUILD)/final/2_gds.log
+
 ci-flow: global-place
 
 CHECKED_DB ?= $(BUILD)/place/lto.odb
 
 check-floorplan:
 	$(OPENDB) flow/check_floorplan.py $(CHECKED_DB) $(BUILD)/synth/modules.txt
+
+# own measurements of the clock tree, utilization and SLVT targets
+TARGETS_DB ?= $(BUILD)/final/lto.odb
+TARGETS_SPEF ?= $(BUILD)/final/lto.spef
+TARGETS_OUT ?= $(BUILD)/targets
+
+check-targets:
+	mkdir -p $(TARGETS_OUT)
+	CLOCK_DB=$(TARGETS_DB) CLOCK_SPEF=$(TARGETS_SPEF) CLOCK_OUT=$(TARGETS_OUT) \
+	  $(OPENROAD) checks/clock_report.tcl > $(TARGETS_OUT)/clock_report.log
+	$(OPENDB) checks/cell_report.py $(TARGETS_DB) $(TARGETS_OUT) > $(TARGETS_OUT)/cell_report.log
+	status=0; \
+	$(PYTHON) checks/clock_targets.py $(TARGETS_OUT) | tee $(TARGETS_OUT)/clock_targets.txt || status=1; \
+	$(PYTHON) checks/cell_targets.py $(TARGETS_OUT) | tee $(TARGETS_OUT)/cell_targets.txt || status=1; \
+	exit $$status
+
+# each judge passes its good case and fails each bad one for the reason named
+check-targets-cases:
+	$(PYTHON) checks/clock_targets.py tests/cases/clock_targets/good > /dev/null
+	$(PYTHON) checks/cell_targets.py tests/cases/cell_targets/good > /dev/null
+	@for entry in "clock late_sink FAIL  insertion" "clock share_80 FAIL  flip-flops behind" \
+	    "clock untimed_enable not a finite figure" "clock no_sinks holds no sink" \
+	    "cell slvt_30 FAIL  SLVT share" "cell utilization_60 FAIL  utilization"; do \
+	  read judge case says <<< "$$entry"; \
+	  if output=$$($(PYTHON) checks/$${judge}_targets.py tests/cases/$${judge}_targets/$$case); then \
+	    echo "$${judge}_targets passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -qF "$$says" <<< "$$output" || { echo "$${judge}_targets failed $$case without '$$says'"; exit 1; }; \
+	  echo "$${judge}_targets fails $$case as expected"; \
+	done
+
+# scan shift simulation through every chain of a netlist written from a database
+CHECKED_NETLIST ?= $(BUILD)/netlist/lto.v
+
+netlist:
+	mkdir -p $(dir $(CHECKED_NETLIST))
+	NETLIST_DB=$(CHECKED_DB) NETLIST=$(CHECKED_NETLIST) $(OPENROAD) checks/write_netlist.tcl \
+	  > $(dir $(CHECKED_NETLIST))write_netlist.log
+
+scan-flush: netlist
+	$(PYTHON) checks/scan_flush.py --netlist $(CHECKED_NETLIST) --chains $(BUILD)/place/scan_chains.txt --out $(BUILD)/scan
+
+# the same check on a copy with the scan inputs of two flops exchanged must fail on exactly those chains
+scan-flush-fault: netlist
+	$(PYTHON) checks/scan_flush.py --netlist $(CHECKED_NETLIST) --chains $(BUILD)/place/scan_chains.txt \
+	  --out $(BUILD)/scan-fault --swap 1:100 2:100
+
+scan-flush-final: final
+	$(PYTHON) checks/scan_flush.py --netlist $(BUILD)/final/lto.v --chains $(BUILD)/place/scan_chains.txt --out $(BUILD)/scan-final
+
+# full sign-off from a clean checkout: the flow to GDS, the command, then the
+# own checks on the final database and netlist
+signoff: final
+	status=0; \
+	signoff run signoff/lto.toml --out $(SIGNOFF_OUT)/lto || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory scan-flush-final || status=1; \
+	$(MAKE) --no-print-directory scan-flush-fault CHECKED_DB=$(BUILD)/final/lto.odb || status=1; \
+	$(PYTHON) checks/xcheck.py --netlist $(BUILD)/final/lto.v --out $(BUILD)/xcheck-final || status=1; \
+	exit $$status
 
 # ci: model, bench, flow through global placement, early sign-off and own checks
 SIGNOFF_OUT ?= build/signoff
@@ -104,7 +221,7 @@ early: place
 xcheck:
 	$(PYTHON) checks/xcheck.py --out $(BUILD)/xcheck
 
-test: model-test bench xcheck ci-flow place early check-floorplan
+test: model-test check-targets-cases bench xcheck ci-flow place early check-floorplan scan-flush
 
 times:
 	@for stage in synth floorplan pdn global_place place; do \

@@ -804,8 +804,34 @@ database. The outline is a rectangle at 1.6 to 1 with its long side south.
      - about 191 x 120 um
      - ``sqrt(1.6 x 22,962) = 191.7`` by 119.8
 
-The outline follows from the first synthesis figures and the growth measured to
-routing, and it is fixed at RTL freeze.
+The outline follows from the synthesis figures and the growth measured to
+routing, and it is fixed at RTL freeze. Run 4 grew the standard-cell area by
+1.12 from the scan netlist to global routing, with the tree, its hold buffers
+and the repairs. The frozen outline uses that growth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized standard cells, frozen RTL
+     - 12,120.4 um2
+   * - scan flip-flops over plain ones
+     - 897.7 um2
+   * - expected at the final database, growth 1.12
+     - 14,580.3 um2, and 185.1 um2 of taps
+   * - macros
+     - 9,033.4 um2
+   * - core
+     - 237.600 x 148.500 um (550 rows), 35,283.6 um2
+   * - die, with a 2.16 um margin
+     - 241.920 x 152.820 um, 36,970.2 um2
+   * - planned utilization
+     - 56.2%
+
+The row count is the one nearest the target that leaves the least gap above
+each replica stack on the SRAMs' 2.16 um pin grid, and the width holds the
+1.6:1 aspect.
 
 Macros
 ~~~~~~
@@ -903,13 +929,18 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the south edge, passes its clock mux and
-runs north on a balanced trunk of upper-metal buffers to the trunk's split south
-of the window. There it splits into an H whose ends are the region taps. Each
-regional gate stands on the trunk at its tap, and a local tree below the gate
-reaches the flip-flops and SRAM clock pins of its region. The gate of lane ``L``
-stands on the vertical arm between its tap bank in the south strip and its
-histogram in the north row. The ungated leaves hang from the trunk with the same
-insertion as the gated ones.
+runs north on a balanced trunk of upper-metal buffers to the regional gates.
+Each gate stands at its tap, the centre of the flip-flops and SRAM clock pins
+that it drives, and a local tree below the gate reaches its region. A region
+of more than 1,000 sinks is served by clones of its gate, each at the centre of
+its part (four for ``u_gate_array_west``, two for ``u_gate_update``), so that no
+local tree is much deeper than the others. The clones share the enable. The
+ungated leaves hang from the trunk and are balanced to the gated ones.
+
+The SRAM clock pins are taken off the tree while it is built and each joins
+the leaf net of its own region nearest to its pin afterwards, so that an SRAM
+is clocked with its region's flip-flops and not on a separate macro tree.
+Clock wires are estimated on M5, where they are routed.
 
 .. list-table::
    :header-rows: 1

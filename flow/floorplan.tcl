@@ -58,6 +58,10 @@ for {set candidate [expr {$rows - 4}]} {$candidate < $rows + 4} {incr candidate}
         set best_rows $candidate
     }
 }
+# the outline is fixed at RTL freeze by its row count
+if {[info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne ""} {
+    set best_rows $::env(FLOORPLAN_CORE_ROWS)
+}
 set core_height [expr {$best_rows * $row}]
 # the aspect is held exactly, so the row choice moves the utilization a little instead
 set core_width [expr {round($aspect * $core_height / $site) * $site}]

@@ -12,7 +12,9 @@ export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL*
 export FLOORPLAN_UTILIZATION ?= 0.56
 export FLOORPLAN_UTILIZATION_MARGIN ?= 0.08
 export FLOORPLAN_ASPECT ?= 1.6
-export FLOORPLAN_GROWTH ?= 1.18
+export FLOORPLAN_GROWTH ?= 1.12
+# fixed at RTL freeze (run 5): core 237.600 x 148.500 um
+export FLOORPLAN_CORE_ROWS ?= 550
 export FLOORPLAN_MARGIN ?= 2.16
 export FLOORPLAN_HALO ?= 2.16 1.08
 export FLOORPLAN_REPLICA_CHANNEL ?= 3.24
@@ -34,6 +36,27 @@ export PLACE_PAD ?= 1
 export SCAN_CHAINS_CORE ?= 14
 export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_SL
 
+# clock tree
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 16
+export CTS_CLUSTER_DIAMETER ?= 30
+export CTS_BUFFER_DISTANCE ?= 60
+export CTS_HOLD_MARGIN ?= 10
+export CTS_MUX_CELL ?= AO22x2_ASAP7_75t_L
+export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export CTS_GATE_SINKS ?= 1000
+export CTS_GATE_SPAN ?= 250
+export CTS_GATE_CLUSTER_SIZE ?= 16
+export CTS_GATE_CLUSTER_DIAMETER ?= 250
+
 # routing
 export ROUTE_MIN_LAYER ?= M2
 export ROUTE_MAX_LAYER ?= M7
+export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_CLOCK_MIN_LAYER ?= M4
+export ROUTE_FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# final views
+export FINAL_PHYSICAL_CELLS ?= $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt)) $(ROUTE_FILL_CELLS)
+# the kit ships no layout of the SRAMs, so they stay black boxes in the GDS
+export FINAL_EMPTY_CELLS ?= fakeram7_.*

@@ -1,0 +1,13 @@
+source flow/libraries.tcl
+set out $::env(BUILD)/route
+read_db $out/2_repaired.odb
+
+# every threshold voltage needs its own filler to continue its implant
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement -verbose
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+
+detailed_route -output_drc $out/drc.rpt -verbose 1
+write_db $out/lto.odb

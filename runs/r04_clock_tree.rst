@@ -1,0 +1,81 @@
+Run 4: first clock tree
+=======================
+
+The tree was built on the placed database of run 3 (rebuilt from the same
+commit, WNS -2.4 ps at placement). The flow places the clock muxes at their
+pins and each regional gate at the centre of the clock pins that it drives,
+detaches the SRAM clock pins before the tree and hangs each of them on the
+nearest leaf net of its own region afterwards. The tree builder then builds
+the trunk over the gates and the local trees below them. The figures below
+come from ``checks/clock_report.tcl`` and ``checks/clock_targets.py`` on the
+database after the tree and before post-tree repair, at SS with OCV and
+placement parasitics.
+
+First tree
+----------
+
+With the RTL's cells (``AO22x2`` RVT mux, ``ICGx1`` RVT gates), 16 gates and
+leaf clusters of 24 sinks, the ungated leaves came last::
+
+    u_gate_array_west.u_cell       3595        205.5     202.7     270.6    67.8   -133.6
+    u_gate_replica_2.u_cell         793        225.7     188.0     278.8    90.8    -86.4
+    ungated                         839          0.0     439.3     562.7   123.4        -
+    FAIL  insertion 562.7 ps, at most 350 ps
+    FAIL  skew over the domain 157.2 ps, at most 80 ps
+
+The tree builder balances the ungated branch against the latest gated leaf. It
+put six delay buffers (145 ps) ahead of the ungated tree, to match the 3,595
+sinks of the west array gate and the spread of the replica regions, whose
+flip-flops sit both beside the SRAM stacks and in the hold queues near the
+centre. The mux alone took 70 ps at a 98 ps slew.
+
+Changes tried
+-------------
+
+The flow now swaps the muxes to LVT and the gates to ``ICGx4`` LVT, and clones
+a gate whose region exceeds a sink count or a span, each clone at the centre of
+its part. Leaf clusters went to 16 sinks within 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Gates with clones
+     - Insertion (ps)
+     - Skew (ps)
+     - Worst enable slack (ps)
+   * - first tree (RVT mux, ``ICGx1``, clusters of 24)
+     - 16
+     - 562.7
+     - 157.2
+     - -133.6
+   * - LVT mux, ``ICGx4``, at most 1,000 sinks a gate
+     - 20
+     - 481.7
+     - 169.7
+     - -122.2
+   * - at most 500 sinks and 50 um a gate
+     - 99
+     - 500.7
+     - 194.2
+     - -262.8
+   * - at most 300 sinks and 40 um a gate
+     - 132
+     - 504.7
+     - 205.8
+     - -327.2
+
+Smaller regions shortened the local trees (gate to leaf 84 to 124 ps at 300
+sinks), but the trunk to the extra gates grew and the ungated tree kept its
+130 ps of internal spread, so insertion and skew did not improve. The enable
+slack fell with the number of gates on each enable. The second variant is
+kept (``CTS_GATE_SINKS`` 1000).
+
+Open
+----
+
+The ungated tree is the cause of both misses: its 839 flip-flops (register
+file synchronizers, sequencer, dispatcher, jump-ahead pipeline) are spread over
+the whole die, and its leaves arrive from 351 to 482 ps. Neither a trunk built
+by the flow's own buffers nor the ungated units' placement next to the trunk
+was tried. The insertion and skew targets stand in the pending list.
