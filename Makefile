@@ -110,7 +110,7 @@ do-global-route:
 route: global-route
 	@$(STAGE) detail_route --dir $(BUILD)/route \
 	  --inputs $(BUILD)/route/2_repaired.odb $(COMMON) flow/detail_route.tcl \
-	  --vars 'ROUTE_*' --outputs $(BUILD)/route/lto.odb -- $(MAKE) --no-print-directory do-route
+	  --vars 'ROUTE_*' 'DETAIL_*' --outputs $(BUILD)/route/lto.odb -- $(MAKE) --no-print-directory do-route
 
 do-route:
 	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/route/2_detail.log
@@ -213,7 +213,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	signoff run signoff/lto.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/lto.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early: place
 	signoff run signoff/lto.toml --early $(BUILD)/place/lto.odb --out $(SIGNOFF_OUT)/early

@@ -9,9 +9,9 @@ described here.
 Outline and pins
 ----------------
 
-The outline is a rectangle at 1.6 to 1 with its long side south. It is set by
-the flow from the synthesized standard-cell area and is fixed at RTL freeze.
-Until then the figure in the run records is the current one.
+The outline is a rectangle at 1.6 to 1 with its long side south, fixed at RTL
+freeze: the die is 241.920 x 152.820 um (36,970.2 um2) with the core 2.16 um
+inside each edge.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,13 @@ supply at the slow corner, with 6 mW for each 64x256 SRAM and 2 mW for each
 Hand-off views
 --------------
 
-The Makefile builds the views that the top level needs: the routed database,
-GDS, LEF abstract, Liberty timing model for each corner (each written in a
-session with that corner alone), the final netlist, SPEF and the SDC of both
-modes. SRAM timing rests on the kit's typical-only view under a 10% derate, so
+``make final`` builds the views that the top level needs under
+``build/lto/final``: the routed database (``lto.odb``), ``lto.def``,
+``lto.gds``, the LEF abstract ``lto.lef``, a Liberty timing model for SS and
+for FF (``lto_SS.lib``, ``lto_FF.lib``, each written in a session with that
+corner alone and from the SDC without driving cells), the final netlist
+``lto.v``, ``lto.spef`` and the SDC as the tree left it (``lto.sdc``). The
+constraints of both modes are ``constraints/lto_func.sdc`` and
+``constraints/lto_shift.sdc``. The SRAMs have no layout in the kit, so they are
+empty cells in the GDS, to be replaced by the memory views at the top. SRAM timing rests on the kit's typical-only view under a 10% derate, so
 every figure that includes an SRAM path is an estimate.

@@ -9,5 +9,10 @@ check_placement -verbose
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
     -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
-detailed_route -output_drc $out/drc.rpt -verbose 1
+# a positive DETAIL_ROUTE_ITERATIONS stops the router early, for a first pass
+set iterations {}
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
+    set iterations [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $out/drc.rpt -verbose 1 {*}$iterations
 write_db $out/lto.odb

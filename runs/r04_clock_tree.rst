@@ -79,3 +79,31 @@ file synchronizers, sequencer, dispatcher, jump-ahead pipeline) are spread over
 the whole die, and its leaves arrive from 351 to 482 ps. Neither a trunk built
 by the flow's own buffers nor the ungated units' placement next to the trunk
 was tried. The insertion and skew targets stand in the pending list.
+
+After the tree
+--------------
+
+Post-tree repair with the SDC read again (port budgets from the built tree)
+left SS setup at 0.0 ps and FF hold at +1.9 ps. Hold repair inserted 8,193
+buffers, most of them on scan paths (``SI`` pins) between regions whose clocks
+differ by up to 170 ps. The cells grew to 14,510.6 um2 of logic and 114.2 um2
+of taps, 53.6% of the free core.
+
+Routing
+-------
+
+Global routing first showed a net of 12,315 pins: ``scan_en`` reached every
+scan flip-flop unbuffered, because the SDC holds it constant in both modes and
+repair skips constant nets. The routing stage now lifts the case for one
+``repair_design``, which put 597 buffers on it. Global routing then had no
+overflow (33% of the M2 to M7 capacity used) and setup at SS was -50.4 ps on
+its parasitics, -19.1 ps after repair (TNS -626.6 ps), hold at FF -1.5 ps.
+
+The first filler step stopped with ``DPL-0050 No fillers found for RVTN``:
+every threshold voltage needs its own fillers, so the list now holds the L, R
+and SL fillers and decaps.
+
+Detailed routing's first pass took 58 minutes on 8 threads and left 48,579
+markers, two thirds of them on M2 (``eolKeepOut`` 15,351, shorts 4,349). The
+second pass had done 10% after 11 minutes, and the run was stopped to give the
+machine to run 5.
