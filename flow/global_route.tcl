@@ -7,11 +7,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(PLACE_DONT_USE)
 
-# scan_en is a constant under case analysis in both modes, so repair leaves
-# its 12,000 loads unbuffered; lift the case for one repair of that net
-unset_case_analysis [get_ports scan_en]
+# scan_en and scan_mode are constants under case analysis in both modes, so
+# repair leaves their loads unbuffered; lift the case for one repair of them
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $scan_controls
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 
