@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run is at 16 MAC columns and 903.5 ps, SS corner, 5% derates and 10% on
-the SRAMs, with clocks ideal until a tree exists. Routing figures are empty
-because no run has been routed yet. Each run has a record of its own under
-its number.
+the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
+SS for setup and at FF for hold, on placement or global-route estimates unless
+the stage says extracted. Each run has a record of its own under its number.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +41,19 @@ its number.
      -
      -
      - 13,649.5
+   * - 4
+     - global route; detailed routing stopped in its second pass
+     - -19.1
+     - -626.6
+     - -1.5
+     - 0
+     - 48,579 after the first pass
+     - 14,624.8 at the tree
+   * - 5
+     - detailed routing, two passes, GDS
+     - -53.3
+     - -1,748.2
+     - -1.7
+     - 0
+     - 10,891 router markers
+     - 14,868.7

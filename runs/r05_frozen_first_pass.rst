@@ -1,0 +1,110 @@
+Run 5: frozen RTL, first pass to GDS
+====================================
+
+The RTL is frozen at commit 51f8bce and the outline fixed at 550 rows (core
+237.600 x 148.500 um, die 241.920 x 152.820 um) from the growth of 1.12 that
+run 4 measured from the scan netlist to global routing. The flow settings are
+those of commit d512024, with the clock tree of run 4 (gates cloned above
+1,000 sinks).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - detailed placement
+     - -2.7 / -5.2
+     - +13.9 (SS, ideal clocks)
+     - 106,424 cells, 13,626.4 um2, 51.9% of the free core
+   * - clock tree and repair
+     - -8.3 / -79.7
+     - +4.5
+     - 8,155 hold buffers
+   * - global route and repair
+     - -29.8 / -975.9
+     - +9.3
+     - no overflow
+   * - detailed routing, two passes
+     - -53.3 / -1,748.2 (extracted with OpenRCX)
+     - -1.7 (one endpoint)
+     - 10,891 router markers, 62 minutes on 14 threads, 38 GB peak
+
+The final database holds 113,540 logic cells (14,756.0 um2) and 3,866 taps
+(112.7 um2) in a free core of 26,250.2 um2, 56.6% utilization. Scan and clock
+figures from the project's own scripts on the final database and SPEF::
+
+    ungated                         839          0.0     290.0     412.2   122.2        -
+    FAIL  insertion 412.2 ps, at most 350 ps
+    FAIL  skew over the domain 122.2 ps, at most 80 ps
+    pass  flip-flops behind regional gates 92.8%, at least 85% (10738 of 11577)
+    pass  gate enables met, worst slack 70.0 ps at u_gate_lane_7.u_cell
+    FAIL  utilization 56.6%, target 56% within 0.5 points
+    pass  SLVT share 0.1% of 113540 logic cells, at most 28%
+    SCAN PASS: 16 chains, 12314 flops, 2107 shifts in verilator
+    XCHECK PASS: 401 samples, no unknown functional output after reset
+
+The router's markers after the second pass, by kind, were mostly on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0    603     18   1065      2    193      1     12      0      8
+    eolKeepOut           0   3528      0    492      0    826      0     65      0     18
+    Metal Spacing      272    247      0    569      0    150      0     20      0    745
+
+Sign-off
+--------
+
+``signoff run`` was run by group, each with its own output folder, so that the
+groups could run side by side in the time left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, bench, coverage, mutants, goals, faults
+     - all pass; coverage lines 99.2%, branches 98.3%; mutants 27 of 30 and
+       18 of 20; sweep_throughput 32,768
+   * - placement, macros, grid
+     - pass (antenna not applicable, the kit has no antenna rules)
+   * - size, equiv, crossings
+     - pass
+   * - structure
+     - failed on the 37 unread report bits ``rpt_data[63:27]``, which the
+       report format leaves unused; they are now listed under ``[[allow]]``
+   * - lvs
+     - 431 shorts, VDD to VSS among them, from the unfinished routing
+   * - gatesim
+     - passes on the synthesized netlist, fails every run on the final
+       netlist (``ring_out_valid`` low at 193 ns although equivalence passes)
+   * - routing, timing, drc, power, ir
+     - not finished when this record was written
+
+The ``electrical`` report of the flow also showed ``scan_mode`` unbuffered
+(slew up to 1,243 ps at the gates' test enables), for the same reason as
+``scan_en`` in run 4. The routing stage now repairs both.
+
+Next
+----
+
+Rebuild from the tree with the committed ``flow/corners.tcl`` and the
+``scan_mode`` repair, let the router run to its end, find why the final
+netlist fails the ring check in gate-level simulation, and attack insertion
+and skew through the ungated tree (839 flip-flops spread over the die).
+
+Deviations
+----------
+
+The clock tree and global routing of this run were built with the earlier
+``flow/corners.tcl``, which read both RVT FF views of the kit's SIMPLE group
+(releases 211120 and 250407), so the newer one set the FF delays of those
+cells. The committed file keeps only the release that the SS views use. A
+plain ``make`` therefore rebuilds this run from the tree on.
+
+Detailed routing ran two passes only (``DETAIL_ROUTE_ITERATIONS=1`` on the
+command line) so that a GDS and a sign-off run fit in the time available. The
+committed default lets the router run to its own end.

@@ -11,7 +11,7 @@ regionally gated clock.
 
 ![placed lto](doc/lto_placed.png)
 
-The placed block of run 3. Replica SRAMs stand in stacks on the west and east
+The placed block of run 5 on the frozen outline. Replica SRAMs stand in stacks on the west and east
 edges and the histogram SRAMs in a row along the north edge (grey). Cells are
 coloured by unit: convolution array (blue), replica ports (orange), replica
 update (red), histogram lanes (green), tap banks (purple, along the south
@@ -20,62 +20,89 @@ receiver (cyan, south-west), ring node (salmon, south-east).
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The full RTL, its
-testbench and the flow through detailed placement exist and run in CI. The
-clock tree, routing, GDS, hand-off views and the full sign-off run do not
-exist yet. Open items stand in `signoff/pending`. The figures below come from
-commit 8b03084 (run 3, see `runs/`).
+The design is not signed off. The RTL is frozen at commit 51f8bce, and the
+outline is fixed (die 241.920 x 152.820 um). The flow runs from synthesis to
+GDS under make. Run 5 (commit 7dace2c, flow
+settings of d512024 with two changes named in its record) took the frozen
+RTL through the clock tree, routing and GDS, and its sign-off ran by group
+with the checks that finished before this commit recorded below. Detailed
+routing ran two passes only and left 10,891 router markers, and setup at SS
+misses by 53 ps, so the layout is a first pass and not a release. Open items
+stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | 903.5 ps, slack >= 0 | WNS -3.7 ps, TNS -7.3 ps at placement, ideal clocks | run 3 |
-| hold at FF | slack >= 0 | not run | |
-| core_clk insertion delay | <= 350 ps | no clock tree yet | |
-| core_clk skew, whole domain | <= 80 ps | no clock tree yet | |
-| core_clk flip-flops behind regional gates | >= 85% | 92.7% of the synthesized netlist (count by a scratch script, no project report yet) | run 3 |
-| gate enable slack at trunk positions | >= 0 | not measured | |
-| utilization | 56% | 50.0% at placement, 57.0% planned at the final database | run 3 |
-| outline | 1.6:1, long side south | core 241.056 x 150.660 um, die 245.376 x 154.980 um | run 3 |
-| SLVT share | <= 28% of cells | 0% | run 3 |
-| routing layers | signals M1 to M7, power M8 and M9 | signals set to M7; M9 straps over the core, M8 only over the SRAMs | run 3 |
-| static IR drop | <= 3% per rail | not run | |
+| core_clk setup at SS, with OCV | slack >= 0 | WNS -53.3 ps, TNS -1,748 ps (OpenRCX, flow's own report) | run 5 |
+| hold at FF | slack >= 0 | WNS -1.7 ps (one endpoint) | run 5 |
+| core_clk insertion delay | <= 350 ps | 412.2 ps, latest at an ungated synchronizer | run 5, `check-targets` |
+| core_clk skew, whole domain | <= 80 ps | 122.2 ps | run 5, `check-targets` |
+| core_clk flip-flops behind regional gates | >= 85% | 92.8% (10,738 of 11,577) | run 5, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | +70.0 ps worst (u_gate_lane_7) | run 5, `check-targets` |
+| utilization | 56% | 56.6% (14,868.7 um2 of cells and taps in 26,250.2 um2) | run 5, `check-targets` |
+| outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | run 5 |
+| SLVT share | <= 28% of cells | 0.1% (63 of 113,540) | run 5, `check-targets` |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 5 |
+| router markers | none | 10,891 after two passes | run 5 |
+| static IR drop | <= 3% per rail | not finished before this commit | |
 | throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| instances | about 50,000 | 106,971 placed standard cells | run 3, open |
-| sign-off | SIGNOFF PASS | not run in full | |
+| coverage | 90% of lines and branches | lines 99.2%, branches 98.3% | signoff, run 5 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff, run 5 |
+| scan shift, 16 chains | every chain flushes | SCAN PASS on the final netlist, 12,314 flops | run 5 |
+| no output unknown after reset | none | XCHECK PASS on the final netlist | run 5 |
+| instances | about 50,000 | 113,540 standard cells in the final database | run 5, open |
+| sign-off | SIGNOFF PASS | not signed off; groups run in run 5 are listed in its record | run 5 |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python
-module and Python 3 with pytest, and the ASAP7 platform under `$FLOW_HOME`.
+OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its
+Python module and Python 3 with pytest, and the ASAP7 platform under
+`$FLOW_HOME`.
 
-    make test          # the CI run: model tests, bench and mutants under signoff,
+    make test          # the CI run: model tests, bench, coverage and mutants
+                       # under signoff, the target scripts on their test cases,
                        # four-state check, flow through placement, early
-                       # sign-off and the floorplan check
-    make place         # synthesis to detailed placement under build/lto/
-    make check-floorplan
+                       # sign-off, floorplan check and scan shift simulation
+    make final         # synthesis to GDS and the hand-off views, build/lto/final/
+    make signoff       # the above, the full sign-off run and the own checks
+    make check-targets TARGETS_DB=... TARGETS_SPEF=...   # clock, utilization, SLVT
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
-content of its inputs changes.
+content of its inputs or its settings change. `signoff run signoff/lto.toml -D
+run=NAME` judges the build folder `build/NAME`.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench and its reference |
-| `model/`, `tests/` | bit-exact Python model and its tests |
+| `model/`, `tests/` | bit-exact Python model and its tests, and test cases of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, settings by stage |
-| `checks/` | four-state Icarus check and its cell models |
+| `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each |
 
-The project's own checks are the stage checks in the flow (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), `flow/check_floorplan.py` (utilization, keep-outs, pin sides,
-macro orientation, chains, routing layers) and `checks/xcheck.py` (no output
-unknown after reset). The block is one flat level, so flat timing across a
-hierarchy does not apply. The scan shift simulation, the trunk report and the
-IR check are not written yet.
+The project's own checks cover what `signoff` does not measure:
+
+| Check | Script | Seen to fail on |
+|---|---|---|
+| insertion, skew, gated share, gate enables, per-region trunk report | `checks/clock_report.tcl`, `checks/clock_targets.py` | the cases under `tests/cases/clock_targets` (`make check-targets-cases`, in CI) |
+| utilization and SLVT share | `checks/cell_report.py`, `checks/cell_targets.py` | the cases under `tests/cases/cell_targets` |
+| scan shift through all 16 chains | `checks/scan_flush.py` | a netlist with two scan inputs exchanged (`make scan-flush-fault`) |
+| no functional output unknown after reset | `checks/xcheck.py` | the `[[fault]]` patch in `signoff/lto.toml` |
+| floorplan and scan targets of the placed design | `flow/check_floorplan.py` | earlier bad inputs (run 3 record) |
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+
+## Known tool faults
+
+The mutant flow of `signoff` reads the RTL through Yosys and simulates it in
+Verilator 5.046, which evaluates the negative-base part-select that Yosys
+writes for a variable-index register write wrongly. Every run then failed with
+no mutant on. The three such writes (tap bank, register file staging, eye
+results) are written as constant-index loops, proved equal to the originals
+with Yosys's `equiv_simple` and `equiv_induct`. The mutants check now runs and
+passes.
