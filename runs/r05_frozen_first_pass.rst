@@ -75,13 +75,18 @@ groups could run side by side in the time left.
      - pass
    * - structure
      - failed on the 37 unread report bits ``rpt_data[63:27]``, which the
-       report format leaves unused; they are now listed under ``[[allow]]``
+       report format leaves unused; with them listed under ``[[allow]]`` it
+       passes (7 of 7)
    * - lvs
      - 431 shorts, VDD to VSS among them, from the unfinished routing
    * - gatesim
      - passes on the synthesized netlist, fails every run on the final
-       netlist (``ring_out_valid`` low at 193 ns although equivalence passes)
-   * - routing, timing, drc, power, ir
+       netlist (``ring_out_valid`` low at 193 ns although equivalence passes);
+       the ring answers come late, which suggests a zero-delay race between
+       leaves of unequal depth in the ``ring_clk`` tree, not proved
+   * - power, ir
+     - fail, since the workload run fails on the final netlist
+   * - routing, timing, drc
      - not finished when this record was written
 
 The ``electrical`` report of the flow also showed ``scan_mode`` unbuffered
