@@ -86,7 +86,18 @@ groups could run side by side in the time left.
        leaves of unequal depth in the ``ring_clk`` tree, not proved
    * - power, ir
      - fail, since the workload run fails on the final netlist
-   * - routing, timing, drc
+   * - corners, parasitics
+     - pass
+   * - slack
+     - setup func SS -53.3 ps (178 endpoints); hold func FF -1.7 ps (1);
+       hold shift SS -192.6 ps (77, synchronizers and the ring handshake on
+       ``scan_clk``); output hold on ``rpt_ready`` in shift -72.9 ps
+   * - electrical
+     - ``scan_mode`` slew 1.243 ns at 119 pins; no port buffer on ``scan_clk``
+   * - drc
+     - 4,362 V8 spacing markers in the grid's M8 to M9 via arrays over the
+       SRAMs, and about 320 M4 to M6 markers from the routing
+   * - routing, clocks, sdc, constrained, exceptions
      - not finished when this record was written
 
 The ``electrical`` report of the flow also showed ``scan_mode`` unbuffered
