@@ -92,6 +92,8 @@ module lto_tb;
   logic ring_rst_n = 1'b0;
   logic [15:0] ring_in_data = '0;
   logic ring_in_valid = 1'b0;
+  logic [15:0] ring_next_data = '0;
+  logic ring_next_valid = 1'b0;
   wire [15:0] ring_out_data;
   wire ring_out_valid;
   logic scan_clk = 1'b0;
@@ -664,8 +666,8 @@ module lto_tb;
 
     function automatic void ring_send();
       if (!ring_rst_n || ring_release_edges < 2 || !ring_armed) begin
-        ring_in_valid <= 1'b0;
-        ring_in_data <= 16'($urandom);
+        ring_next_valid = 1'b0;
+        ring_next_data = 16'($urandom);
         ring_idle++;
         return;
       end
@@ -682,8 +684,8 @@ module lto_tb;
         ring_flight.push_back(ring_sending);
       end
       if (ring_sending != null) begin
-        ring_in_valid <= 1'b1;
-        ring_in_data <= ring_sending.flit[ring_next_flit];
+        ring_next_valid = 1'b1;
+        ring_next_data = ring_sending.flit[ring_next_flit];
         due_packet.push_back(ring_sending);
         due_flit.push_back(ring_next_flit);
         due_edge.push_back(ring_edge + RING_DELAY);
@@ -692,8 +694,8 @@ module lto_tb;
           ring_sending = null;
         ring_idle = 0;
       end else begin
-        ring_in_valid <= 1'b0;
-        ring_in_data <= 16'($urandom);
+        ring_next_valid = 1'b0;
+        ring_next_data = 16'($urandom);
         ring_idle++;
       end
     endfunction
@@ -1497,6 +1499,11 @@ module lto_tb;
     if (!ring_armed && ring_assert_edges >= 3)
       ring_armed = 1;
     bench.ring_send();
+
+    // the ring pins are driven here, since Verilator lands a nonblocking
+    // assignment from a class method after the gates that read the pin
+    ring_in_valid <= ring_next_valid;
+    ring_in_data <= ring_next_data;
   end
 
   initial begin : checkers

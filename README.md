@@ -106,3 +106,12 @@ no mutant on. The three such writes (tap bank, register file staging, eye
 results) are written as constant-index loops, proved equal to the originals
 with Yosys's `equiv_simple` and `equiv_induct`. The mutants check now runs and
 passes.
+
+Verilator 5.046 with `--timing` lands a nonblocking assignment made inside a
+class method after the netlist's gates have been evaluated for that edge. The
+bench drove `ring_in_valid` and `ring_in_data` that way, and in the final
+netlist a gate between `ring_in_valid` and `stage_valid[0]` kept the old pin
+value for one `ring_clk` edge, so every gate-level run failed the ring's
+eight-edge answer. The synthesized netlist passed only because Verilator
+folded that gate into its flop. The bench now drives the ring pins from its
+module-level `ring_clk` process, with the same cycle timing.
