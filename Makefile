@@ -85,7 +85,7 @@ do-place:
 cts: place
 	@$(STAGE) cts --dir $(BUILD)/cts \
 	  --inputs $(BUILD)/place/lto.odb flow/corners.tcl $(COMMON) flow/clock_trunk.py flow/clock_tree.tcl \
-	    flow/sram_clock.py flow/post_cts.tcl constraints/lto_func.sdc \
+	    flow/sram_clock.py flow/post_cts.tcl flow/shift_hold.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
 	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
 
 do-cts:
@@ -96,6 +96,11 @@ do-cts:
 	$(OPENDB) flow/sram_clock.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/3_sram_clock.odb $(BUILD)/cts/sram_clock_pins.json \
 	  | tee $(BUILD)/cts/3_sram_clock.log
 	$(OPENROAD) flow/post_cts.tcl | tee $(BUILD)/cts/4_repair.log
+ifeq ($(CTS_SHIFT_HOLD),1)
+	$(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/cts/5_shift_hold.log
+else
+	cp $(BUILD)/cts/4_repaired.odb $(BUILD)/cts/lto.odb
+endif
 
 global-route: cts
 	@$(STAGE) global_route --dir $(BUILD)/route \

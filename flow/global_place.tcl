@@ -5,6 +5,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PLACE_DONT_USE)
 
 buffer_ports
+
+# buffer_ports skips inputs under case analysis, so the scan controls and the
+# scan clock get their port buffers here
+foreach port {scan_clk scan_mode scan_en} {
+    insert_buffer -buffer_cell $::env(PLACE_PORT_BUFFER) -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
 global_connect
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \

@@ -18,7 +18,11 @@ detailed_placement
 
 set signal_layers $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_routing_layers -signal $signal_layers -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTE_ADJUSTMENT)
+# run 5 left two thirds of its router markers on M2 and M3 with M7 at 2%
+# use, so the lower layers keep more room for pin access
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $out/congestion.rpt

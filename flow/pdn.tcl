@@ -18,9 +18,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 
-# the via stacks down to the rails cross every signal layer, so each stays two
-# cuts wide, and V6 and V8 arrays need the wider cut pitch to meet spacing
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
+# the via stacks down to the rails cross every signal layer, so each is one
+# cut wide to leave the tracks free, and one V8 cut has no neighbour to space
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -cut_pitch {0.114 0.114}
 
 # SRAM supply pins are M4 stripes, reached by M5 straps across each macro and
 # M8 straps over it up to the M9 straps
@@ -28,7 +28,10 @@ define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x32} -volt
     -orient {R0 MY MX R180} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_MACRO_STRAP_WIDTH) -pitch $::env(PDN_MACRO_STRAP_PITCH) \
     -offset [expr {$::env(PDN_MACRO_STRAP_PITCH) / 4}]
-add_pdn_stripe -grid sram -layer M8 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+# the M6 and M7 pads under these straps take their width, and M6 allows 0.64 um
+set sram_width $::env(PDN_MACRO_UPPER_WIDTH)
+add_pdn_stripe -grid sram -layer M8 -width $sram_width -spacing [expr {$pitch / 2 - $sram_width}] -pitch $pitch \
+    -offset [expr {$pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -24,7 +24,7 @@ check_placement -verbose
 estimate_parasitics -placement
 check_constraints
 
-write_db $out/lto.odb
+write_db $out/4_repaired.odb
 
 set summary [open $out/timing.txt w]
 foreach corner {SS FF} {

@@ -29,10 +29,12 @@ export PDN_STRAP_WIDTH ?= 0.8
 export PDN_STRAP_PITCH ?= 5.4
 export PDN_MACRO_STRAP_WIDTH ?= 0.12
 export PDN_MACRO_STRAP_PITCH ?= 4.32
+export PDN_MACRO_UPPER_WIDTH ?= 0.544
 
 # placement
 export PLACE_DENSITY ?= 0.62
 export PLACE_PAD ?= 1
+export PLACE_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 export SCAN_CHAINS_CORE ?= 14
 export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_SL
 
@@ -42,6 +44,11 @@ export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_BUFFER_DISTANCE ?= 60
 export CTS_HOLD_MARGIN ?= 10
+# shift-mode hold repair puts its buffers at the capturing flop's D pin, which
+# also delays functional paths into it (run 6: -406 ps at global route), so it
+# stays off until the repair sees both modes
+export CTS_SHIFT_HOLD ?= 0
+export CTS_SHIFT_HOLD_MARGIN ?= 20
 export CTS_MUX_CELL ?= AO22x2_ASAP7_75t_L
 export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
 export CTS_GATE_SINKS ?= 1000
@@ -52,7 +59,7 @@ export CTS_GATE_CLUSTER_DIAMETER ?= 250
 # routing
 export ROUTE_MIN_LAYER ?= M2
 export ROUTE_MAX_LAYER ?= M7
-export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_ADJUSTMENT ?= M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.1
 export ROUTE_CLOCK_MIN_LAYER ?= M4
 export ROUTE_FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
