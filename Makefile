@@ -85,7 +85,8 @@ do-place:
 cts: place
 	@$(STAGE) cts --dir $(BUILD)/cts \
 	  --inputs $(BUILD)/place/lto.odb flow/corners.tcl $(COMMON) flow/clock_trunk.py flow/clock_tree.tcl \
-	    flow/sram_clock.py flow/post_cts.tcl flow/shift_hold.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
+	    flow/sram_clock.py flow/post_cts.tcl constraints/lto_func.sdc \
+	    $(if $(filter 1,$(CTS_SHIFT_HOLD)),flow/shift_hold.tcl constraints/lto_shift.sdc) \
 	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
 
 do-cts:

@@ -44,9 +44,8 @@ export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_BUFFER_DISTANCE ?= 60
 export CTS_HOLD_MARGIN ?= 10
-# shift-mode hold repair puts its buffers at the capturing flop's D pin, which
-# also delays functional paths into it (run 6: -406 ps at global route), so it
-# stays off until the repair sees both modes
+# shift-mode hold repair; in run 6 its buffers at the crossings' D pins cost
+# func setup 406 ps at global route, before the shift SDC excepted those pins
 export CTS_SHIFT_HOLD ?= 0
 export CTS_SHIFT_HOLD_MARGIN ?= 20
 export CTS_MUX_CELL ?= AO22x2_ASAP7_75t_L
