@@ -58,8 +58,11 @@ The router's markers after the second pass, by kind, were mostly on M2 and M3::
 Sign-off
 --------
 
-``signoff run`` was run by group, each with its own output folder, so that the
-groups could run side by side in the time left.
+A whole ``signoff run signoff/lto.toml -D run=run5 --record`` on 14 cores
+judged this layout with the constraints and bench of commit d7a827f and wrote
+``runs/signoff.csv``. It took 38 minutes and ended SIGNOFF FAIL: 22 checks
+passed, rtl, clocks and record failed (record only because its pending row was
+still listed), and routing, drc, lvs, slack and electrical stood open.
 
 .. list-table::
    :header-rows: 1
@@ -67,38 +70,45 @@ groups could run side by side in the time left.
    * - Group
      - Result
    * - lock, design, bench, coverage, mutants, goals, faults
-     - all pass; coverage lines 99.2%, branches 98.3%; mutants 27 of 30 and
+     - pass; coverage lines 99.2%, branches 98.3%; mutants 27 of 30 and
        18 of 20; sweep_throughput 32,768
-   * - placement, macros, grid
-     - pass (antenna not applicable, the kit has no antenna rules)
-   * - size, equiv, crossings
-     - pass
-   * - structure
-     - failed on the 37 unread report bits ``rpt_data[63:27]``, which the
-       report format leaves unused; with them listed under ``[[allow]]`` it
-       passes (7 of 7)
-   * - lvs
-     - 431 shorts, VDD to VSS among them, from the unfinished routing
    * - gatesim
-     - passes on the synthesized netlist, fails every run on the final
-       netlist (``ring_out_valid`` low at 193 ns although equivalence passes);
-       the ring answers come late, which suggests a zero-delay race between
-       leaves of unequal depth in the ``ring_clk`` tree, not proved
+     - pass (24 of 24), once the bench drove the ring pins from its
+       ``ring_clk`` process
+   * - placement, macros, grid, size, equiv, crossings, structure
+     - pass (antenna not applicable, the kit has no antenna rules)
    * - power, ir
-     - fail, since the workload run fails on the final netlist
-   * - corners, parasitics
-     - pass
+     - pass; 58.1 mW on the workload at SS, 46.0 mW of it in the SRAMs;
+       drop 0.54% on VDD and 0.44% on VSS, fed at the M9 pins
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass; 18 exceptions over 3,180 endpoints
+   * - rtl
+     - fails: 3,844 of 12,338 registers and 32 of 1,404 macro inputs not
+       proved equal to the RTL (49 differ, 3,795 unmatched), while equiv
+       with the synthesized netlist passes
+   * - clocks
+     - fails on clock slew at TT, 197.2 ps against 60 ps at 29 of 12,320
+       clock pins, on a branch net of the ``replica_clock[2]`` tree that
+       also drives 12 leaf buffers
    * - slack
-     - setup func SS -53.3 ps (178 endpoints); hold func FF -1.7 ps (1);
-       hold shift SS -192.6 ps (77, synchronizers and the ring handshake on
-       ``scan_clk``); output hold on ``rpt_ready`` in shift -72.9 ps
+     - setup func SS -53.3 ps (178 endpoints, TNS -1.748 ns); hold func FF
+       -1.7 ps (1); output hold in shift -72.9 ps at FF (19 outputs, worst
+       ``rpt_ready``); hold in shift at FF -10.4 ps at 5 SI pins fed from
+       ``scan_in[5]``
    * - electrical
-     - ``scan_mode`` slew 1.243 ns at 119 pins; no port buffer on ``scan_clk``
+     - ``scan_mode`` slew 1.243 ns at 119 pins; no port buffer on
+       ``scan_clk``
    * - drc
-     - 4,362 V8 spacing markers in the grid's M8 to M9 via arrays over the
-       SRAMs, and about 320 M4 to M6 markers from the routing
-   * - routing, clocks, sdc, constrained, exceptions
-     - not finished when this record was written
+     - 4,362 V8 spacing markers in the grid's two-cut stacks, 44 M6 width
+       markers under the SRAMs' M8 straps, and about 320 M4 to M6 markers
+       from the routing
+   * - routing, lvs
+     - 10,252 router markers; 1,581 shorts in the routing check and 431
+       traced in the GDS, VDD to VSS among them
+
+The shift SDC of that commit excepts hold from the crossings to the scan
+flops' D pins. Without the exception (the by-group run before it) shift hold
+missed by 192.6 ps at SS on 77 endpoints at those pins.
 
 The ``electrical`` report of the flow also showed ``scan_mode`` unbuffered
 (slew up to 1,243 ps at the gates' test enables), for the same reason as

@@ -5,6 +5,8 @@ Every run is at 16 MAC columns and 903.5 ps, SS corner, 5% derates and 10% on
 the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
 SS for setup and at FF for hold, on placement or global-route estimates unless
 the stage says extracted. Each run has a record of its own under its number.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run signoff/lto.toml -D run=run5 --record`` on run 5.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +59,11 @@ the stage says extracted. Each run has a record of its own under its number.
      - 0
      - 10,891 router markers
      - 14,868.7
+   * - 6
+     - global route; detailed routing stopped in its second pass
+     - -50.2
+     - -1,937.8
+     - +3.9
+     - 0
+     - 47,234 after the first pass
+     -

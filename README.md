@@ -22,18 +22,21 @@ receiver (cyan, south-west), ring node (salmon, south-east).
 
 The design is not signed off. The RTL is frozen at commit 51f8bce, and the
 outline is fixed (die 241.920 x 152.820 um). The flow runs from synthesis to
-GDS under make. Run 5 (commit 7dace2c, flow
-settings of d512024 with two changes named in its record) took the frozen
-RTL through the clock tree, routing and GDS, and its sign-off ran by group
-with the checks that finished before this commit recorded below. Detailed
-routing ran two passes only and left 10,891 router markers, and setup at SS
-misses by 53 ps, so the layout is a first pass and not a release. Open items
-stand in `signoff/pending`.
+GDS under make. Run 5 (layout of commit 7dace2c, flow settings of d512024
+with two changes named in its record) is the latest layout with a GDS. A whole
+sign-off run judged it with the constraints and bench of commit d7a827f and
+wrote `runs/signoff.csv`. It ended SIGNOFF FAIL with 22 checks passed, rtl and
+clocks failed, and routing, drc, lvs, slack and electrical open, since its
+detailed routing ran two passes only. Run 6 (commit 9b3941b) rebuilt the
+layout from the grid with the fixes that run 5's reports called for, and was
+stopped in detailed routing. The figures below are run 5's unless the source
+says otherwise. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | slack >= 0 | WNS -53.3 ps, TNS -1,748 ps (OpenRCX, flow's own report) | run 5 |
-| hold at FF | slack >= 0 | WNS -1.7 ps (one endpoint) | run 5 |
+| core_clk setup at SS, with OCV | slack >= 0 | WNS -53.3 ps, TNS -1,748 ps on 178 endpoints | run 5, signoff |
+| hold at FF | slack >= 0 | WNS -1.7 ps (one endpoint) | run 5, signoff |
+| hold in shift | slack >= 0 | -72.9 ps at FF on 19 outputs (`rpt_ready` worst), -10.4 ps at 5 SI pins | run 5, signoff |
 | core_clk insertion delay | <= 350 ps | 412.2 ps, latest at an ungated synchronizer | run 5, `check-targets` |
 | core_clk skew, whole domain | <= 80 ps | 122.2 ps | run 5, `check-targets` |
 | core_clk flip-flops behind regional gates | >= 85% | 92.8% (10,738 of 11,577) | run 5, `check-targets` |
@@ -42,16 +45,18 @@ stand in `signoff/pending`.
 | outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | run 5 |
 | SLVT share | <= 28% of cells | 0.1% (63 of 113,540) | run 5, `check-targets` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 5 |
-| router markers | none | 10,891 after two passes | run 5 |
-| static IR drop | <= 3% per rail | not finished before this commit | |
+| router markers | none | 10,252 after two passes, 1,581 shorts | run 5, signoff |
+| static IR drop | <= 3% per rail | 0.54% on VDD, 0.44% on VSS, fed at the M9 pins | run 5, signoff |
+| power on the workload, SS | - | 58.1 mW, 46.0 mW of it in the SRAMs | run 5, signoff |
+| gate-level bench | passes on both netlists | 24 of 24 | run 5, signoff |
 | throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| coverage | 90% of lines and branches | lines 99.2%, branches 98.3% | signoff, run 5 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff, run 5 |
+| coverage | 90% of lines and branches | lines 99.2%, branches 98.3% | run 5, signoff |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 5, signoff |
 | scan shift, 16 chains | every chain flushes | SCAN PASS on the final netlist, 12,314 flops | run 5 |
 | no output unknown after reset | none | XCHECK PASS on the final netlist | run 5 |
 | instances | about 50,000 | 113,540 standard cells in the final database | run 5, open |
-| sign-off | SIGNOFF PASS | not signed off; groups run in run 5 are listed in its record | run 5 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, rtl and clocks fail, routing, drc, lvs, slack and electrical open | run 5, signoff at d7a827f |
 
 ## Building and testing
 
