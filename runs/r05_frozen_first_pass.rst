@@ -85,7 +85,11 @@ still listed), and routing, drc, lvs, slack and electrical stood open.
    * - rtl
      - fails: 3,844 of 12,338 registers and 32 of 1,404 macro inputs not
        proved equal to the RTL (49 differ, 3,795 unmatched), while equiv
-       with the synthesized netlist passes
+       with the synthesized netlist passes. Synthesis maps each 8-entry
+       array as two 4-entry words before the flops are renamed, so
+       ``u_register_file.evaluations[1][0]_reg`` holds lane 4 under lane 1's
+       name (its D input follows ``evaluations_pending[4]``), and the check
+       pairs it with lane 1. The rest follows from those registers
    * - clocks
      - fails on clock slew at TT, 197.2 ps against 60 ps at 29 of 12,320
        clock pins, on a branch net of the ``replica_clock[2]`` tree that
