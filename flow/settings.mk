@@ -44,9 +44,9 @@ export CTS_CLUSTER_SIZE ?= 16
 export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_BUFFER_DISTANCE ?= 60
 export CTS_HOLD_MARGIN ?= 10
-# shift-mode hold repair; in run 6 its buffers at the crossings' D pins cost
-# func setup 406 ps at global route, before the shift SDC excepted those pins
-export CTS_SHIFT_HOLD ?= 0
+# shift-mode hold repair; before the shift SDC excepted the crossings' D pins
+# its buffers there cost func setup 406 ps at global route (run 6)
+export CTS_SHIFT_HOLD ?= 1
 export CTS_SHIFT_HOLD_MARGIN ?= 20
 export CTS_MUX_CELL ?= AO22x2_ASAP7_75t_L
 export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L

@@ -67,3 +67,11 @@ the stage says extracted. Each run has a record of its own under its number.
      - 0
      - 47,234 after the first pass
      -
+   * - 7
+     - global route, with shift-mode hold repair
+     - -42.7
+     - -1,869.8
+     - +2.8
+     - 0
+     -
+     -

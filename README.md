@@ -29,8 +29,9 @@ wrote `runs/signoff.csv`. It ended SIGNOFF FAIL with 22 checks passed, rtl and
 clocks failed, and routing, drc, lvs, slack and electrical open, since its
 detailed routing ran two passes only. Run 6 (commit 9b3941b) rebuilt the
 layout from the grid with the fixes that run 5's reports called for, and was
-stopped in detailed routing. The figures below are run 5's unless the source
-says otherwise. Open items stand in `signoff/pending`.
+stopped in detailed routing. Run 7 added shift-mode hold repair and reached
+global routing (SS -42.7 ps, FF hold +2.8 ps). The figures below are run 5's
+unless the source says otherwise. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
