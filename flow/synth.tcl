@@ -34,13 +34,19 @@ memory -nowiden
 
 synth -top lto -run :fine
 
-# the fine stage of synth without its generic abc -fast, so that carry chains
-# reach the mapping below as adders: they become parallel-prefix trees, since
-# the kit's ripple adder cells lost 600 ps on one 32-bit increment
+# sums of many terms become carry-save trees with one prefix adder; mapped as
+# a chain, the tap update's seven-term sum put six full adders and a ripple
+# carry on one path, 120 ps over the period at placement
+arith_tree -final prefix
+
+# the fine stage of synth without its generic abc, so that carry chains reach
+# the mapping below as adders and become Brent-Kung prefix trees; the kit's
+# ripple adder cells lost 600 ps on one 32-bit increment, and Kogge-Stone trees
+# made the tap update's seven-term sums 317 ps slower in abc's timing
 opt -fast -full
 memory_map
 opt -full
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+techmap -map +/techmap.v
 opt -fast -purge
 synth -top lto -run check
 
@@ -59,9 +65,11 @@ set liberty_args {}
 foreach file [concat $logic_libs $flop_lib] {
     lappend liberty_args -liberty $file
 }
-# no buffering in abc, since placement repair buffers with real wire loads
+# no buffering in abc, since placement repair buffers with real wire loads;
+# without dc2, whose rewriting turned the prefix adders back into ripple
+# carries wherever abc's unbuffered estimate left them slack
 set script [open $out/abc.script w]
-puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2; strash; &get -n; &dch -f; &nf {D}; &put; upsize {D}; dnsize {D}; stime -p"
+puts $script "strash; &get -n; &fraig -x; &put; scorr; strash; &get -n; &dch -f; &nf {D}; &put; upsize {D}; dnsize {D}; stime -p"
 close $script
 abc -D $::env(SYNTH_PERIOD_PS) -script $out/abc.script -constr $out/abc.constr {*}$liberty_args {*}$dont_use
 opt_clean -purge
