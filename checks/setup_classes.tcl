@@ -9,8 +9,13 @@ if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
-    estimate_parasitics -global_routing
-    set parasitics "global routing estimate"
+    # placement estimate for a database that has no global route yet
+    set estimate global_routing
+    if {[info exists ::env(CLASSES_ESTIMATE)] && $::env(CLASSES_ESTIMATE) ne ""} {
+        set estimate $::env(CLASSES_ESTIMATE)
+    }
+    estimate_parasitics -$estimate
+    set parasitics "$estimate estimate"
 }
 
 # unit of a pin: the instance path up to the unit, with columns and lanes kept
