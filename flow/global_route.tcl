@@ -35,7 +35,9 @@ report_worst_slack -min
 # repair on global-route parasitics, then route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,clone"
+unset_dont_use $::env(PLACE_SETUP_ONLY)
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone"
+set_dont_use $::env(PLACE_SETUP_ONLY)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement

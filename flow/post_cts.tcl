@@ -14,7 +14,9 @@ report_clock_skew -digits 1
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,clone"
+unset_dont_use $::env(PLACE_SETUP_ONLY)
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone"
+set_dont_use $::env(PLACE_SETUP_ONLY)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)

@@ -37,6 +37,9 @@ export PLACE_PAD ?= 1
 export PLACE_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 export SCAN_CHAINS_CORE ?= 14
 export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_SL
+# setup repair after the tree may swap these in, within the SLVT share that
+# the specification allows
+export PLACE_SETUP_ONLY ?= *_SL
 
 # clock tree
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
