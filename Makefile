@@ -85,7 +85,7 @@ do-place:
 cts: place
 	@$(STAGE) cts --dir $(BUILD)/cts \
 	  --inputs $(BUILD)/place/lto.odb flow/corners.tcl $(COMMON) flow/clock_trunk.py flow/clock_tree.tcl \
-	    flow/sram_clock.py flow/post_cts.tcl constraints/lto_func.sdc \
+	    flow/sram_clock.py flow/post_cts.tcl flow/scan_nets.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
 	    $(if $(filter 1,$(CTS_SHIFT_HOLD)),flow/shift_hold.tcl constraints/lto_shift.sdc) \
 	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
 
@@ -97,10 +97,12 @@ do-cts:
 	$(OPENDB) flow/sram_clock.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/3_sram_clock.odb $(BUILD)/cts/sram_clock_pins.json \
 	  | tee $(BUILD)/cts/3_sram_clock.log
 	$(OPENROAD) flow/post_cts.tcl | tee $(BUILD)/cts/4_repair.log
+	SCAN_NETS_IN=$(BUILD)/cts/4_repaired.odb SCAN_NETS_OUT=$(BUILD)/cts/5_scan_nets.odb \
+	  $(OPENROAD) flow/scan_nets.tcl | tee $(BUILD)/cts/5_scan_nets.log
 ifeq ($(CTS_SHIFT_HOLD),1)
-	$(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/cts/5_shift_hold.log
+	$(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/cts/6_shift_hold.log
 else
-	cp $(BUILD)/cts/4_repaired.odb $(BUILD)/cts/lto.odb
+	cp $(BUILD)/cts/5_scan_nets.odb $(BUILD)/cts/lto.odb
 endif
 
 global-route: cts

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set out $::env(BUILD)/cts
-read_db $out/4_repaired.odb
+read_db $out/5_scan_nets.odb
 
 # shift mode times the crossings and the report and ring ports on scan_clk,
 # so hold between the three trees is repaired under its own constraints
