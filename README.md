@@ -25,33 +25,35 @@ outline is fixed (die 241.920 x 152.820 um). The flow runs from synthesis to
 GDS under make. Run 7 (the flow of commit 81a8d43, synthesis of run 5) is the
 latest layout with a GDS, and its router ran to its end with no marker left. A
 whole sign-off run judged it with the files of commit aff8707 and wrote
-`runs/signoff.csv`. It passed 21 checks, routing, drc and lvs among them (they
-failed only because their pending rows were still listed), and left rtl, slack,
-clocks and electrical open. rtl fails on run 7 because its synthesis widened
-8-entry arrays. Synthesis has mapped them word by word since commit aff8707,
-and rtl passes on that netlist (run 8). Run 8 has its clock tree, built as the
-designed trunk of commit 4c06c69 (insertion 444.0 ps and skew 95.1 ps at the
-tree stage, against 482.5 ps and 195.6 ps for the stock tree on run 6's
-placement), but it misses setup by 92.2 ps after the tree and is not routed.
-The figures below are run 7's unless the source says otherwise. Open items
-stand in `signoff/pending`.
+`runs/signoff.csv`. It passed 21 checks, routing, drc and lvs among them, and
+left rtl, slack, clocks and electrical open. The table gives run 7's figures
+unless the source says otherwise.
+
+Run 9 (the flow of commit be372cd) is the newest layout, taken to global
+routing but not yet detail-routed. Its synthesis builds sums as carry-save
+trees with prefix adders, and rtl passes on its netlist. After the tree, setup
+repair may use SLVT cells, and the scan_mode and scan_clk nets get buffer trees
+of their own. It left the tree stage at setup +0.6 ps at SS and hold +5.1 ps at
+FF (placement estimates), with a trunk of 440.5 ps insertion and 85.8 ps skew
+by the own check. Figures of run 9 are estimates until it is routed and
+extracted. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk setup at SS, with OCV | slack >= 0 | WNS -48.5 ps, TNS -1,375 ps on 126 endpoints | run 7, signoff |
 | hold at FF | slack >= 0 | WNS -5.8 ps (23 endpoints) | run 7, signoff |
 | hold in shift | slack >= 0 | -7.8 ps at FF at 28 SI pins fed from scan_in ports | run 7, signoff |
-| core_clk insertion delay | <= 350 ps | 469.3 ps, latest at an ungated flip-flop | run 7, `check-targets` |
-| core_clk skew, whole domain | <= 80 ps | 183.0 ps | run 7, `check-targets` |
+| core_clk insertion delay | <= 350 ps | 469.3 ps, latest at an ungated flip-flop; run 9's designed trunk 440.5 ps at the tree stage | run 7, `check-targets`; run 9 placement estimate |
+| core_clk skew, whole domain | <= 80 ps | 183.0 ps; run 9 85.8 ps at the tree stage | run 7, `check-targets`; run 9 placement estimate |
 | core_clk flip-flops behind regional gates | >= 85% | 92.8% (10,738 of 11,577) | run 7, `check-targets` |
-| gate enable slack at trunk positions | >= 0 | -22.2 ps worst (u_gate_array_west clone 3) | run 7, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | -22.2 ps worst (u_gate_array_west clone 3); run 9 -167.9 ps before the tree's repair, met after it | run 7, `check-targets`; run 9 tree stage |
 | utilization | 56% | 56.7% (14,889.5 um2 of cells and taps in 26,250.2 um2) | run 7, `check-targets` |
 | outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | run 7, signoff goals |
 | SLVT share | <= 28% of cells | 0.1% (62 of 114,735) | run 7, `check-targets` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 7 |
 | router markers, DRC, LVS | none | 0 after the router's 8 passes; drc and lvs pass | run 7, signoff |
 | clock slew | <= 60 ps at TT | 95.5 ps at 25 clock pins | run 7, signoff |
-| slew on scan nets | <= 320 ps | 817 ps at 86 pins (scan_clk at the muxes, scan_mode at the gates) | run 7, signoff |
+| slew on scan nets | <= 320 ps | 817 ps at 86 pins (scan_mode at the muxes' select pins and the gates, scan_clk 372 ps at a mux); run 9 100.8 ps on scan_mode and 89.2 ps on scan_clk | run 7, signoff; run 9 tree stage, placement estimate |
 | static IR drop | <= 3% per rail | passes | run 7, signoff |
 | power on the workload, SS | - | 58.1 mW | run 7, signoff |
 | gate-level bench | passes on both netlists | 24 of 24 | run 7, signoff |
@@ -59,7 +61,7 @@ stand in `signoff/pending`.
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
 | coverage | 90% of lines and branches | passes | run 7, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | signoff bench, coverage and mutants on the bench of 3771b91; run 7 read 27 and 18 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 96,388 at synthesis (run 8); 114,735 in run 7's final database | run 7, signoff |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 93,832 at synthesis (run 9); 114,735 in run 7's final database | run 7, signoff |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, slack, clocks and electrical open | run 7, signoff at aff8707 |
 
 ## Building and testing
