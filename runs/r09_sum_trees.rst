@@ -3,23 +3,27 @@ Run 9: carry-save sums, prefix adders kept through ABC
 
 Run 8 placed at -62.9 ps and left the tree stage at -92.2 ps, and 93 of the 136
 failing endpoints after the tree were inside the tap update. Run 9 finds the
-cause in synthesis and changes the synthesis script only. The RTL is unchanged.
+cause in synthesis and changes the synthesis script. It also lets setup repair
+use SLVT cells and buffers the scan nets after the tree. The RTL is unchanged.
 
 The tap update's path
 ---------------------
 
 Every worst path of run 8 ran from ``hold_magnitude`` to ``old_cap``. The tap
 update sums the seven held tap magnitudes and subtracts the sum from the full
-limit. In run 8's netlist this path crossed twelve XOR gates in series and then
-a ripple carry. ``alumacc`` makes the sum one ``$macc`` cell, and ``maccmap``
-lowers it as a chain of full adders, one for each term. The final adder's
-carry then appeared as a chain of ``MAJx2`` cells, although the adders had
-been mapped as prefix trees.
+limit. In run 8's netlist this path crossed twelve XOR gates in series and four
+``MAJx2`` cells, and in trial 9a twelve XOR gates and nine ``MAJx2`` cells.
+``alumacc`` makes the sum one ``$macc`` cell, and ``maccmap`` lowers it as a
+chain of full adders (six in series for seven terms). The final adder's carry
+then appeared as a chain of ``MAJx2`` cells, although the adders had been
+mapped as prefix trees.
 
 ABC's reported delay for the module is set by an unbuffered net of 139 loads,
 which placement buffers later. By that measure, the sum path had slack. The
-delay-oriented mapping recovers area on any path short of the module's worst,
-and the rewriting in ``dc2`` turned the prefix carries into ripples.
+delay-oriented mapping recovers area on any path short of the module's worst.
+The trials below point to the rewriting in ``dc2`` as the step that turned the
+prefix carries into ripples, since the paths of F1 and run 9, both without
+it, show no chain of ``MAJx2`` cells (F5's path was not read).
 
 Trials
 ------
@@ -43,7 +47,7 @@ unbuffered broadcasts.
    * - run 8
      - Kogge-Stone
      - with ``dc2``
-     - 
+     - not timed
      - -62.9 / -528.0, 50
    * - 9a
      - Brent-Kung (the default map)
@@ -189,3 +193,19 @@ Global routing needed all 50 of its extra iterations and left an overflow of
 24 on 21 tiles, all in the south-west corner (x 0 to 15 um, y 8 to 14 um), near
 lane 0's tap_coef pins (tap_coef[22] is among the nets there). Before its repair it read
 setup -116.0 ps at SS and hold -5.9 ps at FF on global-route parasitics.
+
+Failing endpoints at global route, before its repair, by class
+(``checks/setup_classes.tcl`` on ``1_global.odb``, 488 endpoints)::
+
+    class                                                                  endpoints  worst ps   total ps
+    u_convolution_array register -> u_replica_update register                   1     -34.3      -34.3
+    u_convolution_array.column register -> u_convolution_array register       107     -23.2     -805.3
+    u_register_file register -> u_replica_port_N register                      89     -27.4    -1358.5
+    u_replica_port_N register -> u_replica_port_N register                     14     -10.7      -69.4
+    u_replica_update register -> u_replica_update register                    111    -116.0    -2100.5
+    u_sequencer register -> u_convolution_array register                       18     -77.7     -449.8
+    u_sequencer register -> u_replica_port_N register                          56     -12.5     -358.8
+    u_sequencer register -> u_replica_update register                           2     -52.6      -74.3
+    u_sequencer register -> u_report_receiver register                          5      -3.5       -6.7
+    u_sequencer register -> u_sequencer register                                1     -12.0      -12.0
+    u_tap_update register -> u_tap_update register                             84     -43.0    -1426.3
