@@ -193,6 +193,11 @@ Global routing needed all 50 of its extra iterations and left an overflow of
 24 on 21 tiles, all in the south-west corner (x 0 to 15 um, y 8 to 14 um), near
 lane 0's tap_coef pins (tap_coef[22] is among the nets there). Before its repair it read
 setup -116.0 ps at SS and hold -5.9 ps at FF on global-route parasitics.
+The stage's repair then opened an incremental route and began ``repair_design``
+over 112,557 nets. That step showed no progress past its first iteration for 45
+minutes, where run 7's passed, and the run ended with the session, so run 9 has
+no repaired global route. The overflowed corner is the first suspect, since
+each repair there reroutes into full tiles. Detailed routing waits for both.
 
 Failing endpoints at global route, before its repair, by class
 (``checks/setup_classes.tcl`` on ``1_global.odb``, 488 endpoints)::

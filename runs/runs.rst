@@ -84,7 +84,7 @@ the stage says extracted. Each run has a record of its own under its number.
      -
      - 13,779.9 at placement
    * - 9
-     - global route (new sums, SLVT in setup repair, scan nets buffered)
+     - global route, its repair unfinished (new sums, SLVT in setup repair, scan nets buffered)
      - +0.6 after the tree; -116.0 at global route before its repair
      - 0.0 after the tree
      - +5.1
