@@ -89,6 +89,19 @@ cts: place
 	    $(if $(filter 1,$(CTS_SHIFT_HOLD)),flow/shift_hold.tcl constraints/lto_shift.sdc) \
 	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
 
+# The kit's clock gates pass no rising edge in OpenSTA while SE is held at 1
+# (the arc's condition reads "(ENA) + (!ENA * SE)"), so shift mode's gated
+# registers would go untimed. Shift timing reads a run-time copy of the flop
+# views without that condition, as signoff does. $(1) is the copy's folder.
+define gate_arc_libs
+	rm -rf $(1) && mkdir -p $(1) && ln -s $(LIB_DIR)/* $(1)/
+	for vt in LVT RVT SLVT; do for file in $(LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_*.lib; do \
+	  copy=$(1)/$$(basename $$file); rm $$copy; \
+	  sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$file > $$copy; \
+	  if cmp -s $$file $$copy; then echo "$$file: no clock gate arc to release"; exit 1; fi; \
+	done; done
+endef
+
 do-cts:
 	mkdir -p $(BUILD)/cts
 	$(OPENDB) flow/clock_trunk.py $(BUILD)/place/lto.odb $(BUILD)/cts/1_trunk.odb $(BUILD)/cts/sram_clock_pins.json \
@@ -100,7 +113,8 @@ do-cts:
 	SCAN_NETS_IN=$(BUILD)/cts/4_repaired.odb SCAN_NETS_OUT=$(BUILD)/cts/5_scan_nets.odb \
 	  $(OPENROAD) flow/scan_nets.tcl | tee $(BUILD)/cts/5_scan_nets.log
 ifeq ($(CTS_SHIFT_HOLD),1)
-	$(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/cts/6_shift_hold.log
+	$(call gate_arc_libs,$(BUILD)/cts/lib)
+	LIB_DIR=$(BUILD)/cts/lib $(OPENROAD) flow/shift_hold.tcl | tee $(BUILD)/cts/6_shift_hold.log
 else
 	cp $(BUILD)/cts/5_scan_nets.odb $(BUILD)/cts/lto.odb
 endif

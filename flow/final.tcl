@@ -1,21 +1,24 @@
 source flow/corners.tcl
 set out $::env(BUILD)/final
 read_db $::env(BUILD)/route/lto.odb
-set ::clock_tree_built 1
-read_constraints constraints/lto_func.sdc
 
 # hand-off views before extraction, which drops the router's patches
 write_db $out/lto.odb
 write_def $out/lto.def
 write_verilog -remove_cells $::env(FINAL_PHYSICAL_CELLS) $out/lto.v
 write_abstract_lef -bloat_occupied_layers $out/lto.lef
-write_sdc -no_timestamp $out/lto.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/lto.spef
 read_spef -corner SS $out/lto.spef
 read_spef -corner FF $out/lto.spef
+
+# the port budgets follow the mean clock arrivals, so the constraints are read
+# once the extracted parasitics are in
+set ::clock_tree_built 1
+read_constraints constraints/lto_func.sdc
+write_sdc -no_timestamp $out/lto.sdc
 
 set summary [open $out/timing.txt w]
 foreach corner {SS FF} {

@@ -74,6 +74,13 @@ close $script
 abc -D $::env(SYNTH_PERIOD_PS) -script $out/abc.script -constr $out/abc.constr {*}$liberty_args {*}$dont_use
 opt_clean -purge
 
+# the keep attribute holds the compressor and prefix nets until abc has mapped
+# them; kept past it, every kept bit that abc left constant or unread became a
+# tie cell and a buffer with no load (1,669 pairs in run 9), which global
+# placement heaped in the south-west corner, where global routing overflowed
+setattr -unset keep w:*
+opt_clean -purge
+
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_${vt} H -locell TIELOx1_ASAP7_75t_${vt} L
 setundef -zero
 opt_clean -purge
