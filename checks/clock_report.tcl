@@ -5,14 +5,15 @@ file mkdir $out
 file delete $out/clock.tsv $out/sinks.tsv $out/gates.tsv
 read_db $::env(CLOCK_DB)
 
-# the functional constraints propagate every clock once this is set
+# the functional constraints propagate every clock once this is set; their
+# port budgets follow the clock arrivals, so extracted parasitics come first
 set ::clock_tree_built 1
-read_constraints constraints/lto_func.sdc
-
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
+    read_constraints constraints/lto_func.sdc
     set parasitics "spef $::env(CLOCK_SPEF)"
 } else {
+    read_constraints constraints/lto_func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"

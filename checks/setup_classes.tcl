@@ -1,12 +1,14 @@
 source flow/corners.tcl
 read_db $::env(CLASSES_DB)
-set ::clock_tree_built 1
-read_constraints constraints/lto_func.sdc
 
+# port budgets follow the clock arrivals, so extracted parasitics come first
+set ::clock_tree_built 1
 if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
     read_spef -corner SS $::env(CLASSES_SPEF)
+    read_constraints constraints/lto_func.sdc
     set parasitics "spef $::env(CLASSES_SPEF)"
 } else {
+    read_constraints constraints/lto_func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     # placement estimate for a database that has no global route yet

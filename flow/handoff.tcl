@@ -3,6 +3,9 @@ set final $::env(BUILD)/final
 set out $::env(HANDOFF_OUT)
 file mkdir $out/constraints $out/work $out/check
 read_db $final/lto.odb
+
+# the port budgets follow the mean clock arrivals, so the parasitics come first
+read_spef $final/lto.spef
 set ::clock_tree_built 1
 read_constraints constraints/lto_func.sdc
 set block [ord::get_db_block]

@@ -195,9 +195,10 @@ lane 0's tap_coef pins (tap_coef[22] is among the nets there). Before its repair
 setup -116.0 ps at SS and hold -5.9 ps at FF on global-route parasitics.
 The stage's repair then opened an incremental route and began ``repair_design``
 over 112,557 nets. That step showed no progress past its first iteration for 45
-minutes, where run 7's passed, and the run ended with the session, so run 9 has
-no repaired global route. The overflowed corner is the first suspect, since
-each repair there reroutes into full tiles. Detailed routing waits for both.
+minutes, where run 7's passed. Its log, read in the next session, ends an hour
+after the step began with the incremental router's
+``[ERROR GRT-0232] Routing congestion too high``, so run 9 has no repaired
+global route. Run 10 finds the overflow's cause in the netlist.
 
 Failing endpoints at global route, before its repair, by class
 (``checks/setup_classes.tcl`` on ``1_global.odb``, 488 endpoints)::
