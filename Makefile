@@ -20,6 +20,7 @@ COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 .PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan times
 .PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final
 .PHONY: do-synth do-floorplan do-pdn do-global-place do-place do-cts do-global-route do-route do-final
+.PHONY: eco do-eco
 
 synth:
 	@$(STAGE) synth --dir $(BUILD)/synth \
@@ -137,9 +138,45 @@ route: global-route
 do-route:
 	$(OPENROAD) flow/detail_route.tcl | tee $(BUILD)/route/2_detail.log
 
-final: route
+# the router's attempts, each after removing the wires at pins it could not reach
+export ECO_ROUTE_ATTEMPTS ?= 3
+
+# hold in both modes and setup repaired on extracted parasitics, one mode a session
+eco: route
+	@$(STAGE) eco --dir $(BUILD)/eco \
+	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/eco.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
+	  --vars 'ROUTE_*' 'PLACE_*' 'ECO_*' --outputs $(BUILD)/eco/lto.odb \
+	  -- $(MAKE) --no-print-directory do-eco
+
+# Each routing attempt runs in a session of its own and reads the database
+# that the attempt before wrote. Exit status 2 asks for another attempt.
+do-eco:
+	mkdir -p $(BUILD)/eco
+	rm -f $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_repaired.txt $(BUILD)/eco/timing_after.txt \
+	  $(BUILD)/eco/access_pins.txt $(BUILD)/eco/2_func.odb $(BUILD)/eco/3_route_*.odb $(BUILD)/eco/lto.odb
+	$(call gate_arc_libs,$(BUILD)/eco/lib)
+	ECO_STEP=before LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/1_before.log
+	ECO_STEP=shift LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/2_shift.log
+	ECO_STEP=func LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/3_func.log
+	attempt=1; status=2; \
+	while [ $$status -eq 2 ]; do \
+	  status=0; \
+	  ECO_STEP=route ECO_ATTEMPT=$$attempt LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl \
+	    | tee $(BUILD)/eco/4_route_$$attempt.log || status=$$?; \
+	  attempt=$$((attempt + 1)); \
+	done; \
+	exit $$status
+	for mode in func shift; do \
+	  ECO_STEP=check ECO_MODE=$$mode LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/5_check_$$mode.log; \
+	done
+	cat $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_repaired.txt $(BUILD)/eco/timing_after.txt
+
+# the final stage reads the routed database, or the ECO stage's with FINAL_FROM = eco
+export FINAL_FROM ?= route
+
+final: $(FINAL_FROM)
 	@$(STAGE) final --dir $(BUILD)/final \
-	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/final.tcl flow/timing_view.tcl constraints/lto_func.sdc \
+	  --inputs $(BUILD)/$(FINAL_FROM)/lto.odb flow/corners.tcl $(COMMON) flow/final.tcl flow/timing_view.tcl constraints/lto_func.sdc \
 	  --vars 'FINAL_*' --outputs $(BUILD)/final/lto.odb $(BUILD)/final/lto.gds \
 	  -- $(MAKE) --no-print-directory do-final
 

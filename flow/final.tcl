@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set out $::env(BUILD)/final
-read_db $::env(BUILD)/route/lto.odb
+read_db $::env(BUILD)/$::env(FINAL_FROM)/lto.odb
 
 # hand-off views before extraction, which drops the router's patches
 write_db $out/lto.odb

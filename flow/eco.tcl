@@ -1,0 +1,338 @@
+set out $::env(BUILD)/eco
+set step $::env(ECO_STEP)
+if {$step eq "check"} {
+    set mode $::env(ECO_MODE)
+} else {
+    set mode [dict get {before func shift shift func func route func} $step]
+}
+source flow/corners.tcl
+set ::clock_tree_built 1
+
+# the port budgets follow the clock arrivals when the constraints are read,
+# so every step reads the parasitics first. Read the other way round, shift
+# mode took a late register as reference and missed output hold by 53 ps
+# where signoff finds 33 ps to spare.
+proc read_parasitics {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# read_spef takes a file that ends between two nets without complaint, and
+# the nets left out are then timed without wires. Every driver that has a
+# load must be annotated.
+proc check_annotation {block} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $text -> count list partial]} {
+        utl::error FLW 16 "parasitic annotation report not understood"
+    }
+    set names [regexp -all -inline {\S+} $list]
+    if {[llength $names] != $count} {
+        utl::error FLW 17 "parasitic annotation report lists [llength $names] of $count drivers"
+    }
+    set missing {}
+    foreach name $names {
+        set split [string last / $name]
+        if {$split < 0} {
+            set term [$block findBTerm $name]
+        } else {
+            set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+            set term NULL
+            if {$inst ne "NULL"} {
+                set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+            }
+        }
+        if {$term eq "NULL"} {
+            utl::error FLW 18 "unannotated driver $name not found in the database"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] || $partial} {
+        utl::error FLW 19 "[llength $missing] drivers with loads and $partial partly annotated drivers lack parasitics, first [lindex $missing 0]"
+    }
+}
+
+proc write_summary {file mode} {
+    set summary [open $file a]
+    foreach corner {SS FF} {
+        puts $summary "$mode $corner worst setup slack [format %.1f [worst_slack -corner $corner -max]] ps"
+        puts $summary "$mode $corner total negative slack [format %.1f [total_negative_slack -corner $corner -max]] ps"
+        puts $summary "$mode $corner worst hold slack [format %.1f [worst_slack -corner $corner -min]] ps"
+        puts $summary "$mode $corner total negative hold slack [format %.1f [total_negative_slack -corner $corner -min]] ps"
+    }
+    close $summary
+}
+
+# extraction drops the router's patches from the wires, so a step extracts
+# only after it has written its database
+proc extract_to {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+}
+
+# master, place and signal nets of every instance, to find what repair changed
+proc instance_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+# func timing of the routed database, from which the repair steps start
+if {$step eq "before"} {
+    read_db $::env(BUILD)/route/lto.odb
+    remove_fillers
+    extract_to $out/0_route.spef
+    read_parasitics $out/0_route.spef
+    check_annotation [ord::get_db_block]
+    read_constraints constraints/lto_func.sdc
+    write_summary $out/timing_before.txt func
+    exit
+}
+
+# one mode a session on the final database
+if {$step eq "check"} {
+    read_db $out/lto.odb
+    read_parasitics $out/lto.spef
+    check_annotation [ord::get_db_block]
+    read_constraints constraints/lto_$mode.sdc
+    write_summary $out/timing_after.txt $mode
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${mode}_worst_setup.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${mode}_worst_hold.txt
+    exit
+}
+
+# route the changed nets of both steps, one attempt a session. The router
+# takes 33 to 37 GB on this block however small the change, and it can stop
+# with DRT-1231 on the pin of a net that repair never touched. That net's
+# wires are then removed, and a pin that fails twice takes its neighbours'
+# wires with it, before the next attempt.
+if {$step eq "route"} {
+    set attempt $::env(ECO_ATTEMPT)
+    if {$attempt == 1} {
+        read_db $out/2_func.odb
+    } else {
+        read_db $out/3_route_[expr {$attempt - 1}].odb
+    }
+    set block [ord::get_db_block]
+    set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+        -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+
+    file delete $out/drc.rpt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+
+    if {$failed} {
+        set pins {}
+        foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            lappend pins $pin
+        }
+        set pins [lsort -unique $pins]
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            utl::error FLW 12 "detailed routing stopped: $message"
+        }
+        if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+            utl::error FLW 13 "pins without access point after $attempt attempts: [join $pins]"
+        }
+
+        set seen {}
+        if {[file exists $out/access_pins.txt]} {
+            set file [open $out/access_pins.txt]
+            set seen [split [string trim [read $file]] \n]
+            close $file
+        }
+        set nets {}
+        foreach pin $pins {
+            set split [string last / $pin]
+            set name [string range $pin 0 [expr {$split - 1}]]
+            set term [string range $pin [expr {$split + 1}] end]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$split < 0 || $inst eq "NULL" || [$inst findITerm $term] eq "NULL" || [[$inst findITerm $term] getNet] eq "NULL"} {
+                utl::error FLW 14 "no net found on pin $pin"
+            }
+            lappend nets [[$inst findITerm $term] getNet]
+            if {$pin ni $seen} {
+                continue
+            }
+            set box [$inst getBBox]
+            set bloat 1000
+            foreach other [$block getInsts] {
+                set area [$other getBBox]
+                if {[$area xMax] < [$box xMin] - $bloat || [$area xMin] > [$box xMax] + $bloat ||
+                    [$area yMax] < [$box yMin] - $bloat || [$area yMin] > [$box yMax] + $bloat} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend nets $net
+                    }
+                }
+            }
+        }
+        set unrouted 0
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
+            }
+        }
+        if {!$unrouted} {
+            utl::error FLW 15 "no wires left to remove at [join $pins]"
+        }
+        set file [open $out/access_pins.txt a]
+        puts $file [join $pins \n]
+        close $file
+        puts "eco: attempt $attempt stopped at [join $pins], wires of $unrouted nets removed"
+        write_db $out/3_route_$attempt.odb
+        exit 2
+    }
+
+    if {![file exists $out/drc.rpt]} {
+        utl::error FLW 10 "detailed routing wrote no marker report"
+    }
+    set report [open $out/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers} {
+        utl::error FLW 11 "detailed routing left $markers markers, see $out/drc.rpt"
+    }
+
+    filler_placement $::env(ROUTE_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $out/lto.odb
+    extract_to $out/lto.spef
+    exit
+}
+
+# shift hold first, on the routed database; then func hold and setup, and routing
+if {$step eq "shift"} {
+    read_db $::env(BUILD)/route/lto.odb
+    set spef $out/0_route.spef
+} else {
+    read_db $out/1_shift.odb
+    set spef $out/1_shift.spef
+}
+set block [ord::get_db_block]
+remove_fillers
+read_parasitics $spef
+read_constraints constraints/lto_$mode.sdc
+if {$mode eq "shift"} {
+    write_summary $out/timing_before.txt shift
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# repair
+set before [instance_states $block]
+global_route -start_incremental
+# keep the extracted parasitics of untouched nets; repair estimates the nets
+# it changes from their incremental global routes
+est::set_parasitics_src global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# the margin also covers TT, which signoff times and the flow does not
+repair_timing -hold -hold_margin 5
+if {$mode eq "func"} {
+    # moves that keep the wires come first. Buffering and cloning need global
+    # routes of whole nets, which the detailed-routed nets lack here (RSZ-0074).
+    unset_dont_use $::env(PLACE_SETUP_ONLY)
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap"
+    set_dont_use $::env(PLACE_SETUP_ONLY)
+    repair_timing -hold -hold_margin 5
+
+    set slvt 0
+    foreach inst [$block getInsts] {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
+        }
+    }
+    puts "eco: $slvt of [llength [$block getInsts]] cells in SLVT"
+}
+write_summary $out/timing_repaired.txt $mode
+
+# legalize only new and changed cells
+set changed {}
+set after [instance_states $block]
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        dict set changed $name 1
+    }
+}
+puts "eco: [dict size $changed] cells new or changed"
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# the router's wires count in full on the global grid, so the incremental
+# route reports overflow around resized cells; the detailed route and its
+# marker count judge the result
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/${step}_congestion.rpt
+
+# wires of every net on a changed cell, before and after repair, are routed again
+set nets {}
+foreach name [dict keys $changed] {
+    if {[dict exists $before $name]} {
+        lappend nets {*}[lindex [dict get $before $name] 3]
+    }
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+}
+set unrouted 0
+foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "eco: wires of $unrouted nets removed"
+
+if {$step eq "shift"} {
+    write_db $out/1_shift.odb
+    extract_to $out/1_shift.spef
+} else {
+    write_db $out/2_func.odb
+}
