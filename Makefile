@@ -86,9 +86,9 @@ do-place:
 cts: place
 	@$(STAGE) cts --dir $(BUILD)/cts \
 	  --inputs $(BUILD)/place/lto.odb flow/corners.tcl $(COMMON) flow/clock_trunk.py flow/clock_tree.tcl \
-	    flow/sram_clock.py flow/post_cts.tcl flow/scan_nets.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
+	    flow/post_cts.tcl flow/scan_nets.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
 	    $(if $(filter 1,$(CTS_SHIFT_HOLD)),flow/shift_hold.tcl constraints/lto_shift.sdc) \
-	  --vars 'CTS_*' 'PLACE_*' --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
+	  --vars 'CTS_*' 'PLACE_*' FLOORPLAN_HALO --outputs $(BUILD)/cts/lto.odb -- $(MAKE) --no-print-directory do-cts
 
 # The kit's clock gates pass no rising edge in OpenSTA while SE is held at 1
 # (the arc's condition reads "(ENA) + (!ENA * SE)"), so shift mode's gated
@@ -105,11 +105,9 @@ endef
 
 do-cts:
 	mkdir -p $(BUILD)/cts
-	$(OPENDB) flow/clock_trunk.py $(BUILD)/place/lto.odb $(BUILD)/cts/1_trunk.odb $(BUILD)/cts/sram_clock_pins.json \
+	$(OPENDB) flow/clock_trunk.py $(BUILD)/place/lto.odb $(BUILD)/cts/1_trunk.odb \
 	  | tee $(BUILD)/cts/1_trunk.log
 	$(OPENROAD) flow/clock_tree.tcl | tee $(BUILD)/cts/2_tree.log
-	$(OPENDB) flow/sram_clock.py $(BUILD)/cts/2_tree.odb $(BUILD)/cts/3_sram_clock.odb $(BUILD)/cts/sram_clock_pins.json \
-	  | tee $(BUILD)/cts/3_sram_clock.log
 	$(OPENROAD) flow/post_cts.tcl | tee $(BUILD)/cts/4_repair.log
 	SCAN_NETS_IN=$(BUILD)/cts/4_repaired.odb SCAN_NETS_OUT=$(BUILD)/cts/5_scan_nets.odb \
 	  $(OPENROAD) flow/scan_nets.tcl | tee $(BUILD)/cts/5_scan_nets.log

@@ -184,7 +184,9 @@ The Clock tree section of the specification, with its insertion and skew
 budget, was read against the requirements alone by a reader who saw no other
 document, and the findings T1 to T8 were recorded. The section was then
 changed as listed. The tree stage of run 8 is the first to measure the designed
-trunk against the corrected budget.
+trunk against the corrected budget. The section was rewritten again for run
+11's structure (one leaf level below each tap, buffers sized by load, no pads),
+and that version has not been read against the requirements in this way.
 
 .. list-table::
    :header-rows: 1

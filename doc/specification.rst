@@ -543,7 +543,7 @@ A gate on the trunk sees its clock about 170 ps before the leaves, where the
 enable register is clocked, and that lead comes out of the enable's cycle. With
 the domain's skew the worst lead is about 200 ps, the latest enable register
 against the earliest gate. The figures are for RVT cells at SS (``ICGx1`` as the
-RTL instantiates it), which the tree's LVT ``ICGx4`` improves on.
+RTL instantiates it), which the tree's LVT ``ICGx8DC`` improves on.
 
 .. list-table::
    :header-rows: 1
@@ -954,88 +954,82 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the south edge and passes its clock mux
-beside the pin. From the mux a trunk of upper-metal buffers runs north to a set
-of taps, with the same number of buffer levels to every tap. Each regional gate
+beside the pin. A root buffer beside the mux drives one wire north to the top
+buffer of the trunk, and three trunk levels below it each split their taps four
+ways by count, so that every tap sits at the same depth. Each regional gate
 stands at its tap, the centre of the flip-flops and SRAM clock pins that it
-drives, and a local tree below the gate reaches its region. A region is split
-into parts of at most 250 sinks and 60 um, each served by a clone of its gate at
-the part's centre, so that no local tree is much deeper or wider than the
-others (86 gate instances in all on run 6's placement, up to 17 for
-``u_gate_array_west``). The clones share the enable.
+drives. A region is split into parts of at most 128 sinks and 30 um, each served
+by a copy of its gate (``ICGx8DC``) at the part's centre, and a part that is
+small but spread wide is split down to 8 sinks (278 gate instances on run 10's
+placement). The copies share the enable.
 
 The ungated leaves (the sequencer, the dispatcher, the FIFO's read side, the
 jump-ahead pipeline with the word counters and the synchronizers, 839 in run 5)
-are gathered by location into groups, and each group hangs from a trunk tap of
-its own through a buffer that stands where a gate would. The local trees are
-built to one latency. The trunk's arrival at each tap and each local tree's
-latency are measured once the local trees exist, and an early tap is delayed
-by buffers at its input until its leaves arrive with the others.
+are gathered by location into groups of the same size limits, and each group
+hangs from a trunk tap of its own through a buffer that stands where a gate
+would. Below every tap one level of leaf buffers serves clusters of at most 32
+sinks within 15 um. The SRAM clock pins are clustered with the flip-flops of
+their region, so an SRAM is clocked with its region and not on a macro tree.
+No clock cell stands on a macro or its halo.
 
-The trunk's wires have a non-default rule of twice the width and spacing. The
-SRAM clock pins are taken off the tree while it is built and each joins the
-leaf net of its own region nearest to its pin afterwards, so that an SRAM is
-clocked with its region's flip-flops and not on a separate macro tree. Clock
-wires are estimated on M5, where they are routed.
+Every clock buffer takes its size from its load, pins and wire: ``BUFx12f``
+below 30 fF, ``BUFx16f`` below 60 fF and ``BUFx24`` above, so that the buffers
+of one level have about the same delay. Skew then follows from the structure,
+and no tap is padded. The trunk's wires have a non-default rule of twice the
+width and spacing. Clock wires are estimated on M5, where they are routed. The
+tree builder builds only the ``rpt_clk`` and ``ring_clk`` trees.
 
 Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Insertion and skew are the late arrivals at SS with the 5% derate applied,
-taken from the clock pin to each flip-flop and SRAM clock pin. A buffer level of
-the trunk (``BUFx12`` or ``BUFx16f`` driving about 70 um of M5 and the next
-buffers) takes about 35 ps, so three levels reach a region centre about 210 um
-from the pin, which covers the farthest region of this core (about 120 um north
-and 90 um east or west). A level of a local tree takes about 30 ps, and a
-region of 900 sinks needs three levels at a fanout of 16 or less.
+taken from the clock pin to each flip-flop and SRAM clock pin. The segments below
+were measured on run 9's tree of the earlier structure (two trunk levels, local
+trees from the tree builder and pads), with clock wires at the kit's default
+resistance. They show where the present structure takes its time from.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
-     - Insertion (ps)
-     - Skew (ps)
+   * - Segment, run 9 tree
+     - Insertion (ps), median
    * - pin, port wire and clock mux
-     - 30
-     - 0 (common to every sink)
-   * - trunk, three buffer levels and their wires
-     - 105
-     - 10, the taps' spread left after padding, half a padding step
-   * - regional gate (``ICGx4``) or the ungated group's buffer
-     - 45
-     - included in the padding row
-   * - local tree, three levels and the leaf wires, SRAM clock pins included
-     - 105
-     - 35 within a region, from the leaf clusters' spread
-   * - routed wire over the placement estimate
-     - 20
-     - 15
-   * - sum
-     - 305
-     - 60
-   * - with the 5% derate
-     - 320, against the limit of 350
-     - 63, against the limit of 80
+     - 30.8
+   * - root buffer and its wire to the first trunk level
+     - 32.8 and 86.0
+   * - first trunk level and its wire
+     - 55.1 and 16.3
+   * - second trunk level and its wire
+     - 34.6 and 4.7
+   * - pads
+     - 33.8
+   * - regional gate (``ICGx4``)
+     - 23.6
+   * - local tree, gate to latest leaf
+     - 107.7
 
-Pin to gate is therefore about 135 ps, against the 200 ps of the first plan,
-and a gate leads its leaves by about 170 ps. The 30 ps left under the insertion
-limit and the 17 ps under the skew limit cover the difference between routed
-and extracted wires and any clock buffer that repair resizes. No clock buffer
-is added or moved after the tree is measured and padded, other than by a
-scripted step that measures the tree again. The SRAM clock pins join their
-leaf nets before the tree is measured, so the padding sees their load.
+The root wire, the two-level local trees and the pads took most of it. The
+present structure gives the long wire a buffer of its own at its far end, puts
+one level of leaf buffers in place of the local trees and needs no pads. On run
+10's placement, after the tree's repair and with the kit's default wire
+resistance, it measured 397.4 ps of insertion and 79.3 ps of skew (the earlier
+structure on run 9: 440.5 ps and 85.8 ps). With clock wires on M5, as they are
+routed, insertion read 351.9 ps at the tree stage. The 350 ps limit is
+therefore not met by the structure alone, and the routed and extracted trunk
+decides the remainder.
 
 .. list-table::
    :header-rows: 1
 
    * - Target at SS
      - Limit
-     - Plan
+     - Measured
    * - insertion, pin to each flip-flop and SRAM clock pin, gates included
      - 350 ps
-     - about 320 ps, as budgeted above
+     - 397.4 ps at the tree stage, as measured above
    * - skew over the whole ``core_clk`` domain
      - 80 ps
-     - about 63 ps, one balanced trunk and local trees brought to one latency
+     - 79.3 ps at the tree stage, from one balanced trunk and one leaf level
    * - ``core_clk`` flip-flops behind a regional gate
      - at least 85%
      - about 93% in run 5 (10,738 of 11,577)

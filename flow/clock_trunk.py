@@ -1,10 +1,9 @@
-import json
 import os
 import sys
 
 import odb
 
-source, target, record = sys.argv[1:4]
+source, target = sys.argv[1:3]
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
@@ -42,8 +41,34 @@ def pin_centroid(iterms):
     return centroid([iterm.getAvgXY()[1:] for iterm in iterms])
 
 
+# macros with their halo, on which no clock cell may stand
+halo_x, halo_y = (round(float(value) * dbu) for value in os.environ["FLOORPLAN_HALO"].split())
+blocked = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        blocked.append((box.xMin() - halo_x - row_height, box.yMin() - halo_y - row_height,
+                        box.xMax() + halo_x + row_height, box.yMax() + halo_y + row_height))
+
+
+def blocked_at(x, y):
+    return any(x_min < x < x_max and y_min < y < y_max for x_min, y_min, x_max, y_max in blocked)
+
+
+def free_point(x, y):
+    # a point on a macro moves to the nearest free edge of a blocked box
+    if not blocked_at(x, y):
+        return x, y
+    options = [point for x_min, y_min, x_max, y_max in blocked
+               for point in ((x_min, y), (x_max, y), (x, y_min), (x, y_max))
+               if core.xMin() <= point[0] <= core.xMax() and core.yMin() <= point[1] <= core.yMax()
+               and not blocked_at(*point)]
+    return min(options, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+
+
 def place_at(inst, x, y):
     master = inst.getMaster()
+    x, y = free_point(x, y)
     x = max(core.xMin(), min(x - master.getWidth() // 2, core.xMax() - master.getWidth()))
     y = core.yMin() + (max(y - core.yMin(), 0) // row_height) * row_height
     y = min(y, core.yMax() - row_height)
@@ -73,18 +98,18 @@ def new_inst(cell, name):
     return odb.dbInst_create(block, cell, name)
 
 
-def split(leaves, most, span):
+def split(leaves, most, span, least=32):
     # halve along the longer side until each part is small and compact enough
     xs = [iterm.getAvgXY()[1] for iterm in leaves]
     ys = [iterm.getAvgXY()[2] for iterm in leaves]
     width = max(xs) - min(xs)
     height = max(ys) - min(ys)
-    if len(leaves) <= most and max(width, height) <= span or len(leaves) < 32:
+    if len(leaves) <= most and max(width, height) <= span or len(leaves) < least:
         return [leaves]
     axis = 1 if width >= height else 2
     ordered = sorted(leaves, key=lambda iterm: (iterm.getAvgXY()[axis], iterm.getInst().getName()))
     half = len(ordered) // 2
-    return split(ordered[:half], most, span) + split(ordered[half:], most, span)
+    return split(ordered[:half], most, span, least) + split(ordered[half:], most, span, least)
 
 
 # clock muxes stand beside their clock pins
@@ -140,7 +165,7 @@ for gate in gates:
     leaves = [iterm for iterm in region_net.getITerms() if not iterm.isOutputSignal()]
     if not leaves:
         sys.exit(f"{gate.getName()} drives no clock pin")
-    groups = split(leaves, gate_sinks, gate_span)
+    groups = split(leaves, gate_sinks, gate_span, least=int(os.environ["CTS_GATE_MIN_SINKS"]))
     place_at(gate, *pin_centroid(groups[0]))
     taps.append(gate)
     for index, group in enumerate(groups[1:], start=1):
@@ -157,8 +182,11 @@ for gate in gates:
     print(f"{gate.getName():44} {len(leaves):5} sinks in {len(groups)} part(s)")
 
 # the ungated flops are gathered by location, and each group hangs on a tap
-# buffer of its own in place of a gate, so that it is balanced with the regions
-groups = split(ungated, int(os.environ["CTS_UNGATED_SINKS"]), float(os.environ["CTS_UNGATED_SPAN"]) * dbu)
+# buffer of its own in place of a gate, so that it is balanced with the regions;
+# a small group that is spread wide is split as well, since its wires would
+# make it the latest tap
+groups = split(ungated, int(os.environ["CTS_UNGATED_SINKS"]), float(os.environ["CTS_UNGATED_SPAN"]) * dbu,
+               least=int(os.environ["CTS_GATE_MIN_SINKS"]))
 for index, group in enumerate(groups):
     tap = new_inst(trunk_master, f"clock_tap_ungated_{index}")
     net = new_net(f"core_clk_ungated_{index}")
@@ -181,6 +209,30 @@ def clock_input(inst):
     if pin is None:
         sys.exit(f"{inst.getName()} has no clock input")
     return pin
+
+
+# leaf level: each tap drives buffers at the centres of compact clusters of
+# its sinks, SRAM clock pins included
+leaf_master = master("CTS_LEAF_BUFFER")
+leaf_sinks = int(os.environ["CTS_LEAF_SINKS"])
+leaf_span = float(os.environ["CTS_LEAF_SPAN"]) * dbu
+leaf_count = 0
+for tap in taps:
+    net = output_net(tap)
+    sinks = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+    clusters = split(sinks, leaf_sinks, leaf_span, least=2)
+    for index, cluster in enumerate(clusters):
+        buffer = new_inst(leaf_master, f"{tap.getName()}_leaf_{index}")
+        leaf_net = new_net(f"{net.getName()}_leaf_{index}")
+        buffer.findITerm("Y").connect(leaf_net)
+        for iterm in cluster:
+            iterm.disconnect()
+            iterm.connect(leaf_net)
+        buffer.findITerm("A").connect(net)
+        place_at(buffer, *pin_centroid(cluster))
+    leaf_count += len(clusters)
+    print(f"{tap.getName():44} {len(sinks):5} sinks on {len(clusters)} leaf buffers")
+print(f"{leaf_count} leaf buffers below {len(taps)} taps")
 
 
 def partition(insts, parts):
@@ -213,16 +265,20 @@ def build(insts, level, label):
                     for index, group in enumerate(partition(insts, splits[level]))]
     for child in children:
         clock_input(child).connect(net)
-    if level > 0:
-        place_at(buffer, *centroid([location(child) for child in children]))
+    place_at(buffer, *centroid([location(child) for child in children]))
     return buffer
 
 
-# the trunk: a root buffer beside the mux, then one level of buffers for each
-# split, the last level driving the taps
+# the trunk: a root buffer beside the mux drives one wire to the top buffer
+# amid the first level, then one level of buffers for each split, the last
+# level driving the taps
 for tap in taps:
     clock_input(tap).disconnect()
-root = build(taps, 0, "root")
+root = new_inst(trunk_master, "clock_trunk_root")
+root_net = new_net("core_clk_trunk_root")
+root.findITerm("Y").connect(root_net)
+top = build(taps, 0, "top")
+clock_input(top).connect(root_net)
 mux_box = muxes["core_clk"].getBBox()
 place_at(root, mux_box.xMax() + root.getMaster().getWidth() // 2, mux_box.yMin())
 root.findITerm("A").connect(core_clock)
@@ -230,26 +286,6 @@ leftover = [iterm.getInst().getName() for iterm in core_clock.getITerms()
             if not iterm.isOutputSignal() and iterm.getInst() != root]
 if leftover:
     sys.exit(f"{core_clock.getName()} still drives {', '.join(leftover)}")
-print(f"trunk of {len(splits) + 1} levels ({' '.join(map(str, splits))} splits) over {len(taps)} taps")
+print(f"trunk of {len(splits) + 2} levels ({' '.join(map(str, splits))} splits) over {len(taps)} taps")
 
-# SRAM clock pins leave the tree builder's macro tree and join a leaf net of
-# their own region after the tree is built, so that they are clocked with the
-# region's flops
-detached = []
-for inst in block.getInsts():
-    if not inst.getMaster().isBlock():
-        continue
-    clock_pin = inst.findITerm("clk")
-    net = clock_pin.getNet()
-    if net is None:
-        sys.exit(f"{inst.getName()} has no clock net")
-    flops = [iterm for iterm in sinks_through_buffers(net) if not iterm.getInst().getMaster().isBlock()]
-    if not flops:
-        sys.exit(f"{inst.getName()} shares its clock net {net.getName()} with no flop")
-    detached.append({"inst": inst.getName(), "net": net.getName()})
-    clock_pin.disconnect()
-print(f"{len(detached)} SRAM clock pins detached")
-
-with open(record, "w") as file:
-    json.dump(detached, file, indent=1)
 odb.write_db(db, target)

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set out $::env(BUILD)/cts
-read_db $out/3_sram_clock.odb
+read_db $out/2_tree.odb
 
 # the port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

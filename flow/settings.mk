@@ -50,17 +50,22 @@ export CTS_HOLD_MARGIN ?= 10
 # shift-mode hold repair; before the shift SDC excepted the crossings' D pins
 # its buffers there cost func setup 406 ps at global route (run 6)
 export CTS_SHIFT_HOLD ?= 1
-export CTS_SHIFT_HOLD_MARGIN ?= 20
+export CTS_SHIFT_HOLD_MARGIN ?= 10
 export CTS_MUX_CELL ?= AO22x2_ASAP7_75t_L
-export CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
-export CTS_GATE_SINKS ?= 250
-export CTS_GATE_SPAN ?= 60
+export CTS_GATE_CELL ?= ICGx8DC_ASAP7_75t_L
+export CTS_GATE_SINKS ?= 128
+export CTS_GATE_SPAN ?= 30
+export CTS_GATE_MIN_SINKS ?= 8
 export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CTS_TRUNK_SPLITS ?= 4 4
-export CTS_UNGATED_SINKS ?= 300
-export CTS_UNGATED_SPAN ?= 60
-export CTS_PAD_DELAY ?= 30
-export CTS_PAD_ROUNDS ?= 8
+export CTS_TRUNK_SPLITS ?= 4 4 4
+export CTS_UNGATED_SINKS ?= 128
+export CTS_UNGATED_SPAN ?= 30
+export CTS_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CTS_LEAF_SINKS ?= 32
+export CTS_LEAF_SPAN ?= 15
+# clock buffers take the next size up at each of these loads (fF)
+export CTS_BUFFER_SIZES ?= BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_SIZE_LOADS ?= 30 60
 
 # routing
 export ROUTE_MIN_LAYER ?= M2
