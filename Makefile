@@ -174,7 +174,7 @@ export FINAL_FROM ?= route
 
 final: $(FINAL_FROM)
 	@$(STAGE) final --dir $(BUILD)/final \
-	  --inputs $(BUILD)/$(FINAL_FROM)/lto.odb flow/corners.tcl $(COMMON) flow/final.tcl flow/timing_view.tcl constraints/lto_func.sdc \
+	  --inputs $(BUILD)/$(FINAL_FROM)/lto.odb flow/corners.tcl $(COMMON) flow/final.tcl flow/timing_view.tcl flow/routed_image.py constraints/lto_func.sdc \
 	  --vars 'FINAL_*' --outputs $(BUILD)/final/lto.odb $(BUILD)/final/lto.gds \
 	  -- $(MAKE) --no-print-directory do-final
 
@@ -195,6 +195,8 @@ do-final:
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final/lto.gds \
 	  -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  | tee $(BUILD)/final/2_gds.log
+	$(PYTHON_EXE) flow/routed_image.py $(BUILD)/final/lto.gds $(BUILD)/final/lto.png \
+	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 ci-flow: global-place
 
