@@ -104,8 +104,15 @@ hold then read +17.2 ps at FF and +35.8 ps at SS.
      - 14,789.3
      - 56.8%
 
-The shift hold buffers took 644.9 um2, 2.5 points of utilization. Run 11 keeps
-a margin of 10 ps, as func hold does.
+The shift hold buffers took 644.9 um2, 2.5 points of utilization. Read again
+on the database before the repair, at FF, 9,242 of the 9,412 endpoints under
+the margin had between 10 and 20 ps of slack (8,250 of the 9,412 are SI pins),
+150 had between 5 and 10 ps and 20 were negative. At SS, 18 endpoints lay under
+the margin, all of them negative. A scan hop of one chain thus has 10 to 20 ps
+of hold slack at FF before any repair, and the 20 ps margin put a buffer on
+nearly every hop. Run 11 keeps a margin of 10 ps, as func hold does, and its
+shift hold repair added 128 buffers for 85 endpoints, leaving +10.0 ps at FF
+and +27.1 ps at SS.
 
 Global route
 ------------

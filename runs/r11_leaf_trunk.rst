@@ -1,0 +1,107 @@
+Run 11: one leaf level below each tap, clock buffers sized by load
+==================================================================
+
+Run 11 starts from run 10's placement (the same synthesis and placement
+databases) and changes the clock tree stage (commit 6c5b832). It is the third
+structure of the designed trunk, after the trunk with the tree builder's local
+trees and pads of runs 8 to 10. Its tree stage and global route ran at 4
+threads in this session, beside run 10's detailed routing. It is not yet
+detail-routed.
+
+Where run 9's insertion went
+----------------------------
+
+Per tap on run 9's tree (``3_sram_clock.odb``), with the own check's wire
+estimate, median in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Median (ps)
+   * - port and clock mux
+     - 30.8
+   * - root buffer, and its wire to the four first-level buffers
+     - 32.8 and 86.0
+   * - first-level buffer (slow from the long wire's input slew), and its wire
+     - 55.1 and 16.3
+   * - second-level buffer, and its wire
+     - 34.6 and 4.7
+   * - pads
+     - 33.8
+   * - gate
+     - 23.6
+   * - local tree, gate pin to latest leaf
+     - 107.7
+
+The root wire, the two-level local trees and the pads on nearly every tap took
+most of it. The pads also overshot their own goal: the latest tap middle was
+337.7 ps before padding and up to 358 ps after it.
+
+The changes
+-----------
+
+- The root buffer beside the mux drives one wire to a top buffer, and three
+  levels below it split the taps four ways by count.
+- Regions are cut into parts of at most 128 sinks and 30 um (250 and 60 um
+  before), and a small part that is spread wide is cut down to 8 sinks. Run 11
+  has 298 taps, 278 of them gate instances (87 before).
+- Each tap drives one level of leaf buffers over clusters of at most 32 sinks
+  within 15 um, SRAM clock pins included. The tree builder now builds only the
+  report and ring trees, and the SRAMs are no longer taken off and rejoined.
+- Every clock buffer is sized by its load (``BUFx12f``, ``BUFx16f`` or
+  ``BUFx24`` at 30 and 60 fF). There are no pads. The gate cell is
+  ``ICGx8DC`` (``ICGx4`` before), and no clock cell stands on a macro halo.
+- Shift hold repair keeps a margin of 10 ps in place of 20 (see run 10's
+  record).
+
+Trials on run 9's placement, at the tree stage, before this structure was
+chosen: a geometric split from the core's centre read 452.6 ps and 127.4 ps;
+parts of 250 sinks and 60 um under two trunk levels 457.8 ps and 145.9 ps, and
+of 128 sinks and 40 um 424.7 ps and 105.8 ps; ``ICGx4`` in place of
+``ICGx8DC`` 407.8 ps and 92.6 ps; no top buffer 405.3 ps and 88.0 ps.
+
+Tree stage
+----------
+
+After the tree, setup repair went from -164.3 ps to -0.3 ps at SS (one
+endpoint), and hold repair added 6,179 buffers (run 10: 7,063) for +8.2 ps at
+FF. Shift hold repair added 128 buffers (run 10: 8,847) for +10.0 ps at FF.
+The own check on the stage's database (placement estimate, clock wires at the
+kit's default resistance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run 10
+     - Run 11
+   * - insertion
+     - 350 ps
+     - 449.0 ps
+     - 388.1 ps (latest ``u_histogram_lane_7.u_sram.u_macro/clk``)
+   * - skew over the domain
+     - 80 ps
+     - 106.8 ps
+     - 79.3 ps
+   * - worst gate enable
+     - met
+     - -0.2 ps
+     - +5.2 ps
+   * - flip-flops behind regional gates
+     - 85%
+     - 93.0%
+     - 93.0%
+   * - utilization
+     - 56%
+     - 56.8%
+     - 53.7%
+
+Pin to gate is now 276 to 297 ps and gate to leaf about 45 to 75 ps, so the
+trunk holds most of the insertion. The own check estimates clock wires at the
+kit's 51 ohm/um, while they are routed on M5 at 19 ohm/um; with the M5
+estimate the same structure read 351.9 ps at the tree stage on a trial copy.
+The routed and extracted tree will decide how far insertion lies over the
+limit. Utilization fell below the target's half point: the outline was fixed
+for a netlist that carried the dead kept logic and a buffer on every scan hop.
