@@ -121,3 +121,40 @@ Global routing ended with no overflow in 2 min 6 s (run 9: 24 after all 50
 extra iterations, 23 min). Before its repair it read -36.7 ps at SS and -4.2 ps
 at FF. The repair brought it to -3.3 ps (TNS -9.6 ps) and +10.3 ps, and the
 whole stage took 8.5 minutes.
+
+Detailed routing
+----------------
+
+Detailed routing started at 8 threads from the repaired global route. It ran
+beside the ECO trial's router for its first minutes, then beside a CI
+rehearsal and run 11's tree stage. Its passes, against run 7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 10 markers
+     - Run 10 CPU time, elapsed
+     - Run 7 markers
+     - Run 7 CPU time, elapsed
+   * - 1
+     - 46,633
+     - 8 h 12 min, 70 min
+     - 47,070
+     - 5 h 17 min, 42 min
+   * - 2
+     - 10,688
+     - 10 h 29 min, 82 min
+     - 10,818
+     - 6 h 50 min, 54 min
+   * - 3
+     - 8,135
+     - 9 h 10 min, 72 min
+     - 8,033
+     - 5 h 15 min, 41 min
+
+The markers fell as in run 7, but every pass took 53 to 75% more CPU time
+for about the same count, and the first two passes shared the machine. The
+fourth pass was still running when the session ended, so run 10 has no routed
+database. Run 11, which has the same netlist and placement and the better tree,
+is routed next, and the router now takes 12 threads.

@@ -102,6 +102,28 @@ Pin to gate is now 276 to 297 ps and gate to leaf about 45 to 75 ps, so the
 trunk holds most of the insertion. The own check estimates clock wires at the
 kit's 51 ohm/um, while they are routed on M5 at 19 ohm/um; with the M5
 estimate the same structure read 351.9 ps at the tree stage on a trial copy.
-The routed and extracted tree will decide how far insertion lies over the
-limit. Utilization fell below the target's half point: the outline was fixed
+On global-route parasitics the picture changes. A copy of
+``checks/clock_report.tcl`` that routes the repaired global-route database
+again with the stage's layer settings and estimates from that route, in place
+of the placement estimate, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route estimate
+     - Run 10
+     - Run 11
+   * - insertion
+     - 352.5 ps
+     - 339.9 ps (latest ``u_histogram_lane_7.u_sram.u_macro/clk``)
+   * - skew over the domain
+     - 63.7 ps
+     - 67.4 ps
+   * - worst gate enable
+     - +19.1 ps
+     - +2.2 ps
+
+So run 11's tree meets both limits on global-route wires, with 10.1 ps of
+insertion to spare, and the extracted tree will decide. That copy is not part
+of the flow, and the own check itself was not changed. Utilization fell below the target's half point: the outline was fixed
 for a netlist that carried the dead kept logic and a buffer on every scan hop.

@@ -91,3 +91,19 @@ the stage says extracted. Each run has a record of its own under its number.
      - 24
      -
      - 13,608.6 at placement
+   * - 10
+     - detailed routing, in its fourth pass at the session's end (dead kept nets removed in synthesis)
+     - -3.3 at global route after its repair
+     - -9.6
+     - +10.3
+     - 0
+     - 8,135 router markers after three passes
+     - 14,789.3 at the tree
+   * - 11
+     - global route (run 10's placement; trunk with one leaf level, sized buffers, no pads; shift hold margin 10 ps)
+     - -2.5 at global route after its repair
+     - -9.2
+     - +10.0
+     - 0
+     -
+     - 13,981.7 at the tree

@@ -9,14 +9,13 @@ and all control registers are reached over the register ring. The block is one
 flat level in ASAP7 with 12 SRAMs, clocked at 1.1068 GHz (903.5 ps) on a
 regionally gated clock.
 
-![placed lto](doc/lto_placed.png)
+![routed lto](doc/lto_routed.png)
 
-The placed block of run 5 on the frozen outline. Replica SRAMs stand in stacks on the west and east
-edges and the histogram SRAMs in a row along the north edge (grey). Cells are
-coloured by unit: convolution array (blue), replica ports (orange), replica
-update (red), histogram lanes (green), tap banks (purple, along the south
-edge), tap update (brown), eye estimator (pink), register file (olive), report
-receiver (cyan, south-west), ring node (salmon, south-east).
+The routed block of run 7 on the frozen outline, drawn from its GDS by
+`flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
+east edges, histogram SRAMs along the north edge) and the wiring on M5
+(purple), M6 (ochre) and M7 (blue), power straps on those layers included.
+The layers below M5 are left out, since at this size they cover the core.
 
 ## Status
 
@@ -29,25 +28,30 @@ whole sign-off run judged it with the files of commit aff8707 and wrote
 left rtl, slack, clocks and electrical open. The table gives run 7's figures
 unless the source says otherwise.
 
-Run 9 (the flow of commit be372cd) is the newest layout, taken to global
-routing but not yet detail-routed. Its synthesis builds sums as carry-save
-trees with prefix adders, and rtl passes on its netlist. After the tree, setup
-repair may use SLVT cells, and the scan_mode and scan_clk nets get buffer trees
-of their own. It left the tree stage at setup +0.6 ps at SS and hold +5.1 ps at
-FF (placement estimates), with a trunk of 440.5 ps insertion and 85.8 ps skew
-by the own check. Figures of run 9 are estimates until it is routed and
-extracted. Open items stand in `signoff/pending`.
+Runs 10 and 11 are the newest layouts. Run 10 (the flow of commit 437e619)
+drops dead kept nets after synthesis, which cured run 9's global-route
+overflow, and reached global routing with no overflow at setup -3.3 ps and hold
++10.3 ps. Its detailed routing lost markers as run 7's did (8,135 after three
+passes), but took 53 to 75% more CPU time a pass and was still in its fourth
+pass when this session ended. Run 11 (the flow of commit 6c5b832, on run 10's
+placement) builds the trunk with one leaf level below each tap, buffers sized
+by load and no pads, and keeps a 10 ps shift hold margin. Its tree stage read
+insertion 388.1 ps, skew 79.3 ps and every gate enable met on placement
+estimates, and 339.9 ps and 67.4 ps on global-route estimates, with 6,307 hold
+buffers in both modes against run 10's 15,910. It is taken to global routing,
+at setup -2.5 ps and hold +10.0 ps. Figures of runs 10 and 11 are estimates
+until they are extracted. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk setup at SS, with OCV | slack >= 0 | WNS -48.5 ps, TNS -1,375 ps on 126 endpoints | run 7, signoff |
 | hold at FF | slack >= 0 | WNS -5.8 ps (23 endpoints) | run 7, signoff |
 | hold in shift | slack >= 0 | -7.8 ps at FF at 28 SI pins fed from scan_in ports | run 7, signoff |
-| core_clk insertion delay | <= 350 ps | 469.3 ps, latest at an ungated flip-flop; run 9's designed trunk 440.5 ps at the tree stage | run 7, `check-targets`; run 9 placement estimate |
-| core_clk skew, whole domain | <= 80 ps | 183.0 ps; run 9 85.8 ps at the tree stage | run 7, `check-targets`; run 9 placement estimate |
+| core_clk insertion delay | <= 350 ps | 469.3 ps, latest at an ungated flip-flop; run 11's trunk 388.1 ps at the tree stage | run 7, `check-targets`; run 11 placement estimate |
+| core_clk skew, whole domain | <= 80 ps | 183.0 ps; run 11 79.3 ps at the tree stage | run 7, `check-targets`; run 11 placement estimate |
 | core_clk flip-flops behind regional gates | >= 85% | 92.8% (10,738 of 11,577) | run 7, `check-targets` |
-| gate enable slack at trunk positions | >= 0 | -22.2 ps worst (u_gate_array_west clone 3); run 9 -167.9 ps before the tree's repair, met after it | run 7, `check-targets`; run 9 tree stage |
-| utilization | 56% | 56.7% (14,889.5 um2 of cells and taps in 26,250.2 um2) | run 7, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | -22.2 ps worst (u_gate_array_west clone 3); run 11 +5.2 ps at the tree stage | run 7, `check-targets`; run 11 placement estimate |
+| utilization | 56% | 56.7% (14,889.5 um2 of cells and taps in 26,250.2 um2); run 11 53.7% at the tree stage | run 7, `check-targets`; run 11 tree stage |
 | outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | run 7, signoff goals |
 | SLVT share | <= 28% of cells | 0.1% (62 of 114,735) | run 7, `check-targets` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 7 |
@@ -61,7 +65,7 @@ extracted. Open items stand in `signoff/pending`.
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
 | coverage | 90% of lines and branches | passes | run 7, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | signoff bench, coverage and mutants on the bench of 3771b91; run 7 read 27 and 18 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 93,832 at synthesis (run 9); 114,735 in run 7's final database | run 7, signoff |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis (runs 10 and 11); 114,735 in run 7's final database | run 7, signoff; run 10 synthesis |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl, slack, clocks and electrical open | run 7, signoff at aff8707 |
 
 ## Building and testing
@@ -76,6 +80,9 @@ Python module and Python 3 with pytest, and the ASAP7 platform under
                        # four-state check, flow through placement, early
                        # sign-off, floorplan check and scan shift simulation
     make final         # synthesis to GDS, build/lto/final/
+    make eco           # repair on extracted parasitics and incremental routing
+                       # of the routed database; make final FINAL_FROM=eco
+                       # builds the final views from it
     make handoff       # hand-off views read back, build/lto/handoff/
     make trunk-report  # per-region core_clk trunk report at SS, build/lto/handoff/
     make signoff       # the above, the full sign-off run and the own checks
@@ -111,6 +118,13 @@ The project's own checks cover what `signoff` does not measure:
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Known tool faults
+
+The kit's clock gate views put the condition `(ENA) + (!ENA * SE)` on the
+clock arc, and OpenSTA then passes no rising edge through a gate whose SE is
+held at 1, so in shift mode the gated registers were untimed in the flow while
+signoff times them. Shift hold repair and the ECO stage read a run-time copy of
+the flop views without that condition (`gate_arc_libs` in the Makefile), which
+fails when a view lacks the line.
 
 The mutant flow of `signoff` reads the RTL through Yosys and simulates it in
 Verilator 5.046, which evaluates the negative-base part-select that Yosys
