@@ -62,12 +62,15 @@ do-pdn:
 global-place: pdn
 	@$(STAGE) global_place --dir $(BUILD)/place \
 	  --inputs $(BUILD)/pdn/lto.odb $(BUILD)/synth/modules.txt $(COMMON) \
-	    flow/global_place.tcl flow/scan_stitch.py flow/scan_domains.py flow/place_check.tcl flow/layout_checks.py constraints/lto_func.sdc \
+	    flow/port_buffers.tcl flow/tap_banks.py flow/global_place.tcl flow/scan_stitch.py flow/scan_domains.py flow/place_check.tcl flow/layout_checks.py constraints/lto_func.sdc \
 	  --vars 'PLACE_*' 'SCAN_*' --outputs $(BUILD)/place/2_stitched.odb \
 	  -- $(MAKE) --no-print-directory do-global-place
 
 do-global-place:
 	mkdir -p $(BUILD)/place
+	$(OPENROAD) flow/port_buffers.tcl | tee $(BUILD)/place/0_buffers.log
+	$(OPENDB) flow/tap_banks.py $(BUILD)/place/0_buffered.odb $(BUILD)/place/0_banks.odb \
+	  $(BUILD)/place/tap_banks.txt | tee $(BUILD)/place/0_banks.log
 	$(OPENROAD) flow/global_place.tcl | tee $(BUILD)/place/1_global.log
 	$(OPENDB) flow/scan_stitch.py $(BUILD)/place/1_global.odb $(BUILD)/place/2_stitched.odb \
 	  $(BUILD)/synth/modules.txt $(BUILD)/place/scan_chains.txt | tee $(BUILD)/place/2_scan_stitch.log

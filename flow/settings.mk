@@ -35,6 +35,10 @@ export PDN_MACRO_UPPER_WIDTH ?= 0.544
 export PLACE_DENSITY ?= 0.62
 export PLACE_PAD ?= 1
 export PLACE_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
+# each tap bank is placed under its pin slot ahead of global placement, in
+# ten columns with room left for repair (about half full)
+export PLACE_TAP_BANK_DENSITY ?= 0.6
+export PLACE_TAP_BANK_COLUMNS ?= 10
 export SCAN_CHAINS_CORE ?= 14
 export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_SL
 # setup repair after the tree may swap these in, within the SLVT share that
