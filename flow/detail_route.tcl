@@ -14,5 +14,8 @@ set iterations {}
 if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 }
-detailed_route -output_drc $out/drc.rpt -verbose 1 {*}$iterations
+
+# a marker report after every pass, so that a run stopped before its end still
+# shows where the markers stand
+detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$iterations
 write_db $out/lto.odb
