@@ -886,8 +886,9 @@ of 2.16 um (eight rows) on each side, and macros use only R0, MY, MX or R180.
      - north row, each east of the even lane before it, the two pin edges
        facing each other across a channel of 8.64 um
 
-The stacks are 95.8 um tall with the halo between their two macros, which leaves
-a strip of about 22 um for cells below them along the south edge. The read data
+The stacks are 95.8 um tall with the halo between their two macros and stand
+against the north edge, which leaves a strip of about 53 um for cells below them
+along the south edge. The read data
 of each lane pair crosses less than half the core width to the window. The four
 histogram pairs are spread evenly over the 125 um between the stacks, and each
 pair's channel holds its two ``histogram_lane`` wrappers.

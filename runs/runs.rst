@@ -107,3 +107,11 @@ the stage says extracted. Each run has a record of its own under its number.
      - 0
      -
      - 13,981.7 at the tree
+   * - 12
+     - global route (run 11's synthesis and trunk; tap banks placed under their pin slots before global placement)
+     - +0.4 at global route after its repair
+     - 0.0
+     - +10.0
+     - 0
+     -
+     - 13,930.4 at the tree
