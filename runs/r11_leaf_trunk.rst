@@ -127,3 +127,45 @@ So run 11's tree meets both limits on global-route wires, with 10.1 ps of
 insertion to spare, and the extracted tree will decide. That copy is not part
 of the flow, and the own check itself was not changed. Utilization fell below the target's half point: the outline was fixed
 for a netlist that carried the dead kept logic and a buffer on every scan hop.
+
+Electrical and clock slew on global-route wires
+-----------------------------------------------
+
+A scratch script read the repaired global-route database with placement
+estimates, one corner a session, and ran ``report_check_types`` for slew,
+capacitance and fanout. It found no violator at SS (func and shift
+constraints) or at TT (func). The worst clock-pin slew was 45.0 ps at TT and
+53.0 ps at SS, at ``u_gate_replica_2.u_cell_clone_22/CLK``. Run 7 had missed
+the 60 ps limit at TT by 35.5 ps on long leaf nets. These are estimates, not
+extracted.
+
+Detailed routing
+----------------
+
+Detailed routing ran at 12 threads from the session's start, beside run 12's
+placement and tree stages (3 threads) and a CI rehearsal. Its markers after
+each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Markers
+   * - 0 to 3
+     - 46,528, 10,995, 8,319, 1,054
+   * - 4 to 11
+     - 572, 434, 361, 320, 282, 246, 213, 185
+   * - 12 to 23
+     - 153, 145, 145, 140, 130, 324, 132, 112, 111, 99, 96, 78
+   * - 24 to 41
+     - 78, 126, 75, 69, 66, 66, 139, 96, 82, 75, 75, 75, 118, 64, 63, 60, 60, 33
+   * - 42 to 53
+     - 33, 58, 45, 45, 45, 30, 30, 30, 57, 41, 41, and 30 partway through 54
+
+Run 7 reached no markers after its eighth pass (47,070, 10,818, 8,033, 376,
+6, 3, 3, 0). Here the first four passes went as fast as run 7's, but about a
+hundred markers stayed from the twelfth pass on. The early passes took 28 and
+38 minutes and the late ones 2 to 12. The session ended in pass 54, 5 h 15 min
+after the start, so run 11 has no routed database. The flow then wrote its
+marker report only at the router's end, so where the markers stood is not
+known. The route stage now writes one after every pass (commit 5a7dc6d).

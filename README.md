@@ -28,24 +28,27 @@ whole sign-off run judged it with the files of commit aff8707 and wrote
 left rtl, slack, clocks and electrical open. The table gives run 7's figures
 unless the source says otherwise.
 
-Runs 10 and 11 are the newest layouts. Run 10 (the flow of commit 437e619)
-drops dead kept nets after synthesis, which cured run 9's global-route
-overflow, and reached global routing with no overflow at setup -3.3 ps and hold
-+10.3 ps. Its detailed routing lost markers as run 7's did (8,135 after three
-passes), but took 53 to 75% more CPU time a pass and was still in its fourth
-pass when this session ended. Run 11 (the flow of commit 6c5b832, on run 10's
-placement) builds the trunk with one leaf level below each tap, buffers sized
-by load and no pads, and keeps a 10 ps shift hold margin. Its tree stage read
-insertion 388.1 ps, skew 79.3 ps and every gate enable met on placement
-estimates, and 339.9 ps and 67.4 ps on global-route estimates, with 6,307 hold
-buffers in both modes against run 10's 15,910. It is taken to global routing,
-at setup -2.5 ps and hold +10.0 ps. Figures of runs 10 and 11 are estimates
-until they are extracted. Open items stand in `signoff/pending`.
+Runs 10 to 12 are the newest layouts, and none of them is yet extracted. Run
+10 (the flow of commit 437e619) drops dead kept nets after synthesis, which
+cured run 9's global-route overflow. Run 11 (the flow of commit 6c5b832, on
+run 10's placement) builds the trunk with one leaf level below each tap,
+buffers sized by load and no pads, and keeps a 10 ps shift hold margin. Its
+tree read insertion 339.9 ps and skew 67.4 ps on global-route estimates, with
+6,307 hold buffers in both modes against run 10's 15,910, and it reached global
+routing at setup -2.5 ps and hold +10.0 ps. Its detailed routing went as fast
+as run 7's for four passes, then kept between 30 and about 300 markers from
+the twelfth pass to the 54th, where it was stopped at the end of the session. Run 12 (the flow
+of commit c80219e) places each tap bank under its pin slot before global
+placement, which meets the floorplan's plan for the south strip with no loss
+of placement timing (-76.3 ps against run 11's -83.7 ps), and it is the first
+run to meet setup (+0.4 ps at SS) and hold (+10.0 ps at FF) at global route,
+with no overflow. It is not yet detail-routed. Open items stand in
+`signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | slack >= 0 | WNS -48.5 ps, TNS -1,375 ps on 126 endpoints | run 7, signoff |
-| hold at FF | slack >= 0 | WNS -5.8 ps (23 endpoints) | run 7, signoff |
+| core_clk setup at SS, with OCV | slack >= 0 | WNS -48.5 ps, TNS -1,375 ps on 126 endpoints; run 12 +0.4 ps at global route | run 7, signoff; run 12 global-route estimate |
+| hold at FF | slack >= 0 | WNS -5.8 ps (23 endpoints); run 12 +10.0 ps at global route | run 7, signoff; run 12 global-route estimate |
 | hold in shift | slack >= 0 | -7.8 ps at FF at 28 SI pins fed from scan_in ports | run 7, signoff |
 | core_clk insertion delay | <= 350 ps | 469.3 ps, latest at an ungated flip-flop; run 11's trunk 388.1 ps at the tree stage | run 7, `check-targets`; run 11 placement estimate |
 | core_clk skew, whole domain | <= 80 ps | 183.0 ps; run 11 79.3 ps at the tree stage | run 7, `check-targets`; run 11 placement estimate |
@@ -56,7 +59,7 @@ until they are extracted. Open items stand in `signoff/pending`.
 | SLVT share | <= 28% of cells | 0.1% (62 of 114,735) | run 7, `check-targets` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 7 |
 | router markers, DRC, LVS | none | 0 after the router's 8 passes; drc and lvs pass | run 7, signoff |
-| clock slew | <= 60 ps at TT | 95.5 ps at 25 clock pins | run 7, signoff |
+| clock slew | <= 60 ps at TT | 95.5 ps at 25 clock pins; run 11 45.0 ps on its global-route database | run 7, signoff; run 11 placement estimate |
 | slew on scan nets | <= 320 ps | 817 ps at 86 pins (scan_mode at the muxes' select pins and the gates, scan_clk 372 ps at a mux); run 9 100.8 ps on scan_mode and 89.2 ps on scan_clk | run 7, signoff; run 9 tree stage, placement estimate |
 | static IR drop | <= 3% per rail | passes | run 7, signoff |
 | power on the workload, SS | - | 58.1 mW | run 7, signoff |
