@@ -159,13 +159,15 @@ each pass:
      - 153, 145, 145, 140, 130, 324, 132, 112, 111, 99, 96, 78
    * - 24 to 41
      - 78, 126, 75, 69, 66, 66, 139, 96, 82, 75, 75, 75, 118, 64, 63, 60, 60, 33
-   * - 42 to 53
-     - 33, 58, 45, 45, 45, 30, 30, 30, 57, 41, 41, and 30 partway through 54
+   * - 42 to 56
+     - 33, 58, 45, 45, 45, 30, 30, 30, 57, 41, 41, 30, 30, 27, 27
 
 Run 7 reached no markers after its eighth pass (47,070, 10,818, 8,033, 376,
 6, 3, 3, 0). Here the first four passes went as fast as run 7's, but about a
 hundred markers stayed from the twelfth pass on. The early passes took 28 and
-38 minutes and the late ones 2 to 12. The session ended in pass 54, 5 h 15 min
-after the start, so run 11 has no routed database. The flow then wrote its
+38 minutes, the late ones 1 to 13. The router's log numbers its iterations
+past the passes that report markers, and it was in its 64th iteration, with 27
+markers, when it was stopped at the end of the session, 5 h 35 min after it
+began. Run 11 therefore has no routed database. The flow then wrote its
 marker report only at the router's end, so where the markers stood is not
 known. The route stage now writes one after every pass (commit 5a7dc6d).
