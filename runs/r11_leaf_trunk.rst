@@ -167,7 +167,15 @@ Run 7 reached no markers after its eighth pass (47,070, 10,818, 8,033, 376,
 hundred markers stayed from the twelfth pass on. The early passes took 28 and
 38 minutes, the late ones 1 to 13. The router's log numbers its iterations
 past the passes that report markers, and it was in its 64th iteration, with 27
-markers, when it was stopped at the end of the session, 5 h 35 min after it
-began. Run 11 therefore has no routed database. The flow then wrote its
-marker report only at the router's end, so where the markers stood is not
-known. The route stage now writes one after every pass (commit 5a7dc6d).
+markers, at the end of its iterations, 5 h 35 min after it began. It wrote
+its database and marker report, and the session then ended with ``invalid
+command name "where"`` at line 19 of the route script, which had been changed
+on disk while the router ran (commit 5a7dc6d). The stage therefore counts as
+failed and has no stamp, and the final stage was started on its database by
+hand (``make do-final``). All 27 markers are ``Rect Only`` on M5, three
+at each of nine places on seven trunk nets (``core_clk_trunk_top_*``), the nets
+that carry the trunk's non-default rule of double width and spacing on M4 to
+M7. M5 allows only rectangles there, and a double-width wire joined to a via
+or a bend leaves a notch. The next run keeps the double spacing and drops the
+double width on M5. The route stage now also writes a marker report after
+every pass (commit 5a7dc6d).

@@ -100,12 +100,12 @@ the stage says extracted. Each run has a record of its own under its number.
      - 8,135 router markers after three passes
      - 14,789.3 at the tree
    * - 11
-     - detailed route, stopped in its 64th iteration with 27 markers (run 10's placement; trunk with one leaf level, sized buffers, no pads; shift hold margin 10 ps)
+     - detailed route, 64 iterations (run 10's placement; trunk with one leaf level, sized buffers, no pads; shift hold margin 10 ps)
      - -2.5 at global route after its repair
      - -9.2
      - +10.0
      - 0
-     - 27 router markers when stopped, after 30 to about 300 from the twelfth pass on
+     - 27 router markers at the end, Rect Only on M5 on trunk nets
      - 13,981.7 at the tree
    * - 12
      - global route (run 11's synthesis and trunk; tap banks placed under their pin slots before global placement)
