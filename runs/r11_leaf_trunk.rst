@@ -179,3 +179,11 @@ M7. M5 allows only rectangles there, and a double-width wire joined to a via
 or a bend leaves a notch. The next run keeps the double spacing and drops the
 double width on M5. The route stage now also writes a marker report after
 every pass (commit 5a7dc6d).
+
+The final stage's own report on that database (extracted, func mode, read
+with the SPEF before the constraints) gave setup -23.0 ps at SS (TNS -525.2
+ps) and hold -2.4 ps at FF (TNS -2.5 ps), against run 7's -48.5 ps and -5.8
+ps. It lists 92 slew violators at SS, led by 401 ps at inputs in
+``u_replica_port_3`` (limit 320 ps). The causes were not read in this session,
+and neither the own checks nor the sign-off run were run on it.
+

@@ -100,10 +100,10 @@ the stage says extracted. Each run has a record of its own under its number.
      - 8,135 router markers after three passes
      - 14,789.3 at the tree
    * - 11
-     - detailed route, 64 iterations (run 10's placement; trunk with one leaf level, sized buffers, no pads; shift hold margin 10 ps)
-     - -2.5 at global route after its repair
-     - -9.2
-     - +10.0
+     - final, extracted, with 27 router markers (run 10's placement; trunk with one leaf level, sized buffers, no pads; shift hold margin 10 ps)
+     - -23.0 extracted (-2.5 at global route)
+     - -525.2
+     - -2.4
      - 0
      - 27 router markers at the end, Rect Only on M5 on trunk nets
      - 13,981.7 at the tree

@@ -38,7 +38,9 @@ tree read insertion 339.9 ps and skew 67.4 ps on global-route estimates, with
 routing at setup -2.5 ps and hold +10.0 ps. Its detailed routing went as fast
 as run 7's for four passes, then kept between 27 and about 300 markers from
 the twelfth pass on. It ended its iterations with 27, all Rect Only on M5 on
-the trunk's nets, whose non-default rule doubles their width. Run 12 (the flow
+the trunk's nets, whose non-default rule doubles their width. The final
+stage's own report on it read setup -23.0 ps at SS and hold -2.4 ps at FF,
+extracted. Run 12 (the flow
 of commit c80219e) places each tap bank under its pin slot before global
 placement, which meets the floorplan's plan for the south strip with no loss
 of placement timing (-76.3 ps against run 11's -83.7 ps), and it is the first
