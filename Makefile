@@ -177,18 +177,41 @@ do-eco:
 	cat $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_repaired.txt $(BUILD)/eco/timing_after.txt
 
 # threshold-voltage swaps on the routed database: no cell moves, so no
-# routing follows (FINAL_FROM = eco_vt). Known fault: on run 13 it left 22
-# nets open (see flow/eco_vt.tcl), so its result is not used.
-.PHONY: eco_vt do-eco-vt
+# routing follows. Plan, apply and check run in sessions of their own (see
+# flow/eco_vt.tcl), and the DEFs before and after must differ only in the
+# listed masters.
+.PHONY: eco_vt do-eco-vt compare-def-cases
 eco_vt: route
 	@$(STAGE) eco_vt --dir $(BUILD)/eco_vt \
-	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/eco_vt.tcl constraints/lto_func.sdc \
-	  --vars 'PLACE_*' 'ROUTE_*' --outputs $(BUILD)/eco_vt/lto.odb -- $(MAKE) --no-print-directory do-eco-vt
+	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/eco_vt.tcl flow/compare_def.py constraints/lto_func.sdc \
+	  --vars 'PLACE_*' 'ROUTE_*' 'ECO_VT_*' --outputs $(BUILD)/eco_vt/lto.odb -- $(MAKE) --no-print-directory do-eco-vt
 
 do-eco-vt:
 	mkdir -p $(BUILD)/eco_vt
+	rm -f $(BUILD)/eco_vt/lto.odb $(BUILD)/eco_vt/lto.def $(BUILD)/eco_vt/route.def $(BUILD)/eco_vt/swaps.txt
 	$(call gate_arc_libs,$(BUILD)/eco_vt/lib)
-	LIB_DIR=$(BUILD)/eco_vt/lib $(OPENROAD) flow/eco_vt.tcl | tee $(BUILD)/eco_vt/eco_vt.log
+	ECO_VT_STEP=plan LIB_DIR=$(BUILD)/eco_vt/lib $(OPENROAD) flow/eco_vt.tcl | tee $(BUILD)/eco_vt/1_plan.log
+	ECO_VT_STEP=apply LIB_DIR=$(BUILD)/eco_vt/lib $(OPENROAD) flow/eco_vt.tcl | tee $(BUILD)/eco_vt/2_apply.log
+	$(PYTHON) flow/compare_def.py $(BUILD)/eco_vt/route.def $(BUILD)/eco_vt/lto.def $(BUILD)/eco_vt/swaps.txt \
+	  | tee $(BUILD)/eco_vt/3_compare.log
+	ECO_VT_STEP=check LIB_DIR=$(BUILD)/eco_vt/lib $(OPENROAD) flow/eco_vt.tcl | tee $(BUILD)/eco_vt/4_check.log
+	rm -f $(BUILD)/eco_vt/route.def $(BUILD)/eco_vt/lto.def
+
+# the DEF comparison passes its good case and fails each bad one for the reason named
+compare-def-cases:
+	$(PYTHON) flow/compare_def.py tests/cases/compare_def/before.def tests/cases/compare_def/good.def \
+	  tests/cases/compare_def/swaps.txt > /dev/null
+	@for entry in "wire_changed NETS: 1 differ" "moved changed more than its master" \
+	    "unlisted cell_2 changed but is not listed" "not_variant is not a threshold-voltage variant" \
+	    "missing_swap listed swaps not in the new file" "truncated no END DESIGN"; do \
+	  read case says <<< "$$entry"; \
+	  if output=$$($(PYTHON) flow/compare_def.py tests/cases/compare_def/before.def \
+	      tests/cases/compare_def/$$case/after.def tests/cases/compare_def/$$case/swaps.txt); then \
+	    echo "compare_def passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -qF "$$says" <<< "$$output" || { echo "compare_def failed $$case without '$$says'"; exit 1; }; \
+	  echo "compare_def fails $$case as expected"; \
+	done
 
 # the final stage reads the routed database, or the ECO stage's with FINAL_FROM = eco or eco_vt
 export FINAL_FROM ?= route
@@ -301,7 +324,7 @@ early: place
 xcheck:
 	$(PYTHON) checks/xcheck.py --out $(BUILD)/xcheck
 
-test: model-test check-targets-cases handoff-cases bench xcheck ci-flow place early check-floorplan scan-flush
+test: model-test check-targets-cases compare-def-cases handoff-cases bench xcheck ci-flow place early check-floorplan scan-flush
 
 times:
 	@for stage in synth floorplan pdn global_place place; do \

@@ -2,25 +2,27 @@
 # cell share its outline and pin shapes and differ only in their implant
 # layers, so a swap leaves every wire in place and needs no routing.
 # Setup at SS is repaired by swaps alone, on extracted parasitics.
-# KNOWN FAULT: on run 13 the result had 22 open nets and 2,668 M2/M3 spacing
-# markers at sign-off, where the routed database had none; the incremental
-# global route that is ended after the repair is the likely cause. Do not
-# take this stage's database to the final stage until that is fixed.
+#
+# Three steps, each a session of its own (ECO_VT_STEP):
+#   plan   extracts the routed database, lets repair_timing choose the swaps
+#          and writes them to swaps.txt; it writes no database.
+#   apply  reads the routed database again, makes the listed swaps by odb
+#          alone and writes the database and its DEF.
+#   check  extracts the new database and reports its timing.
+# flow/compare_def.py then compares the two DEFs: only the listed masters may
+# differ.
+#
+# Why the steps are apart (run 13): the first version repaired and wrote the
+# database in the session that had extracted it. Extraction reorders every
+# net's wires and drops the router's patches, and the database so written had
+# 22 open nets and 2,668 M2/M3 spacing markers at sign-off. A swap made by
+# repair_timing in a session without the global router started ended in a
+# segmentation fault (GRouteDbCbk::instItermsDirty); odb's swapMaster alone
+# needs no router and changed no wire.
 source flow/corners.tcl
 set out $::env(BUILD)/eco_vt
-read_db $::env(BUILD)/route/lto.odb
-set block [ord::get_db_block]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/0_route.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $out/0_route.spef
-}
-# the port budgets follow the clock arrivals, so the constraints come after
-# the parasitics
+set step $::env(ECO_VT_STEP)
 set ::clock_tree_built 1
-read_constraints constraints/lto_func.sdc
 
 proc summary {file} {
     set handle [open $file a]
@@ -32,55 +34,141 @@ proc summary {file} {
     }
     close $handle
 }
-file delete $out/timing_before.txt $out/timing_after.txt
-summary $out/timing_before.txt
 
-proc masters {block} {
-    set names {}
-    foreach inst [$block getInsts] {
-        dict set names [$inst getName] [[$inst getMaster] getName]
+# the port budgets follow the clock arrivals, so the constraints come after
+# the parasitics
+proc extract_and_time {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
     }
-    return $names
+    read_constraints constraints/lto_func.sdc
 }
-set before [masters $block]
 
-# nets on a swapped cell are estimated from placement during repair; the
-# final stage extracts them again
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-est::set_parasitics_src placement
-# a master swap calls the global router back; without its grid the session
-# ended in a segmentation fault (GRouteDbCbk::instItermsDirty) at the first
-# swap, so the router is started incrementally around the repair
-set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
-    -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
+if {$step eq "plan"} {
+    read_db $::env(BUILD)/route/lto.odb
+    set block [ord::get_db_block]
+    write_def $out/route.def
+    extract_and_time $out/0_route.spef
+    file delete $out/timing_before.txt $out/timing_planned.txt $out/swaps.txt
+    summary $out/timing_before.txt
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    # nets on a swapped cell are estimated from placement during repair; the
+    # check step extracts them again
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    est::set_parasitics_src placement
+    # repair_timing's swaps call the global router back, which needs its grid
+    set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+        -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set_dont_use $::env(PLACE_DONT_USE)
+    unset_dont_use $::env(PLACE_SETUP_ONLY)
+    repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence "vt_swap"
+    summary $out/timing_planned.txt
+
+    set handle [open $out/swaps.txt w]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            utl::error FLW 20 "repair added $name; only swaps are allowed here"
+        }
+        set master [[$inst getMaster] getName]
+        if {[dict get $before $name] ne $master} {
+            puts $handle "$name [dict get $before $name] $master"
+            incr swapped
+        }
+    }
+    close $handle
+    if {[llength [$block getInsts]] != [dict size $before]} {
+        utl::error FLW 20 "repair changed the instance count: [dict size $before] to [llength [$block getInsts]]"
+    }
+    puts "eco_vt: $swapped swaps planned"
+    puts [exec cat $out/timing_before.txt $out/timing_planned.txt]
+    # this session extracted, so its wires are no longer the router's: it
+    # writes no database
+    exit
 }
-global_route -start_incremental
 
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use $::env(PLACE_SETUP_ONLY)
-repair_timing -setup -setup_margin 0 -sequence "vt_swap"
-set_dont_use $::env(PLACE_SETUP_ONLY)
-global_route -end_incremental -allow_congestion
-
-# only masters may change, each to a variant of the same cell
-set swapped 0
-set after [masters $block]
-if {[dict size $after] != [dict size $before]} {
-    utl::error FLW 20 "the swap changed the instance count: [dict size $before] to [dict size $after]"
-}
-dict for {name master} $after {
-    set old [dict get $before $name]
-    if {$old ne $master} {
-        if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-            utl::error FLW 21 "$name changed from $old to $master, not a threshold-voltage variant"
+if {$step eq "apply"} {
+    read_db $::env(BUILD)/route/lto.odb
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set count [llength [$block getInsts]]
+    set handle [open $out/swaps.txt]
+    set swapped 0
+    foreach line [split [string trim [read $handle]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        # names keep their escaped brackets, so the line is not read as a list
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3} {
+            utl::error FLW 22 "swap list line not understood: $line"
+        }
+        lassign $fields name old new
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 22 "swap list names $name, which the routed database lacks"
+        }
+        if {[[$inst getMaster] getName] ne $old} {
+            utl::error FLW 22 "$name is [[$inst getMaster] getName], the swap list says $old"
+        }
+        if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+            utl::error FLW 21 "$name: $new is not a threshold-voltage variant of $old"
+        }
+        set master [$db findMaster $new]
+        if {$master eq "NULL"} {
+            utl::error FLW 22 "no master $new"
+        }
+        if {![$inst swapMaster $master]} {
+            utl::error FLW 22 "swapMaster refused $name to $new"
         }
         incr swapped
     }
+    close $handle
+    if {[llength [$block getInsts]] != $count} {
+        utl::error FLW 20 "the swaps changed the instance count: $count to [llength [$block getInsts]]"
+    }
+    puts "eco_vt: $swapped cells swapped"
+    write_db $out/lto.odb
+    write_def $out/lto.def
+    exit
 }
-puts "eco_vt: $swapped cells swapped"
-summary $out/timing_after.txt
-puts [exec cat $out/timing_before.txt $out/timing_after.txt]
-write_db $out/lto.odb
+
+if {$step eq "check"} {
+    read_db $out/lto.odb
+    extract_and_time $out/lto.spef
+    file delete $out/timing_after.txt
+    summary $out/timing_after.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/worst_setup.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/worst_hold.txt
+    puts [exec cat $out/timing_before.txt $out/timing_planned.txt $out/timing_after.txt]
+    # a faster variant shortens hold paths too: the swaps must not make a
+    # hold miss at either corner
+    set handle [open $out/timing_before.txt]
+    set text [read $handle]
+    close $handle
+    foreach corner {SS FF} {
+        if {![regexp "func $corner worst hold slack (\\S+) ps" $text -> before]} {
+            utl::error FLW 24 "no $corner hold slack in timing_before.txt"
+        }
+        set after [worst_slack -corner $corner -min]
+        if {$after < 0 && $after < $before} {
+            utl::error FLW 24 "the swaps took $corner hold from $before to [format %.1f $after] ps"
+        }
+    }
+    exit
+}
+
+utl::error FLW 23 "unknown ECO_VT_STEP $step"

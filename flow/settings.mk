@@ -82,6 +82,10 @@ export ROUTE_SLEW_MARGIN ?= 25
 export ROUTE_CAP_MARGIN ?= 20
 export ROUTE_FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
+# threshold-voltage ECO on the routed database: setup margin (ps) that the
+# swaps aim at, for the gap to sign-off's own extraction and TT
+export ECO_VT_SETUP_MARGIN ?= 5
+
 # final views
 export FINAL_PHYSICAL_CELLS ?= $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt)) $(ROUTE_FILL_CELLS)
 # the kit ships no layout of the SRAMs, so they stay black boxes in the GDS
