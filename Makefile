@@ -146,10 +146,11 @@ do-route:
 # the router's attempts, each after removing the wires at pins it could not reach
 export ECO_ROUTE_ATTEMPTS ?= 3
 
-# hold in both modes and setup repaired on extracted parasitics, one mode a session
-eco: route
+# shift hold and the electrical limits repaired on extracted parasitics, from
+# the threshold-voltage stage's database, then routed
+eco: $(ECO_FROM)
 	@$(STAGE) eco --dir $(BUILD)/eco \
-	  --inputs $(BUILD)/route/lto.odb flow/corners.tcl $(COMMON) flow/eco.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
+	  --inputs $(BUILD)/$(ECO_FROM)/lto.odb flow/corners.tcl $(COMMON) flow/eco.tcl constraints/lto_func.sdc constraints/lto_shift.sdc \
 	  --vars 'ROUTE_*' 'PLACE_*' 'ECO_*' --outputs $(BUILD)/eco/lto.odb \
 	  -- $(MAKE) --no-print-directory do-eco
 
@@ -158,21 +159,21 @@ eco: route
 do-eco:
 	mkdir -p $(BUILD)/eco
 	rm -f $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_repaired.txt $(BUILD)/eco/timing_after.txt \
-	  $(BUILD)/eco/access_pins.txt $(BUILD)/eco/2_func.odb $(BUILD)/eco/3_route_*.odb $(BUILD)/eco/lto.odb
+	  $(BUILD)/eco/access_pins.txt $(BUILD)/eco/1_repaired.odb $(BUILD)/eco/3_route_*.odb $(BUILD)/eco/lto.odb
 	$(call gate_arc_libs,$(BUILD)/eco/lib)
 	ECO_STEP=before LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/1_before.log
-	ECO_STEP=shift LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/2_shift.log
-	ECO_STEP=func LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/3_func.log
+	ECO_STEP=repair LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl | tee $(BUILD)/eco/2_repair.log
 	attempt=1; status=2; \
 	while [ $$status -eq 2 ]; do \
 	  status=0; \
-	  ECO_STEP=route ECO_ATTEMPT=$$attempt LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl \
-	    | tee $(BUILD)/eco/4_route_$$attempt.log || status=$$?; \
+	  ECO_STEP=route ECO_ATTEMPT=$$attempt LIB_DIR=$(BUILD)/eco/lib \
+	    openroad -no_splash -exit -threads $(THREADS_ROUTE) flow/eco.tcl \
+	    | tee $(BUILD)/eco/3_route_$$attempt.log || status=$$?; \
 	  attempt=$$((attempt + 1)); \
 	done; \
 	exit $$status
 	for mode in func shift; do \
-	  ECO_STEP=check ECO_MODE=$$mode LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/5_check_$$mode.log; \
+	  ECO_STEP=check ECO_MODE=$$mode LIB_DIR=$(BUILD)/eco/lib $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/4_check_$$mode.log; \
 	done
 	cat $(BUILD)/eco/timing_before.txt $(BUILD)/eco/timing_repaired.txt $(BUILD)/eco/timing_after.txt
 
@@ -213,8 +214,9 @@ compare-def-cases:
 	  echo "compare_def fails $$case as expected"; \
 	done
 
-# the final stage reads the routed database, or the ECO stage's with FINAL_FROM = eco or eco_vt
-export FINAL_FROM ?= route
+# the final stage reads the ECO stage's database; FINAL_FROM = route or eco_vt
+# takes an earlier one
+export FINAL_FROM ?= eco
 
 final: $(FINAL_FROM)
 	@$(STAGE) final --dir $(BUILD)/final \

@@ -1,9 +1,15 @@
+# ECO on the database of the threshold-voltage stage (flow/eco_vt.tcl), which
+# has met func setup by swaps alone: shift-mode hold and the slew and
+# capacitance limits, which need new or larger cells, and so routing.
+# Steps, each a session of its own (ECO_STEP): before (extract and report),
+# repair, route (one attempt a session), check (one mode a session).
 set out $::env(BUILD)/eco
+set from $::env(BUILD)/$::env(ECO_FROM)/lto.odb
 set step $::env(ECO_STEP)
 if {$step eq "check"} {
     set mode $::env(ECO_MODE)
 } else {
-    set mode [dict get {before func shift shift func func route func} $step]
+    set mode [dict get {before func repair shift route func} $step]
 }
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -92,12 +98,12 @@ proc instance_states {block} {
     return $states
 }
 
-# func timing of the routed database, from which the repair steps start
+# func timing of the database from which the repair starts
 if {$step eq "before"} {
-    read_db $::env(BUILD)/route/lto.odb
+    read_db $from
     remove_fillers
-    extract_to $out/0_route.spef
-    read_parasitics $out/0_route.spef
+    extract_to $out/0_from.spef
+    read_parasitics $out/0_from.spef
     check_annotation [ord::get_db_block]
     read_constraints constraints/lto_func.sdc
     write_summary $out/timing_before.txt func
@@ -113,10 +119,11 @@ if {$step eq "check"} {
     write_summary $out/timing_after.txt $mode
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${mode}_worst_setup.txt
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${mode}_worst_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${mode}_electrical.txt
     exit
 }
 
-# route the changed nets of both steps, one attempt a session. The router
+# route the changed nets, one attempt a session. The router
 # takes 33 to 37 GB on this block however small the change, and it can stop
 # with DRT-1231 on the pin of a net that repair never touched. That net's
 # wires are then removed, and a pin that fails twice takes its neighbours'
@@ -124,7 +131,7 @@ if {$step eq "check"} {
 if {$step eq "route"} {
     set attempt $::env(ECO_ATTEMPT)
     if {$attempt == 1} {
-        read_db $out/2_func.odb
+        read_db $out/1_repaired.odb
     } else {
         read_db $out/3_route_[expr {$attempt - 1}].odb
     }
@@ -224,62 +231,47 @@ if {$step eq "route"} {
     exit
 }
 
-# shift hold first, on the routed database; then func hold and setup, and routing
-if {$step eq "shift"} {
-    read_db $::env(BUILD)/route/lto.odb
-    set spef $out/0_route.spef
-} else {
-    read_db $out/1_shift.odb
-    set spef $out/1_shift.spef
-}
+# the slew and capacitance limits, then shift hold, on extracted parasitics
+read_db $from
 set block [ord::get_db_block]
 remove_fillers
-read_parasitics $spef
-read_constraints constraints/lto_$mode.sdc
-if {$mode eq "shift"} {
-    write_summary $out/timing_before.txt shift
-}
+read_parasitics $out/0_from.spef
+check_annotation $block
+read_constraints constraints/lto_shift.sdc
+write_summary $out/timing_before.txt shift
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(PLACE_DONT_USE)
+
+set before [instance_states $block]
+# keep the extracted parasitics of untouched nets; repair estimates the nets
+# it changes from their placement
+est::set_parasitics_src placement
+report_worst_slack -max
+report_worst_slack -min
+
+# the limits are the libraries' and the same in both modes; the margins are
+# for the nets that repair changes, which are estimated until the check step
+# extracts them. With the global router started, repair_design asks it for
+# the routes of the nets it buffers, which the detailed-routed nets lack
+# (RSZ-0074 on run 13), so it runs first.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# the first threshold-voltage stage's swaps by repair_timing, in a session
+# that had set the router's layers without starting it, ended in a
+# segmentation fault (GRouteDbCbk::instItermsDirty); repair_design's resize
+# on run 13, in a session that had not set them, did not. Hold repair runs
+# with the router started, as in run 13's first ECO, where it worked.
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
     -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# repair
-set before [instance_states $block]
 global_route -start_incremental
-# keep the extracted parasitics of untouched nets; repair estimates the nets
-# it changes from their placement. Estimates from the incremental global
-# routes stopped run 11's func step at its first sizing move (RSZ-0074, a
-# route to 1 of 30 pins of a placement buffer's net on the routed database).
-est::set_parasitics_src placement
-report_worst_slack -max
-report_worst_slack -min
-
 # the margin also covers TT, which signoff times and the flow does not
-repair_timing -hold -hold_margin 5
-if {$mode eq "func"} {
-    # moves that keep the wires come first. Buffering and cloning need global
-    # routes of whole nets, which the detailed-routed nets lack here (RSZ-0074).
-    unset_dont_use $::env(PLACE_SETUP_ONLY)
-    repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap"
-    set_dont_use $::env(PLACE_SETUP_ONLY)
-    repair_timing -hold -hold_margin 5
-
-    set slvt 0
-    foreach inst [$block getInsts] {
-        if {[string match *_SL [[$inst getMaster] getName]]} {
-            incr slvt
-        }
-    }
-    puts "eco: $slvt of [llength [$block getInsts]] cells in SLVT"
-}
-write_summary $out/timing_repaired.txt $mode
-
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+write_summary $out/timing_repaired.txt shift
 # legalize only new and changed cells
 set changed {}
 set after [instance_states $block]
@@ -304,7 +296,7 @@ foreach inst $locked {
 # the router's wires count in full on the global grid, so the incremental
 # route reports overflow around resized cells; the detailed route and its
 # marker count judge the result
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/${step}_congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/repair_congestion.rpt
 
 # wires of every net on a changed cell, before and after repair, are routed again
 set nets {}
@@ -332,9 +324,4 @@ foreach name [lsort -unique $nets] {
 }
 puts "eco: wires of $unrouted nets removed"
 
-if {$step eq "shift"} {
-    write_db $out/1_shift.odb
-    extract_to $out/1_shift.spef
-} else {
-    write_db $out/2_func.odb
-}
+write_db $out/1_repaired.odb

@@ -85,6 +85,12 @@ export ROUTE_FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_
 # threshold-voltage ECO on the routed database: setup margin (ps) that the
 # swaps aim at, for the gap to sign-off's own extraction and TT
 export ECO_VT_SETUP_MARGIN ?= 5
+# the ECO stage after it repairs shift hold and the electrical limits, and
+# routes; it starts from this stage's database
+export ECO_FROM ?= eco_vt
+export ECO_HOLD_MARGIN ?= 5
+export ECO_SLEW_MARGIN ?= 10
+export ECO_CAP_MARGIN ?= 10
 
 # final views
 export FINAL_PHYSICAL_CELLS ?= $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt)) $(ROUTE_FILL_CELLS)
