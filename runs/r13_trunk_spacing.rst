@@ -217,3 +217,8 @@ and compares every net's wires with the routed database before the final
 stage. The README and ``runs/signoff.csv`` keep the figures of the sign-off
 run before the swaps. Its slack check, on the damaged database, read the same
 shift hold misses as before (-12.9 ps at SS) and no func miss.
+
+The run 13 ECO record (runs/r13_eco.rst) found the cause later: the stage
+wrote its database in the session that had extracted it, and extraction
+re-encodes every net's wires and drops the router's patches. The guess above
+about the incremental global route was wrong.

@@ -6,7 +6,7 @@ the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
 SS for setup and at FF for hold, on placement or global-route estimates unless
 the stage says extracted. Each run has a record of its own under its number.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run signoff/lto.toml -D run=run7 --record`` on run 7.
+``signoff run signoff/lto.toml -D run=run13 --record`` on run 13 after its ECO stages.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,11 @@ the stage says extracted. Each run has a record of its own under its number.
      - 0
      - 0 router markers after 6 passes; drc passes
      - 14,189.5 final
+   * - 13 ECO
+     - threshold-voltage swaps, then slew and shift hold repair with incremental routing, on run 13's routed database; final, own checks and whole sign-off run
+     - +6.3 extracted
+     - 0
+     - +4.2
+     - 0
+     - 0 router markers after 5 passes; drc passes
+     - 14,192.6 final
