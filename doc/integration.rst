@@ -3,9 +3,10 @@ Integration manual
 
 ``lto`` is one flat block in ASAP7 with 12 SRAMs and no hardened partitions.
 It stands beside its TX octal with its south edge against the DACs. Its ports
-and registers are given in the interface document. Figures are from run 5, the
-latest layout with a GDS, unless another run is named. Run 5 is not signed
-off, and its faults are listed under Known limitations.
+and registers are given in the interface document. Figures are from run 13
+after its ECO stages (the flow of commit b5834c5), the latest layout with a
+GDS, unless another run is named. The block is not signed off; what stays
+open is listed under Known limitations.
 
 Outline and pins
 ----------------
@@ -107,31 +108,33 @@ block's own timing uses, are in each view's ``clock_latency_*.tsv``.
      - FF earliest
      - FF latest
      - FF mean
-   * - ``core_clk`` (11,589 sinks)
-     - 242.9 ps
-     - 378.3 ps
-     - 319.7 ps
-     - 155.8 ps
-     - 266.2 ps
-     - 206.7 ps
+   * - ``core_clk`` (11,957 sinks)
+     - 233.2 ps
+     - 314.7 ps
+     - 286.7 ps
+     - 150.1 ps
+     - 204.0 ps
+     - 183.4 ps
    * - ``rpt_clk`` (488 sinks)
-     - 103.9 ps
-     - 124.4 ps
-     - 120.7 ps
-     - 63.6 ps
-     - 77.4 ps
-     - 73.7 ps
+     - 102.9 ps
+     - 118.2 ps
+     - 115.0 ps
+     - 63.0 ps
+     - 73.4 ps
+     - 70.1 ps
    * - ``ring_clk`` (255 sinks)
-     - 112.4 ps
-     - 138.6 ps
-     - 127.4 ps
-     - 68.3 ps
+     - 120.3 ps
+     - 138.8 ps
+     - 135.1 ps
+     - 74.6 ps
      - 86.7 ps
-     - 77.1 ps
+     - 83.9 ps
 
 With the BUFx8 driver of the constraints and the OCV derate, the latest
-``core_clk`` arrival at SS is 412.2 ps (run 5, ``make trunk-report``), 15 ps
-above the 397.2 ps that the same derate gives from an ideal edge.
+``core_clk`` arrival at SS is 333.7 ps, at an SRAM clock pin
+(``make trunk-report``), 3.3 ps above the 330.4 ps that the same derate gives
+from an ideal edge. The trunk report gives the arrival at
+each regional gate and its leaves; the skew over the domain is 66.8 ps.
 
 Resets
 ------
@@ -280,26 +283,28 @@ odd number of flip-flops returns its input inverted.
      - ``rpt_clk``
      - 486
      - true
-   * - 1 to 4, 6 to 9, 11 to 13
+   * - 1
      - ``core_clk``
-     - 827 each
-     - inverted
-   * - 5, 10, 14
-     - ``core_clk``
-     - 826 each
+     - 854
      - true
+   * - 2 to 14
+     - ``core_clk``
+     - 853 each
+     - inverted
    * - 15
      - ``ring_clk``
      - 253
      - inverted
 
-The chains hold 12,314 flip-flops. To shift, the tester holds ``scan_mode`` and
+The chains hold 12,682 flip-flops. To shift, the tester holds ``scan_mode`` and
 ``scan_en`` at 1, the three functional clocks low and the three resets high,
 and clocks ``scan_clk`` at 100 MHz or slower. ``scan_mode`` selects
 ``scan_clk`` at every clock root and opens every regional gate, and the SRAM
 wrappers hold their chip enables low, so shifting writes no SRAM. A load takes
-827 edges (8.27 us at 100 MHz). Run 5's final netlist shifts through every
-chain (``make scan-flush-final``).
+854 edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of
+each chain through a buffer, and the flow adds hold buffers where shift hold
+needs them. Run 13's final netlist shifts through every chain
+(``make scan-flush-final``).
 
 Power and IR drop
 -----------------
@@ -310,17 +315,17 @@ over the whole core (y = 2.15 to 150.67), with VSS 2.7 um west of each VDD
 strap. M8 holds the via stacks under the straps and the straps of the SRAM
 grids.
 
-On the workload run, the block takes 58.1 mW at SS, of which 46.0 mW is in the
-SRAMs (run 5). The SRAM share is an estimate, since the kit gives the SRAMs no
+On the workload run, the block takes 58.6 mW at SS, of which 46.0 mW is in the
+SRAMs. The SRAM share is an estimate, since the kit gives the SRAMs no
 power model and the block assumes 6 mW for each 64x256 SRAM and 2 mW for each
 256x32 SRAM.
 
 The static drop limit is 3% of the supply on each rail (18.9 mV at 0.63 V).
 The block was judged as one level and took the whole 3%, fed at every M9 strap
-along its length. It dropped 0.54% on VDD and 0.44% on VSS (run 5). In a chip
+along its length. It dropped 0.75% on VDD and 0.66% on VSS. In a chip
 the 3% is shared between the top's grid from the bumps to the block's M9 pins
 and the block's own drop. The top must show that the two together stay within
-3%, which leaves it 2.46% on VDD and 2.56% on VSS. The block's figure holds
+3%, which leaves it 2.25% on VDD and 2.34% on VSS. The block's figure holds
 only if the top connects to every M9 strap along its length. Fewer feed points
 raise it, since M9 is thin, so a top that feeds the straps at a few points must
 run the block's analysis again with those points as sources.
@@ -329,7 +334,7 @@ Layers of the abstract
 ----------------------
 
 The abstract reserves M1 to M7 over the whole die. On M8 it blocks the shapes
-of the block's grid, 284 rectangles from run 5: a column about 0.19 um wide
+of the block's grid, 284 rectangles: a column about 0.19 um wide
 under each M9 strap outside the SRAMs, and the horizontal M8 straps over the
 SRAMs. M8 is free between the columns, but a horizontal M8 wire cannot cross
 them. M9 holds only the supply pins, and the top may route M9 between them.
@@ -356,22 +361,20 @@ saturates, and the predicted ISI, the eye height and the tap steps of that
 lane drift with it (specification, section Known limitations). A replica step
 ``R`` of 0 keeps a replica loaded over the ring as it was loaded.
 
-Run 5 is not signed off, and its views serve floorplanning and early timing of
-the top, not tape-out.
+The block is not signed off. The whole sign-off run on run 13 after its ECO
+stages passed every check but slack and electrical, and those two failed only
+on their pending rows, which the run showed to have nothing left to excuse.
+Two items stay listed:
 
-* Detailed routing ran two passes only. It left 10,252 router markers and
-  1,581 shorts, and 431 shorts are traced in the GDS, VDD to VSS among them.
-  The GDS and the LVS netlist therefore do not match.
-* Setup at SS misses by 53.3 ps on 178 endpoints, and hold at FF by 1.7 ps at
-  one endpoint. In shift mode, output hold misses by up to 72.9 ps at FF on 19
-  outputs (``rpt_ready``, ``ring_out_*``, ``scan_out[0]``), and a top that
-  shifts through them must add that hold itself until a run with shift-mode
-  hold repair is routed.
-* ``core_clk`` insertion is 412.2 ps against 350 ps, and its skew over the
-  domain is 122.2 ps against 80 ps, both set by the ungated leaves.
-* ``scan_mode`` has no port buffer, and its slew reaches 1.243 ns at 119 pins.
-  A top that drives it must allow for that load. The flow buffers it since
-  commit 9b3941b, which no routed run has yet.
+* Utilization is 54.1% against the 56% of the specification. The outline was
+  fixed at RTL freeze for a netlist that still carried dead logic, and it is
+  not changed at the end of the flow. For the top this means a block larger
+  than its logic needs, not a timing or routing risk.
+* The replica drift above (``refinement_drift``).
+
+No whole sign-off run has yet been made from a clean checkout; the figures
+here are from a build folder whose stages ran in several sessions.
+
 * The SRAMs' Liberty has no supply pins, so a top that reads the LVS netlist
   with it sees the SRAMs' VDD and VSS as unknown pins.
 * The models cover func mode at SS and FF only. Shift mode and the typical
@@ -402,13 +405,13 @@ trunk at SS from the final database and its SPEF.
      - def2stream in ``make final``, from ``lto.def``, SRAMs as empty cells
      - KLayout's Python module: one top cell ``lto``, bounding box equal to
        the die, 12 empty SRAM cells
-     - DRC and LVS, which the sign-off run judges (both open on run 5)
+     - DRC and LVS, which the sign-off run judges (both pass)
    * - ``lto.v``
      - ``write_verilog -remove_cells`` with the taps, fillers and decaps of
        ``FINAL_PHYSICAL_CELLS``
      - ``read_verilog`` and ``link_design`` with the SS libraries: ports,
        instance count against the database, no physical-only cell
-     - equivalence with the RTL, which the sign-off run judges (open on run 5)
+     - equivalence with the RTL, which the sign-off run judges (passes)
    * - ``lto_lvs.v``
      - ``write_verilog -include_pwr_gnd``, every instance
      - ``read_verilog`` and ``link_design``: ports with VDD and VSS, every
@@ -440,7 +443,7 @@ trunk at SS from the final database and its SPEF.
        ``make final``; the kit has one rule set, so one file serves SS, FF
        and TT, as in the sign-off run
      - ``read_spef`` on ``lto.v``: every driver with a load is annotated
-       (5,824 drivers without a load have none in run 5)
+       (44 drivers without a load have none)
      - the extracted values against another extractor
    * - ``lto_func.sdc``, ``lto_shift.sdc``
      - ``write_sdc`` from the final database after the block's constraints
@@ -454,4 +457,5 @@ trunk at SS from the final database and its SPEF.
      - they source the sign-off command's procedure for the mean clock arrival
        and need it to be read
 
-All thirteen views of run 5 were read back without a failure.
+All thirteen views of run 13 after its ECO stages were read back without a
+failure (``make handoff``, HANDOFF PASS).

@@ -60,9 +60,14 @@ foreach net [$block getNets] {
                 continue
             }
             lassign [$box getViaXY] x y
+            # the grid's via arrays are block vias; its single cuts from M2
+            # to M5 (16,726 on each layer in run 13) are technology vias
             set via [$box getBlockVia]
             if {$via eq "NULL" || $via eq ""} {
-                utl::error FLW 20 "[$net getName] has a technology via in its grid, which the abstract does not handle"
+                set via [$box getTechVia]
+            }
+            if {$via eq "NULL" || $via eq ""} {
+                utl::error FLW 20 "[$net getName] has a via in its grid that is neither a block nor a technology via"
             }
             foreach shape [$via getBoxes] {
                 if {[[$shape getTechLayer] getName] eq "M8"} {

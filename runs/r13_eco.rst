@@ -178,6 +178,24 @@ drop 0.75% on VDD and 0.66% on VSS, power on the workload 58.6 mW at SS.
 routing, drc and lvs pass on the ECO's wires (0 of 103,186 nets open, no
 deck marker). The two rows are removed from ``signoff/pending``, and
 ``runs/signoff.csv`` holds this run's figures.
+``signoff run signoff/lto.toml -D run=run13 --only slack,electrical`` without
+the two rows (10 min) then passed both: slack 39 of 39 items, electrical 13
+of 13.
+
+Hand-off views
+--------------
+
+``make handoff trunk-report`` on the final database first stopped in
+``flow/handoff.tcl`` with FLW-0020: the grid's single cuts from M2 to M5,
+16,726 on each layer since the single-cut stacks of commit 9b3941b, are
+technology vias, and the script took every grid via for a block via. It now
+reads either kind. All thirteen views were then read back (HANDOFF PASS):
+789 signal pins on their edges, layers and lane slots; 101,818 instances in
+``lto.v`` and 262,972 in ``lto_lvs.v``; the models' ``core_clk`` tree arcs
+233.2 to 314.7 ps at SS and 150.1 to 204.0 ps at FF, equal to the latencies
+measured in the same sessions; 44 drivers without a load unannotated in the
+SPEF. The trunk report gives insertion 333.7 ps and skew 66.8 ps, as
+``check-targets`` did; its excerpt is ``doc/trunk_report.txt``.
 
 Utilization: three attempts
 ---------------------------

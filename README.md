@@ -113,7 +113,7 @@ run=NAME` judges the build folder `build/NAME`.
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts, settings by stage |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, trunk report excerpt |
 | `runs/` | table of runs and a record of each |
 
 The project's own checks cover what `signoff` does not measure:
