@@ -329,8 +329,8 @@ xcheck:
 test: model-test check-targets-cases compare-def-cases handoff-cases bench xcheck ci-flow place early check-floorplan scan-flush
 
 times:
-	@for stage in synth floorplan pdn global_place place; do \
-	  file=$$(ls $(BUILD)/*/$$stage.walltime 2>/dev/null | head -1); \
+	@for stage in synth floorplan pdn global_place place cts global_route detail_route eco_vt eco final handoff; do \
+	  file=$$(ls $(BUILD)/*/$$stage.walltime $(HANDOFF_OUT)/$$stage.walltime 2>/dev/null | head -1 || true); \
 	  printf '%-14s %s s\n' $$stage "$$( [ -n "$$file" ] && cat $$file || echo -)"; \
 	done
 
