@@ -221,3 +221,10 @@ speed. Three attempts looked for area that the flow would spend on speed:
 
 None of the three was taken into the flow, and the miss stays listed with
 its cause.
+
+The other own checks of ``make signoff`` ran on the same final database:
+``make scan-flush-final`` shifted through all 16 chains (12,682 flip-flops,
+2,134 shifts in Verilator, SCAN PASS), ``make scan-flush-fault`` on a
+netlist written from it failed on exactly the two chains whose scan inputs
+it exchanges, and ``checks/xcheck.py`` on ``final/lto.v`` found no unknown
+functional output after reset in 401 samples.
