@@ -5,8 +5,9 @@ Integration manual
 It stands beside its TX octal with its south edge against the DACs. Its ports
 and registers are given in the interface document. Figures are from run 13
 after its ECO stages (the flow of commit b5834c5), the latest layout with a
-GDS, unless another run is named. The block is not signed off; what stays
-open is listed under Known limitations.
+GDS, unless another run is named. The sign-off command passes that run, and
+the block is not yet released; what stays open is listed under Known
+limitations.
 
 Outline and pins
 ----------------
@@ -361,10 +362,9 @@ saturates, and the predicted ISI, the eye height and the tap steps of that
 lane drift with it (specification, section Known limitations). A replica step
 ``R`` of 0 keeps a replica loaded over the ring as it was loaded.
 
-The block is not signed off. The whole sign-off run on run 13 after its ECO
-stages passed every check but slack and electrical, and those two failed only
-on their pending rows, which the run showed to have nothing left to excuse.
-Two items stay listed:
+The whole sign-off run on run 13 after its ECO stages gives SIGNOFF PASS, but
+the block is not yet released: that run judged a build folder made over
+several sessions, not a clean checkout. Two items stay listed:
 
 * Utilization is 54.1% against the 56% of the specification. The outline was
   fixed at RTL freeze for a netlist that still carried dead logic, and it is

@@ -180,7 +180,11 @@ deck marker). The two rows are removed from ``signoff/pending``, and
 ``runs/signoff.csv`` holds this run's figures.
 ``signoff run signoff/lto.toml -D run=run13 --only slack,electrical`` without
 the two rows (10 min) then passed both: slack 39 of 39 items, electrical 13
-of 13.
+of 13. A second whole run with ``--record`` and the files of commit
+46bdbb3 (31 min) gave SIGNOFF PASS: 29 checks passed and 5 had nothing to
+judge (frozen, antenna, rebuilt, levels, record), with the same figures in
+``runs/signoff.csv``. The pending rows utilization and refinement_drift name
+no check of the command, and it did not judge them.
 
 Hand-off views
 --------------

@@ -19,19 +19,23 @@ The layers below M5 are left out, since at this size they cover the core.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 51f8bce, and the
-outline is fixed (die 241.920 x 152.820 um). The flow runs from synthesis to
-GDS under make, through two ECO stages on the routed database. The latest
-whole sign-off run judged run 13 after those stages (the flow of commit
-b5834c5) with the files of that commit and wrote `runs/signoff.csv`. It
-passed 27 checks, slack, electrical, routing, drc, lvs, rtl and clocks among
-them, and failed only slack and electrical, each on its pending row, which had
-nothing left to excuse: those rows are now removed. What stays open is listed
-in `signoff/pending`: utilization (54.1% against 56%, a listed miss after
-three attempts) and the replica drift (`refinement_drift`). No whole sign-off
-run has yet been made without the two removed rows, and none from a clean
-checkout. The table gives the figures of run 13 after the ECO stages unless
-the source says otherwise.
+The RTL is frozen at commit 51f8bce, and the outline is fixed (die 241.920 x
+152.820 um). The flow runs from synthesis to GDS under make, through two ECO
+stages on the routed database. The latest whole sign-off run judged run 13
+after those stages (the flow of commit b5834c5) with the files of commit
+46bdbb3 and gave SIGNOFF PASS: 29 checks pass, and 5 have nothing to judge
+(frozen, antenna, rebuilt, levels, record). Its figures are in `runs/signoff.csv`.
+The block is not yet released:
+
+* that run judged a build folder whose stages ran over several sessions, and
+  the release run (`make signoff` from a clean checkout with an empty build
+  cache) has not been made;
+* the project's own cell check fails on utilization, 54.1% against 56%, a
+  listed miss after three attempts (`signoff/pending`);
+* the replica drift (`refinement_drift`) stays listed.
+
+The table gives the figures of run 13 after the ECO stages unless the source
+says otherwise.
 
 Run 13 keeps run 11's trunk (one leaf level below each tap, buffers sized by
 load, no pads) and run 12's placement, with each tap bank under its pin slot.
@@ -75,7 +79,7 @@ pins. Two ECO stages then close those (runs/r13_eco.rst):
 | coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | run 13 ECO, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | signoff bench, coverage and mutants on the bench of 3771b91, read again in runs 11 and 13; run 7 read 27 and 18 |
 | cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis (runs 10 to 13); 101,806 logic cells in run 13's final database after the ECO stages (run 7: 114,735) | run 13 ECO, signoff and `check-targets` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack and electrical fail only on their stale pending rows, now removed; utilization and refinement_drift stay listed | run 13 ECO, signoff with the files of b5834c5 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; the run before it (files of b5834c5) failed slack and electrical only on their stale pending rows, since removed | run 13 ECO, signoff with the files of 46bdbb3 |
 
 ## Building and testing
 
