@@ -232,3 +232,15 @@ The other own checks of ``make signoff`` ran on the same final database:
 netlist written from it failed on exactly the two chains whose scan inputs
 it exchanges, and ``checks/xcheck.py`` on ``final/lto.v`` found no unknown
 functional output after reset in 401 samples.
+
+Replay at a fixed thread count
+------------------------------
+
+The release run starts from an empty build cache, so it replays run 13 only
+if each stage gives the same database at its thread count. Three stages were
+run again at 8 threads in scratch builds from run 13's inputs, and each
+database was written to DEF and compared with run 13's by
+``flow/compare_def.py`` with an empty swap list: global placement with scan
+stitching (512 s), placement repair (about 3.5 min) and the clock tree stage
+(1,354 s) gave the same placement, pins, special nets and nets. Global
+routing, detailed routing (12 threads) and the ECO stages were not replayed.
