@@ -5,8 +5,11 @@ Every run is at 16 MAC columns and 903.5 ps, SS corner, 5% derates and 10% on
 the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
 SS for setup and at FF for hold, on placement or global-route estimates unless
 the stage says extracted. Each run has a record of its own under its number.
-``runs/signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run signoff/lto.toml -D run=run13 --record`` on run 13 after its ECO stages.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run with
+``--record``, written by ``signoff run signoff/lto.toml -D run=run13 --record``
+on run 13 after its ECO stages. Run 14, the release run, is ``make signoff``
+from a clean checkout, which does not record; its figures are read from its
+own report (``runs/r14_release.rst``) and equal those of the CSV.
 
 .. list-table::
    :header-rows: 1
@@ -130,4 +133,12 @@ the stage says extracted. Each run has a record of its own under its number.
      - +4.2
      - 0
      - 0 router markers after 5 passes; drc passes
+     - 14,192.6 final
+   * - 14 (release)
+     - ``make signoff`` from a clean checkout of cabc9b3 with an empty build cache: synthesis to GDS, ECO stages, hand-off views, whole sign-off run and own checks in one run
+     - +6.3 extracted (+0.2 at global route)
+     - 0
+     - +4.2
+     - 0
+     - 0 router markers after 6 passes and, in the ECO stage, 5; drc passes
      - 14,192.6 final
