@@ -3,10 +3,10 @@ Integration manual
 
 ``lto`` is one flat block in ASAP7 with 12 SRAMs and no hardened partitions.
 It stands beside its TX octal with its south edge against the DACs. Its ports
-and registers are given in the interface document. Figures are from run 13
-after its ECO stages (the flow of commit b5834c5), the latest layout with a
-GDS, unless another run is named. The sign-off command passes that run, and
-the block is not yet released; what stays open is listed under Known
+and registers are given in the interface document. Figures are from the
+release run of release 1.0 (``make signoff`` from a clean checkout of commit
+cabc9b3 with an empty build cache), unless another run is named. The
+sign-off command passes that run; what stays open is listed under Known
 limitations.
 
 Outline and pins
@@ -304,7 +304,7 @@ and clocks ``scan_clk`` at 100 MHz or slower. ``scan_mode`` selects
 wrappers hold their chip enables low, so shifting writes no SRAM. A load takes
 854 edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of
 each chain through a buffer, and the flow adds hold buffers where shift hold
-needs them. Run 13's final netlist shifts through every chain
+needs them. The release run's final netlist shifts through every chain
 (``make scan-flush-final``).
 
 Power and IR drop
@@ -362,9 +362,8 @@ saturates, and the predicted ISI, the eye height and the tap steps of that
 lane drift with it (specification, section Known limitations). A replica step
 ``R`` of 0 keeps a replica loaded over the ring as it was loaded.
 
-The whole sign-off run on run 13 after its ECO stages gives SIGNOFF PASS, but
-the block is not yet released: that run judged a build folder made over
-several sessions, not a clean checkout. Two items stay listed:
+The release run gives SIGNOFF PASS, but the block is not signed off, since
+the project's own cell check fails on one item. Two items stay listed:
 
 * Utilization is 54.1% against the 56% of the specification. The outline was
   fixed at RTL freeze for a netlist that still carried dead logic, and it is
@@ -372,8 +371,11 @@ several sessions, not a clean checkout. Two items stay listed:
   than its logic needs, not a timing or routing risk.
 * The replica drift above (``refinement_drift``).
 
-No whole sign-off run has yet been made from a clean checkout; the figures
-here are from a build folder whose stages ran in several sessions.
+Hold at FF has 4.2 ps of slack in the block alone, and 4.2 ps in shift mode.
+The sign-off command's notes on closing in this kit report hold inside a
+block 4 to 6 ps worse in flat timing at a top than in the block alone, so the
+top must time the block's hold flat at FF, with ``lto.v`` and ``lto.spef``,
+rather than through the FF model alone.
 
 * The SRAMs' Liberty has no supply pins, so a top that reads the LVS netlist
   with it sees the SRAMs' VDD and VSS as unknown pins.
@@ -457,5 +459,5 @@ trunk at SS from the final database and its SPEF.
      - they source the sign-off command's procedure for the mean clock arrival
        and need it to be read
 
-All thirteen views of run 13 after its ECO stages were read back without a
-failure (``make handoff``, HANDOFF PASS).
+All thirteen views of the release run were read back without a failure
+(``make handoff``, HANDOFF PASS).
