@@ -11,75 +11,107 @@ regionally gated clock.
 
 ![routed lto](doc/lto_routed.png)
 
-The routed block of run 13 after its ECO stages, on the frozen outline, drawn
-from its GDS by `flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
+The routed block of the release run, drawn from its GDS by
+`flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
 east edges, histogram SRAMs along the north edge) and the wiring on M5
 (purple), M6 (ochre) and M7 (blue), power straps on those layers included.
 The layers below M5 are left out, since at this size they cover the core.
 
-## Status
+## Targets
 
-The RTL is frozen at commit 51f8bce, and the outline is fixed (die 241.920 x
-152.820 um). The flow runs from synthesis to GDS under make, through two ECO
-stages on the routed database. The latest whole sign-off run judged run 13
-after those stages (the flow of commit b5834c5) with the files of commit
-46bdbb3 and gave SIGNOFF PASS: 29 checks pass, and 5 have nothing to judge
-(frozen, antenna, rebuilt, levels, record). Its figures are in `runs/signoff.csv`.
-The block is not yet released:
-
-* that run judged a build folder whose stages ran over several sessions, and
-  the release run (`make signoff` from a clean checkout with an empty build
-  cache) has not been made;
-* the project's own cell check fails on utilization, 54.1% against 56%, a
-  listed miss after three attempts (`signoff/pending`);
-* the replica drift (`refinement_drift`) stays listed.
-
-The table gives the figures of run 13 after the ECO stages unless the source
-says otherwise.
-
-Run 13 keeps run 11's trunk (one leaf level below each tap, buffers sized by
-load, no pads) and run 12's placement, with each tap bank under its pin slot.
-Its trunk rule keeps double spacing at the default width, and its router
-ended with no marker after six passes (2 h 9 min). Routed and extracted, it
-missed setup by 15.2 ps at SS, shift hold by 12.8 ps and the slew limit at 10
-pins. Two ECO stages then close those (runs/r13_eco.rst):
-
-* `make eco_vt` chooses threshold-voltage swaps on extracted parasitics in
-  one session and makes them by odb in another, since the L, R and SL cells
-  share outlines and pins. `flow/compare_def.py` then requires the DEF to
-  differ from the routed one only in the listed masters. 14 swaps took setup
-  at SS from -15.2 ps to +6.0 ps. The first version of the stage wrote its
-  database in the session that had extracted it, which re-encodes every wire
-  and drops the router's patches; it left 22 nets open (run 13 record).
-* `make eco` repairs slew and capacitance (10 buffers and one resize), then
-  shift hold (5 hold buffers), and routes the 152 nets touched: no marker
-  after five passes, 65 min for the stage.
+The figures are those of the release run, run 14 (commit cabc9b3), unless the
+source names another run; `signoff` marks the sign-off command's report of
+that run, `check-targets` and `trunk-report` the project's own checks on its
+final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | slack >= 0 | +6.3 ps; -15.2 ps before the ECO stages; run 11 -23.0 ps | run 13 ECO, signoff |
-| hold at FF | slack >= 0 | +4.2 ps; +1.7 ps before the ECO stages | run 13 ECO, signoff |
-| hold in shift | slack >= 0 | +12.1 ps at SS, +8.0 ps at TT, +4.2 ps at FF; -12.8 ps at SS before the ECO stages | run 13 ECO, signoff |
-| core_clk insertion delay | <= 350 ps | 333.7 ps, latest at an SRAM clock pin; run 7 469.3 ps | run 13 ECO, `check-targets`, extracted |
-| core_clk skew, whole domain | <= 80 ps | 66.8 ps; run 7 183.0 ps | run 13 ECO, `check-targets`, extracted |
-| core_clk flip-flops behind regional gates | >= 85% | 93.0% (11,106 of 11,945) | run 13 ECO, `check-targets` |
-| gate enable slack at trunk positions | >= 0 | +12.3 ps worst (u_gate_lane_4 clone 5); run 7 -22.2 ps | run 13 ECO, `check-targets`, extracted |
-| utilization | 56% | 54.1% (14,079.9 um2 of logic and 112.7 um2 of taps in 26,250.2 um2), a listed miss; run 7 56.7% | run 13 ECO, `check-targets` |
-| outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | run 13, signoff goals |
-| SLVT share | <= 28% of cells | 0.4% (374 of 101,806) | run 13 ECO, `check-targets` |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 13, signoff |
-| router markers, DRC, LVS | none | 0 after the ECO stage's five passes (run 13: 0 after six); drc and lvs pass; run 11 left 27 router and 104 deck markers on its double-width trunk | run 13 ECO, signoff |
-| clock slew | <= 60 ps at TT | 45.9 ps; run 7 95.5 ps | run 13 ECO, signoff |
-| slew | <= 320 ps | no violator at SS, TT or FF; 379 ps at 10 pins at SS before the ECO stages | run 13 ECO, signoff |
-| static IR drop | <= 3% per rail | 0.75% (VDD), 0.66% (VSS) | run 13 ECO, signoff |
-| power on the workload, SS | - | 58.6 mW | run 13 ECO, signoff |
-| gate-level bench | passes on both netlists | 24 of 24 | run 13 ECO, signoff |
-| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | bench workload run |
+| core_clk setup at SS, with OCV | slack >= 0 | +6.3 ps; -15.2 ps before the ECO stages; run 11 -23.0 ps | release, signoff |
+| hold at FF | slack >= 0 | +4.2 ps; +1.7 ps before the ECO stages | release, signoff |
+| hold in shift | slack >= 0 | +12.1 ps at SS, +8.0 ps at TT, +4.2 ps at FF; -12.8 ps at SS before the ECO stages | release, signoff |
+| core_clk insertion delay | <= 350 ps | 333.7 ps, latest at an SRAM clock pin; run 7 469.3 ps | release, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk skew, whole domain | <= 80 ps | 66.8 ps; run 7 183.0 ps | release, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk flip-flops behind regional gates | >= 85% | 93.0% (11,106 of 11,945) | release, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | +12.3 ps worst (u_gate_lane_4 clone 5); run 7 -22.2 ps | release, `check-targets`, extracted |
+| utilization | 56% | 54.1% (14,079.9 um2 of logic and 112.7 um2 of taps in 26,250.2 um2), a listed miss; run 7 56.7% | release, `check-targets` |
+| outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | release, signoff goals |
+| SLVT share | <= 28% of cells | 0.4% (374 of 101,806) | release, `check-targets` |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | release, signoff |
+| router markers, DRC, LVS | none | 0 after the ECO stage's five passes (six passes at detailed routing); drc and lvs pass; run 11 left 27 router and 104 deck markers on its double-width trunk | release, signoff |
+| clock slew | <= 60 ps at TT | 45.9 ps; run 7 95.5 ps | release, signoff |
+| slew | <= 320 ps | no violator at SS, TT or FF; 379 ps at 10 pins at SS before the ECO stages | release, signoff |
+| static IR drop | <= 3% per rail | 0.75% (VDD), 0.66% (VSS) | release, signoff |
+| power on the workload, SS | - | 58.6 mW | release, signoff |
+| gate-level bench | passes on both netlists | 24 of 24 | release, signoff |
+| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | release, signoff bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | run 13 ECO, signoff |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | signoff bench, coverage and mutants on the bench of 3771b91, read again in runs 11 and 13; run 7 read 27 and 18 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis (runs 10 to 13); 101,806 logic cells in run 13's final database after the ECO stages (run 7: 114,735) | run 13 ECO, signoff and `check-targets` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; the run before it (files of b5834c5) failed slack and electrical only on their stale pending rows, since removed | run 13 ECO, signoff with the files of 46bdbb3 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | release, signoff |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | release, signoff; the equivalence proofs are those of the bench of 3771b91 |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,806 logic cells in the final database (run 7: 114,735) | release, signoff and `check-targets` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (lock, frozen, antenna, rebuilt, levels); lock passed in its own run (`--only lock`) on the same files | release, signoff |
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Its figures come from the release run, run 14:
+`make signoff` from a clean checkout of commit cabc9b3 with an empty build
+cache, which ran every stage from synthesis to the hand-off views and the
+sign-off run in one go (5 h 7 min; `runs/r14_release.rst`). Later commits change
+only records and documents. The RTL is frozen at commit 51f8bce, and the
+outline is fixed (die 241.920 x 152.820 um).
+
+**The block is not signed off.** The sign-off command gives SIGNOFF PASS on
+the release run (29 checks pass; lock, frozen, antenna, rebuilt and levels
+have nothing to judge there, and lock passed in a run of its own on the same
+locked files), and the
+project's clock targets pass on its database, but the project's own cell
+check fails on one target, and one behaviour of the design stays listed:
+
+* Utilization is 54.1% against the specification's 56%, outside the half
+  point that `checks/cell_targets.py` allows (14,079.9 um2 of logic and 112.7
+  um2 of taps in 26,250.2 um2 of core). The outline was fixed at RTL freeze
+  for a netlist that still carried dead logic and a buffer on every scan hop;
+  neither filler nor a smaller outline may close the gap, and three attempts
+  to spend the area on speed found none to spend (`signoff/pending`). The
+  block is larger than its logic needs; this is not a timing or routing risk.
+* The replica drift (`refinement_drift`): a replica sample beyond the taps'
+  reach drifts from 100 to 146 under the refinement rule (an expected failure
+  of the model tests; specification, section Known limitations). No fix yet.
+
+Since items stay pending, `signoff run signoff/lto.toml --release` was not
+run. Hold at FF has 4.2 ps of slack in the block alone; the top should time
+the block's hold flat at FF (`doc/integration.rst`, Known limitations).
+
+## Closed and open
+
+Closed, each shown passing by the release run unless another run is named:
+
+* Logic equivalence of the synthesized netlist with the RTL (`rtl`), with the
+  8-entry arrays mapped word by word so that every flip-flop keeps its RTL
+  name (run 8).
+* The clock trunk of the specification's Clock tree section: buffers placed
+  by script from the pin at mid-south to taps at equal depth, each regional
+  gate and clone at a tap, the 839 ungated leaves on taps of their own, one
+  leaf level below each tap, and trunk wires on upper layers at double
+  spacing (runs 8, 11 and 13). Insertion, whole-domain skew, clock slew,
+  gated share and gate enables are met (`make trunk-report`).
+* Setup at SS and hold at FF in func mode, hold in shift mode, slew,
+  capacitance and fanout at every corner: run 13 routed and extracted missed
+  setup by 15.2 ps, shift hold by 12.8 ps and the slew limit at 10 pins; two
+  scripted ECO stages on the routed database close them (`runs/r13_eco.rst`):
+  * `make eco_vt` chooses threshold-voltage swaps on extracted parasitics in
+    one session and makes them by odb in another, since the L, R and SL cells
+    share outlines and pins. `flow/compare_def.py` then requires the DEF to
+    differ from the routed one only in the listed masters. 14 swaps took
+    setup at SS from -15.2 ps to +6.0 ps.
+  * `make eco` repairs slew and capacitance (10 buffers and one resize), then
+    shift hold (5 hold buffers), and routes the 152 nets touched.
+* Routing with no router marker, DRC and LVS by the sign-off command, and the
+  power grid as the specification describes it (run 13, with each tap bank
+  under its pin slot from run 12).
+* The hand-off views (`make handoff`), read back without a failure, and the
+  per-region trunk report at SS (`doc/trunk_report.txt` is its excerpt).
+
+Open: utilization and the replica drift, as the release note says.
 
 ## Building and testing
 
