@@ -12,7 +12,15 @@ then the whole sign-off run and the own checks, in one go from 06:00:04 to
 An earlier release run from the same commit, on the machine before, was cut
 off by a restart during its sign-off run, after its hand-off views had
 passed. Its build folder was lost with that machine, and none of its figures
-is used here.
+is used here. Before the restart its databases had been written to DEF and
+compared with run 13's: the synthesized netlist and the placement up to scan
+stitching were equal, the placement stage's database and the tree stage's
+differed only in the orientation of two cells (``u_tap_update.cell_1223``, FS
+against S, and ``u_tap_update.cell_2079``, FN against N), and global
+routing, detailed routing, both ECO stages and the final stage were equal
+again. So the placement stage, whose detailed placement is followed by
+mirroring, does not replay exactly at 8 threads, against what the scratch
+replays of the run 13 record showed; here it changed nothing after the tree.
 
 Stage times
 -----------
