@@ -17,7 +17,7 @@ OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENDB = flow/opendb.sh
 COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 
-.PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan times
+.PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan check-floorplan-cases times
 .PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final
 .PHONY: do-synth do-floorplan do-pdn do-global-place do-place do-cts do-global-route do-route do-final
 .PHONY: eco do-eco
@@ -248,8 +248,18 @@ ci-flow: global-place
 
 CHECKED_DB ?= $(BUILD)/place/lto.odb
 
-check-floorplan:
+check-floorplan: check-floorplan-cases
 	$(OPENDB) flow/check_floorplan.py $(CHECKED_DB) $(BUILD)/synth/modules.txt
+
+# the outline judge alone: release 1.1's die passes, release 1.0's fails
+check-floorplan-cases:
+	$(OPENDB) flow/check_floorplan.py --outline tests/cases/floorplan/release_1_1.txt
+	@if output=$$($(OPENDB) flow/check_floorplan.py --outline tests/cases/floorplan/release_1_0.txt); then \
+	  echo "check_floorplan passed release 1.0's outline"; exit 1; \
+	fi; \
+	grep -qF "die aspect 1.5830 outside" <<< "$$output" || { echo "check_floorplan failed release 1.0's outline without the aspect: $$output"; exit 1; }; \
+	grep -qF "over 36057.7 um2" <<< "$$output" || { echo "check_floorplan failed release 1.0's outline without the area: $$output"; exit 1; }; \
+	echo "check_floorplan fails release 1.0's outline as expected: $$output"
 
 # own measurements of the clock tree, utilization and SLVT targets
 TARGETS_DB ?= $(BUILD)/final/lto.odb

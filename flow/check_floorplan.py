@@ -9,6 +9,36 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_checks
 from scan_domains import clock_domain, driver, synchronizer_stages
 
+with open("signoff/lto.limits.toml", "rb") as handle:
+    limits = tomllib.load(handle)
+goals = {goal["figure"]: goal for goal in limits["goal"]}
+
+
+def outline_problems(die_width, die_height):
+    """The die against the specification's area and aspect goals (um)."""
+    problems = []
+    aspect, area = goals["die_aspect"], goals["die_area"]
+    ratio = die_width / die_height
+    if not aspect["min"] <= ratio <= aspect["max"]:
+        problems.append(f"die aspect {ratio:.4f} outside {aspect['min']} to {aspect['max']}")
+    if die_width * die_height > area["max"]:
+        problems.append(f"die area {die_width * die_height:.1f} um2 over {area['max']} um2")
+    return problems
+
+
+# --outline FILE judges a die given as 'die WIDTH HEIGHT' (um) in FILE, with
+# no database; tests/cases/floorplan holds release 1.0's outline, which fails
+if sys.argv[1] == "--outline":
+    with open(sys.argv[2]) as handle:
+        words = [line.split() for line in handle if line.startswith("die ")]
+    if len(words) != 1 or len(words[0]) != 3:
+        sys.exit(f"{sys.argv[2]}: expected one line 'die WIDTH HEIGHT'")
+    die_width, die_height = float(words[0][1]), float(words[0][2])
+    problems = outline_problems(die_width, die_height)
+    print(("FAIL  " if problems else "pass  ") + f"die {die_width:.3f} x {die_height:.3f} um"
+          + "".join("; " + problem for problem in problems))
+    sys.exit(1 if problems else 0)
+
 database, modules = sys.argv[1:3]
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -17,9 +47,6 @@ tech = db.getTech()
 dbu = tech.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
-with open("signoff/lto.limits.toml", "rb") as handle:
-    limits = tomllib.load(handle)
-
 failures = []
 
 
@@ -48,8 +75,14 @@ utilization = cells / (area(core) - macros)
 check(target - margin <= utilization <= target,
       f"utilization {100 * utilization:.1f}% within {100 * (target - margin):.0f}% to {100 * target:.0f}% at placement")
 
-aspect = core.dx() / core.dy()
-check(abs(aspect / float(os.environ["FLOORPLAN_ASPECT"]) - 1) < 0.01, f"core aspect {aspect:.3f}, long side south")
+# the outline: the die against the goals, the core inside it by the margin
+problems = outline_problems(die.dx() / dbu, die.dy() / dbu)
+margin = round(float(os.environ["FLOORPLAN_MARGIN"]) * dbu)
+check(not problems and (core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(),
+                        die.yMax() - core.yMax()) == (margin,) * 4,
+      f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, aspect {die.dx() / die.dy():.4f}, "
+      f"{die.dx() * die.dy() / dbu / dbu:.1f} um2, core inside by {margin / dbu} um, long side south"
+      + "".join("; " + problem for problem in problems))
 
 # macros: legal, oriented R0, MY, MX or R180, pin edges as planned, keep-outs clear
 problems = layout_checks.macros(block)
@@ -254,6 +287,14 @@ for net in block.getNets():
 check(not misplaced, "supply straps on M8 and M9, and on signal layers only over the macros"
       + "".join("\n      " + line for line in sorted(set(misplaced))[:5]))
 check({"M8", "M9"} <= strap_layers, f"supply straps on {', '.join(sorted(strap_layers))}")
+top_straps = {}
+for name in ("VDD", "VSS"):
+    top_straps[name] = sorted({(box.xMin(), box.xMax()) for swire in block.findNet(name).getSWires()
+                               for box in swire.getWires() if not box.isVia()
+                               and box.getTechLayer().getName() == "M9" and box.getWireShapeType() == "STRIPE"})
+check(top_straps["VDD"] and len(top_straps["VDD"]) == len(top_straps["VSS"])
+      and all(core.xMin() <= low and high <= core.xMax() for low, high in top_straps["VDD"] + top_straps["VSS"]),
+      f"M9 straps inside the core, {len(top_straps['VDD'])} VDD and {len(top_straps['VSS'])} VSS")
 
 print()
 if failures:

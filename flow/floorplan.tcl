@@ -58,15 +58,18 @@ for {set candidate [expr {$rows - 4}]} {$candidate < $rows + 4} {incr candidate}
         set best_rows $candidate
     }
 }
-# the outline is fixed at RTL freeze by its row count
+# the outline is fixed by its row count: at RTL freeze for release 1.0, and
+# from release 1.0's measured cell area for release 1.1
 if {[info exists ::env(FLOORPLAN_CORE_ROWS)] && $::env(FLOORPLAN_CORE_ROWS) ne ""} {
     set best_rows $::env(FLOORPLAN_CORE_ROWS)
 }
 set core_height [expr {$best_rows * $row}]
-# the aspect is held exactly, so the row choice moves the utilization a little instead
-set core_width [expr {round($aspect * $core_height / $site) * $site}]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+# the aspect is held at the die, where the specification sets it: the core
+# width is the die width less both margins, snapped to whole sites, so the
+# row choice moves the utilization a little instead
+set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site) * $site}]
+set die_width [expr {$core_width + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -78,7 +81,7 @@ puts $report [format "synthesized standard cells %.1f um2, %d flops, scan adds %
 puts $report [format "expected at the final database %.1f um2 (growth %.2f), taps %.1f um2" $final $::env(FLOORPLAN_GROWTH) $taps]
 puts $report [format "macros %.1f um2" $macros]
 puts $report [format "core %.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts $report [format "die %.3f x %.3f um, %.1f um2, aspect %.4f" $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts $report [format "planned utilization %.1f%%" [expr {100 * ($final + $taps) / ($core_width * $core_height - $macros)}]]
 close $report
 puts [exec cat $out/outline.txt]

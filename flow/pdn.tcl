@@ -15,7 +15,16 @@ set spacing [expr {$pitch / 2 - $width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+# the M9 straps come in VDD and VSS pairs, and the pattern is centred on the
+# core so that every pair fits: at an offset of a quarter pitch the 235.872 um
+# core of release 1.1 would hold 44 VSS straps and only 43 VDD
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set pairs [expr {int(floor(($core_width - $pitch / 2 - $width) / $pitch)) + 1}]
+set offset [expr {round(($core_width - ($pairs - 1) * $pitch - $pitch / 2) / 2 * 1000) / 1000.0}]
+puts "pdn: $pairs M9 strap pairs at a first centre offset of $offset um in a $core_width um core"
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 
 # the via stacks down to the rails cross every signal layer, so each is one

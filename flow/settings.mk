@@ -13,8 +13,11 @@ export FLOORPLAN_UTILIZATION ?= 0.56
 export FLOORPLAN_UTILIZATION_MARGIN ?= 0.08
 export FLOORPLAN_ASPECT ?= 1.6
 export FLOORPLAN_GROWTH ?= 1.12
-# fixed at RTL freeze (run 5): core 237.600 x 148.500 um
-export FLOORPLAN_CORE_ROWS ?= 550
+# release 1.1: from release 1.0's measured cell area on the same frozen RTL,
+# the one row count inside half a point of 56%: core 235.872 x 145.800 um,
+# die 240.192 x 150.120 um at 1.6:1 (release 1.0 had 550 rows, fixed at RTL
+# freeze in run 5: core 237.600 x 148.500 um, die 1.583:1)
+export FLOORPLAN_CORE_ROWS ?= 540
 export FLOORPLAN_MARGIN ?= 2.16
 export FLOORPLAN_HALO ?= 2.16 1.08
 export FLOORPLAN_REPLICA_CHANNEL ?= 3.24
@@ -88,7 +91,12 @@ export ECO_VT_SETUP_MARGIN ?= 5
 # the ECO stage after it repairs shift hold and the electrical limits, and
 # routes; it starts from this stage's database
 export ECO_FROM ?= eco_vt
-export ECO_HOLD_MARGIN ?= 5
+# the specification leaves 6 ps of hold at FF inside the block for flat
+# timing at the top; shift mode times the scan and data pins of the func
+# paths too, so its repair on extracted parasitics lifts both modes (run 13:
+# func hold at FF rose from +1.7 to +4.2 ps with shift hold, at a 5 ps
+# margin, and read 0.8 ps under the repair's estimate once routed)
+export ECO_HOLD_MARGIN ?= 10
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 

@@ -83,8 +83,14 @@ figure = "sweep_throughput"
 value = "bench_sweep_cycles * bench_columns"
 max = 33600
 
-# outline fixed at RTL freeze: die 241.920 x 152.820 um
+# outline of release 1.1 at 56% utilization: die 240.192 x 150.120 um, 1.6:1
 [[goal]]
 figure = "die_area"
 value = "die_area_um2"
-max = 36970.3
+max = 36057.7
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.599
+max = 1.601
