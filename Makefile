@@ -17,7 +17,7 @@ OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENDB = flow/opendb.sh
 COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 
-.PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan check-floorplan-cases times
+.PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan check-floorplan-cases pin-moves times
 .PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final
 .PHONY: do-synth do-floorplan do-pdn do-global-place do-place do-cts do-global-route do-route do-final
 .PHONY: eco do-eco
@@ -260,6 +260,14 @@ check-floorplan-cases:
 	grep -qF "die aspect 1.5830 outside" <<< "$$output" || { echo "check_floorplan failed release 1.0's outline without the aspect: $$output"; exit 1; }; \
 	grep -qF "over 36057.7 um2" <<< "$$output" || { echo "check_floorplan failed release 1.0's outline without the area: $$output"; exit 1; }; \
 	echo "check_floorplan fails release 1.0's outline as expected: $$output"
+
+# pin list of the final database and the move table against release 1.0's
+# list (doc/pins/release_1_0.txt, written by flow/pin_list.py from the final
+# database of release 1.0's release run), for the integration notes
+pin-moves:
+	$(OPENDB) flow/pin_list.py $(BUILD)/final/lto.odb doc/pins/release_1_1.txt
+	$(PYTHON) flow/pin_moves.py doc/pins/release_1_0.txt doc/pins/release_1_1.txt "Release 1.0" "Release 1.1" > doc/pin_moves.rst.new
+	mv doc/pin_moves.rst.new doc/pin_moves.rst
 
 # own measurements of the clock tree, utilization and SLVT targets
 TARGETS_DB ?= $(BUILD)/final/lto.odb

@@ -249,3 +249,61 @@ and that version has not been read against the requirements in this way.
      - The report gives a row for each gate, clone and the ungated leaves,
        with pin to gate, the earliest and latest gate to leaf, skew and sinks,
        from the final database and its extracted parasitics at SS.
+
+Outline of release 1.1
+----------------------
+
+Release 1.1's outline (specification, section Outline) was reviewed against
+the requirements before the flow was changed for it, and the findings D1 to D3
+were recorded. Each fix below is in the flow or the documents; the last column
+names the check or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The narrower and lower die moves published pins. The tap pins move west
+       by up to 1.73 um in lane 7 (``tap_coef[560]`` from 212.940 to
+       211.404 um), ``core_clk`` from 120.684 to 119.820 um, and the west and
+       east pin ranges shrink from y = 3.24 to 55.08 um to y = 3.24 to
+       50.76 um. The M9 grid would lose its 44th VDD strap
+       (4.05 + 43 x 5.4 + 0.8 = 237.05 um against a 235.872 um core), so VDD
+       would have one strap fewer than VSS.
+     - high
+     - The M9 strap pattern is centred on the core (``flow/pdn.tcl``), so
+       that every VDD and VSS pair fits: 44 of each. A pin-move table, made
+       by ``make pin-moves`` from release 1.0's and release 1.1's pin lists,
+       is in the integration notes with each pin group's first and last pin
+       and every clock and reset pin. A top that cannot follow the moves
+       keeps release 1.0, built from its own commit (README, Releases).
+     - ``flow/check_floorplan.py`` (M9 strap counts, in ``make test``); the
+       move table in the integration manual, section Outline and pins
+   * - D2
+     - The aspect goal is on the die, but the flow and the floorplan check
+       held the core at 1.6:1. At 540 rows that flow builds a die of
+       237.600 x 150.120 um (1.583:1) at 56.82%.
+     - high
+     - The flow takes the aspect at the die: the core width is
+       ``1.6 (0.27 R + 4.32) - 4.32`` um, snapped to whole sites
+       (``flow/floorplan.tcl``). The floorplan check judges the die against
+       the specification's area and aspect goals.
+     - ``make check-floorplan-cases`` (release 1.0's outline fails on both
+       goals, release 1.1's passes), ``make check-floorplan`` on the
+       placement database, and the sign-off command's ``die_aspect`` goal
+   * - D3
+     - The SRAMs' pin grid puts the upper replica SRAMs at y = 99.36 um,
+       1.80 um under the core's north edge. The south strip is then 49.68 um
+       (180 rows under the halo, against 196 in release 1.0). The corners
+       under the stacks (report receiver; register file and ring node) lose
+       about 8% of their rows, while the core loses 3.4%.
+     - medium
+     - None in the outline: the stacks stay on the pin grid. The density of
+       the two corners is judged at placement, with the picture, before
+       detailed routing.
+     - run 15 record, section At placement

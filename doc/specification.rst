@@ -739,6 +739,13 @@ budgets count from the mean clock arrival at the port registers, which stand
 next to their pins. The inside budget is the period less the setup uncertainty
 and the outside budget.
 
+Hold at FF keeps at least 6 ps of slack in the block alone, in func and in
+shift mode, on top of the 8 ps hold uncertainty. The sign-off command's notes
+on closing in this kit report hold inside a block 4 to 6 ps worse in flat
+timing at a top level than in the block alone, and this margin covers that.
+Setup slack at SS stays positive; where the two conflict, setup comes first
+and the hold shortfall is recorded.
+
 .. list-table::
    :header-rows: 1
 
@@ -801,7 +808,11 @@ Outline
 
 Utilization is the standard-cell area, tap cells included and filler and decap
 excluded, over the core area less the macro area. It is 56% at the final
-database. The outline is a rectangle at 1.6 to 1 with its long side south.
+database, within half a point. The die is a rectangle at 1.6 to 1 (1.599 to
+1.601) with its long side south, and the core lies 2.16 um inside each of its
+edges. The aspect is taken at the die, which is what the top level places.
+
+The first estimate, before any synthesis, was for a much smaller block.
 
 .. list-table::
    :header-rows: 1
@@ -829,10 +840,13 @@ database. The outline is a rectangle at 1.6 to 1 with its long side south.
      - about 191 x 120 um
      - ``sqrt(1.6 x 22,962) = 191.7`` by 119.8
 
-The outline follows from the synthesis figures and the growth measured to
-routing, and it is fixed at RTL freeze. Run 4 grew the standard-cell area by
-1.12 from the scan netlist to global routing, with the tree, its hold buffers
-and the repairs. The frozen outline uses that growth.
+Release 1.0
+^^^^^^^^^^^
+
+Release 1.0's outline followed from the synthesis figures and the growth
+measured to routing, and it was fixed at RTL freeze. Run 4 grew the
+standard-cell area by 1.12 from the scan netlist to global routing, with the
+tree, its hold buffers and the repairs, and the outline used that growth.
 
 .. list-table::
    :header-rows: 1
@@ -854,9 +868,51 @@ and the repairs. The frozen outline uses that growth.
    * - planned utilization
      - 56.2%
 
-The row count is the one nearest the target that leaves the least gap above
-each replica stack on the SRAMs' 2.16 um pin grid, and the width holds the
-1.6:1 aspect.
+The row count was the one nearest the target that leaves the least gap above
+each replica stack on the SRAMs' 2.16 um pin grid, and the core width held
+1.6:1 at the core, so the die came out at 1.583:1. The netlist then lost about
+700 um2 of cells after the freeze without any change to the function: arrays
+mapped word by word, dead kept nets removed and carry-save sums. Release 1.0's
+final database reached 54.1% (release run, run 14), outside the half point.
+
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1's outline was fixed from release 1.0's measured area, on the same
+frozen RTL, with the same flow. The cell area is release 1.0's at its final
+database (release run, run 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - logic at the final database, release 1.0
+     - 14,079.9 um2
+   * - taps, release 1.0
+     - 112.7 um2
+   * - macros
+     - 9,033.4 um2
+   * - rows
+     - 540
+   * - core
+     - 235.872 x 145.800 um (540 rows of 0.27 um, 4,368 sites of 0.054 um),
+       34,390.1 um2
+   * - die, with a 2.16 um margin
+     - 240.192 x 150.120 um, 36,057.6 um2, 1.600:1
+   * - utilization at release 1.0's cell area
+     - 14,192.6 / (34,390.1 - 9,033.4) = 55.97%
+
+The die height is ``0.27 R + 4.32`` um for ``R`` rows, and the core width is
+``1.6 (0.27 R + 4.32) - 4.32`` um, snapped to whole sites. The row count is
+even, so that the core's south and north edges both carry a VSS rail. At 538
+rows the same cell area gives 56.54% and at 542 rows 55.42%, so 540 is the
+only even row count inside the half point. The taps follow the rows and come
+to about 111 um2 at 540.
+
+The upper replica SRAMs stand on the SRAMs' 2.16 um pin grid at y = 99.36 um,
+1.80 um under the core's north edge. The strip under the stacks is then
+49.68 um tall (180 rows under the halo), against 196 rows in release 1.0.
 
 Macros
 ~~~~~~
@@ -887,8 +943,8 @@ of 2.16 um (eight rows) on each side, and macros use only R0, MY, MX or R180.
        facing each other across a channel of 8.64 um
 
 The stacks are 95.8 um tall with the halo between their two macros and stand
-against the north edge, which leaves a strip of about 53 um for cells below them
-along the south edge. The read data
+against the north edge, which leaves a strip of about 50 um for cells below them
+along the south edge (Outline). The read data
 of each lane pair crosses less than half the core width to the window. The four
 histogram pairs are spread evenly over the 125 um between the stacks, and each
 pair's channel holds its two ``histogram_lane`` wrappers.
