@@ -265,7 +265,7 @@ check-floorplan-cases:
 # list (doc/pins/release_1_0.txt, written by flow/pin_list.py from the final
 # database of release 1.0's release run), for the integration notes
 pin-moves:
-	$(OPENDB) flow/pin_list.py $(BUILD)/final/lto.odb doc/pins/release_1_1.txt
+	$(OPENDB) flow/pin_list.py $(BUILD)/final/lto.odb doc/pins/release_1_1.txt "the final database $(BUILD)/final/lto.odb (make pin-moves)"
 	$(PYTHON) flow/pin_moves.py doc/pins/release_1_0.txt doc/pins/release_1_1.txt "Release 1.0" "Release 1.1" > doc/pin_moves.rst.new
 	mv doc/pin_moves.rst.new doc/pin_moves.rst
 

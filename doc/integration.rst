@@ -12,11 +12,11 @@ limitations.
 Outline and pins
 ----------------
 
-The die is 241.920 x 152.820 um (36,970.2 um2) with its long side south, fixed
-at RTL freeze. The core lies 2.16 um inside each edge. Every signal pin is a
-0.024 x 0.240 um rectangle on the edge, on M5 on the south and north edges and
-on M4 on the west and east edges. Positions are measured from the south-west
-corner of the die.
+The die is 240.192 x 150.120 um (36,057.6 um2) at 1.600:1 with its long side
+south. The core lies 2.16 um inside each edge: 235.872 x 145.800 um, 540 rows.
+Every signal pin is a 0.024 x 0.240 um rectangle on the edge, on M5 on the
+south and north edges and on M4 on the west and east edges. Positions are
+measured from the south-west corner of the die and give each pin's centre.
 
 .. list-table::
    :header-rows: 1
@@ -28,30 +28,45 @@ corner of the die.
    * - south
      - ``tap_coef``, ``tap_update`` (648)
      - M5
-     - lane ``L`` in slot ``L`` (``x = 30.24 L`` to ``30.24 (L + 1)``), its 80
-       tap bits in bit order from west to east at a pitch of 0.336 um from
-       ``x = 30.24 L + 1.26``, and its strobe east of bit 79
+     - lane ``L`` in slot ``L`` (``x = 30.024 L`` to ``30.024 (L + 1)``), its
+       80 tap bits in bit order from west to east on the M5 tracks from
+       ``x = 30.024 L + 1.236`` or ``1.260`` (about 0.344 um apart), and its
+       strobe east of bit 79
    * - south
      - ``core_clk``, ``core_rst_n``
      - M5
-     - x = 120.684 and 121.260, at the boundary of the slots of lanes 3 and 4
+     - x = 119.820 and 120.396, at the boundary of the slots of lanes 3 and 4
    * - west
      - ``rpt_*`` (68)
      - M4
-     - y = 3.6 to 54.7, ``rpt_data`` in bit order from the south, with
-       ``rpt_valid``, ``rpt_clk``, ``rpt_rst_n`` and ``rpt_ready`` at y = 28.0
-       to 30.3
+     - y = 3.612 to 50.412, ``rpt_data`` in bit order from the south, with
+       ``rpt_valid``, ``rpt_clk``, ``rpt_rst_n`` and ``rpt_ready`` at
+       y = 25.980 to 28.044
    * - east
      - ``ring_*`` (36)
      - M4
-     - y = 4.0 to 54.4, ``ring_in_data`` from the south, then
+     - y = 3.900 to 50.124, ``ring_in_data`` from the south, then
        ``ring_in_valid``, ``ring_clk``, ``ring_rst_n``, ``ring_out_valid`` at
-       y = 27.0 to 31.3, then ``ring_out_data``
+       y = 25.020 to 29.004, then ``ring_out_data``
    * - north
      - ``scan_*`` (35)
      - M5
-     - x = 38.3 to 203.6, ``scan_clk``, ``scan_mode`` and ``scan_en`` first,
-       then ``scan_in[k]`` and ``scan_out[k]`` in pairs
+     - x = 38.316 to 201.852, ``scan_clk``, ``scan_mode`` and ``scan_en``
+       first, then ``scan_in[k]`` and ``scan_out[k]`` in pairs
+
+Pin moves from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's die was 241.920 x 152.820 um (1.583:1). Every pin keeps its
+edge, layer and order, but most move: the south pins follow their lane slots
+west, the west and east pins close up towards the south, and the east and
+north pins follow their edges in by 1.728 and 2.700 um. The table gives each
+pin group's first and last pin and every single pin, the clocks and resets
+among them, from the two releases' pin lists (``doc/pins/``, written by
+``flow/pin_list.py`` from each release's database). A top that cannot follow
+these moves keeps release 1.0, built from its own commit (README, Releases).
+
+.. include:: pin_moves.rst
 
 Clocks
 ------

@@ -1,6 +1,9 @@
 """Signal pins of a database: name, edge, layer and centre (um), one a line.
 
-    openroad -python flow/pin_list.py DATABASE OUTPUT
+    openroad -python flow/pin_list.py DATABASE OUTPUT [SOURCE]
+
+SOURCE, if given, names the database in the list's heading (a run, a
+release); otherwise its path does.
 
 The list heads with the die, so that a later release's list can be set
 against it (flow/pin_moves.py).
@@ -10,6 +13,7 @@ import sys
 import odb
 
 database, output = sys.argv[1:3]
+source = sys.argv[3] if len(sys.argv) > 3 else database
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
@@ -40,7 +44,7 @@ if not rows:
     sys.exit(f"{database}: no signal pins")
 
 with open(output, "w") as handle:
-    handle.write(f"# signal pins of {block.getName()}, written by flow/pin_list.py\n")
+    handle.write(f"# signal pins of {block.getName()}, written by flow/pin_list.py from {source}\n")
     handle.write(f"die {die.dx() / dbu:.3f} {die.dy() / dbu:.3f}\n")
     for name, edge, layer, x, y in sorted(rows):
         handle.write(f"{name}\t{edge}\t{layer}\t{x:.3f}\t{y:.3f}\n")
