@@ -1104,6 +1104,11 @@ Over each SRAM a macro grid of M5 straps ties the macro's horizontal M4 supply
 stripes and is stacked up to M8 and M9. M2 to M7 carry signals outside the via
 stacks and the macro grids. The block is fed through its M9 straps.
 
+The M9 straps are 0.8 um wide and come in VDD and VSS pairs at a pitch of
+5.4 um, VSS 2.7 um west of each VDD strap. The pattern is centred on the
+core, so that both supplies have the same number of straps over the whole
+core width: 44 each in release 1.1 (design review, D1).
+
 Static drop is judged at SS. The block is one level and takes the whole 3%
 limit on each rail.
 

@@ -50,40 +50,62 @@ final database.
 | cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,806 logic cells in the final database (run 7: 114,735) | release, signoff and `check-targets` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (lock, frozen, antenna, rebuilt, levels); lock passed in its own run (`--only lock`) on the same files | release, signoff |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0`. Its figures come from the release run, run 14:
-`make signoff` from a clean checkout of commit cabc9b3 with an empty build
-cache, which ran every stage from synthesis to the hand-off views and the
-sign-off run in one go (5 h 7 min; `runs/r14_release.rst`). Later commits change
-only records and documents. The RTL is frozen at commit 51f8bce, and the
-outline is fixed (die 241.920 x 152.820 um).
+| Release | Commit | Release run | Verdict | Open items |
+|---|---|---|---|---|
+| 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
+| 1.1 | not released | not run yet | - | die_area and die_aspect until 1.1's database has been judged; refinement_drift |
 
-**The block is not signed off.** The sign-off command gives SIGNOFF PASS on
+Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
+ECO stages on the outline that 56% utilization gives at 1.0's measured cell
+area, with the die at 1.6:1 (240.192 x 150.120 um against 1.0's 241.920 x
+152.820 um; specification, section Outline). Its pins move (integration
+manual, Pin moves from release 1.0). Run 15 is its closure run
+(`runs/r15_outline_1_1.rst`).
+
+A top that keeps release 1.0 builds it from its own commit, in a working
+tree of its own beside this one, with its own empty build folder:
+
+    git worktree add ../lto-1.0 cabc9b3
+    cd ../lto-1.0 && make signoff     # as release 1.0's release run did
+
+That commit carries 1.0's own flow, outline and limits (die area at most
+36,970.3 um2, no aspect goal).
+
+### Release 1.0
+
+Release 1.0's figures come from the release run, run 14: `make signoff` from a
+clean checkout of commit cabc9b3 with an empty build cache, which ran every
+stage from synthesis to the hand-off views and the sign-off run in one go
+(5 h 7 min; `runs/r14_release.rst`). Later commits up to 86bdef3 change only
+records and documents. No tag marks it: tags do not travel with the
+repository, so the commit is the reference.
+
+**Release 1.0 is not signed off.** The sign-off command gives SIGNOFF PASS on
 the release run (29 checks pass; lock, frozen, antenna, rebuilt and levels
 have nothing to judge there, and lock passed in a run of its own on the same
-locked files), and the
-project's clock targets pass on its database, but the project's own cell
-check fails on one target, and one behaviour of the design stays listed:
+locked files), and the project's clock targets pass on its database, but the
+project's own cell check fails on one target, and one behaviour of the design
+stays listed:
 
 * Utilization is 54.1% against the specification's 56%, outside the half
   point that `checks/cell_targets.py` allows (14,079.9 um2 of logic and 112.7
   um2 of taps in 26,250.2 um2 of core). The outline was fixed at RTL freeze
-  for a netlist that still carried dead logic and a buffer on every scan hop;
-  neither filler nor a smaller outline may close the gap, and three attempts
-  to spend the area on speed found none to spend (`signoff/pending`). The
-  block is larger than its logic needs; this is not a timing or routing risk.
+  for a netlist that still carried dead logic and a buffer on every scan hop.
+  Release 1.1 changes the outline for it.
 * The replica drift (`refinement_drift`): a replica sample beyond the taps'
   reach drifts from 100 to 146 under the refinement rule (an expected failure
   of the model tests; specification, section Known limitations). No fix yet.
 
-Since items stay pending, `signoff run signoff/lto.toml --release` was not
+Since items stayed pending, `signoff run signoff/lto.toml --release` was not
 run. Hold at FF has 4.2 ps of slack in the block alone; the top should time
 the block's hold flat at FF (`doc/integration.rst`, Known limitations).
 
 ## Closed and open
 
-Closed, each shown passing by the release run unless another run is named:
+Closed in release 1.0, each shown passing by its release run unless another
+run is named:
 
 * Logic equivalence of the synthesized netlist with the RTL (`rtl`), with the
   8-entry arrays mapped word by word so that every flip-flop keeps its RTL
@@ -111,7 +133,9 @@ Closed, each shown passing by the release run unless another run is named:
 * The hand-off views (`make handoff`), read back without a failure, and the
   per-region trunk report at SS (`doc/trunk_report.txt` is its excerpt).
 
-Open: utilization and the replica drift, as the release note says.
+Open: release 1.1, whose outline goals (`die_area`, `die_aspect`) stay
+listed in `signoff/pending` until a run of its database shows them passing,
+and the replica drift.
 
 ## Building and testing
 
@@ -134,6 +158,8 @@ Python module and Python 3 with pytest, and the ASAP7 platform under
     make trunk-report  # per-region core_clk trunk report at SS, build/lto/handoff/
     make signoff       # the above, the full sign-off run and the own checks
     make check-targets TARGETS_DB=... TARGETS_SPEF=...   # clock, utilization, SLVT
+    make pin-moves     # pin list of the final database and the move table
+                       # against release 1.0 (doc/pins/, doc/pin_moves.rst)
 
 `build/` may be a link to a cache folder. Each stage reruns only when the
 content of its inputs or its settings change. `signoff run signoff/lto.toml -D
@@ -160,7 +186,7 @@ The project's own checks cover what `signoff` does not measure:
 | utilization and SLVT share | `checks/cell_report.py`, `checks/cell_targets.py` | the cases under `tests/cases/cell_targets` |
 | scan shift through all 16 chains | `checks/scan_flush.py` | a netlist with two scan inputs exchanged (`make scan-flush-fault`) |
 | no functional output unknown after reset | `checks/xcheck.py` | the `[[fault]]` patch in `signoff/lto.toml` |
-| floorplan and scan targets of the placed design | `flow/check_floorplan.py` | earlier bad inputs (run 3 record) |
+| outline, floorplan and scan targets of the placed design | `flow/check_floorplan.py` | release 1.0's outline, on both outline goals (`make check-floorplan-cases`, in CI, and release 1.0's placement database in the run 15 record), and earlier bad inputs (run 3 record) |
 | threshold-voltage swaps change only the listed masters | `flow/compare_def.py` | the cases under `tests/cases/compare_def` (`make compare-def-cases`, in CI), and the first version's damaged database (run 13 ECO record) |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
