@@ -986,8 +986,8 @@ Units and pins
    * - south
      - ``tap_coef``, ``tap_update``
      - M5
-     - 81 pins of lane ``L`` in slot ``L``, one eighth of the width (about
-       24 um), lanes 0 to 7 west to east
+     - 81 pins of lane ``L`` in slot ``L``, one eighth of the die width
+       (30.024 um in release 1.1), lanes 0 to 7 west to east
    * - south, middle
      - ``core_clk``, ``core_rst_n``
      - M5
