@@ -163,9 +163,12 @@ if {$step eq "check"} {
         if {![regexp "func $corner worst hold slack (\\S+) ps" $text -> before]} {
             utl::error FLW 24 "no $corner hold slack in timing_before.txt"
         }
-        set after [worst_slack -corner $corner -min]
+        # timing_before.txt holds the slack to 0.1 ps, so the slack after is
+        # rounded alike: unrounded, an unchanged -4.72 ps read as worse than
+        # the -4.7 ps before it on run 15, and stopped the stage
+        set after [format %.1f [worst_slack -corner $corner -min]]
         if {$after < 0 && $after < $before} {
-            utl::error FLW 24 "the swaps took $corner hold from $before to [format %.1f $after] ps"
+            utl::error FLW 24 "the swaps took $corner hold from $before to $after ps"
         }
     }
     exit
