@@ -3,11 +3,16 @@ Integration manual
 
 ``lto`` is one flat block in ASAP7 with 12 SRAMs and no hardened partitions.
 It stands beside its TX octal with its south edge against the DACs. Its ports
-and registers are given in the interface document. Figures are from the
-release run of release 1.0 (``make signoff`` from a clean checkout of commit
-cabc9b3 with an empty build cache), unless another run is named. The
-sign-off command passes that run; what stays open is listed under Known
-limitations.
+and registers are given in the interface document.
+
+This manual is being brought up to release 1.1, which puts the same frozen
+design on a smaller outline with the die at 1.6:1. The outline, the pins,
+the pin moves and the straps are release 1.1's, from run 15's databases.
+Every other figure is still from the release run of release 1.0 (``make
+signoff`` from a clean checkout of commit cabc9b3 with an empty build
+cache), unless another run is named, and is replaced once release 1.1's
+final database has been judged. The sign-off command passes release 1.0's
+release run; what stays open is listed under Known limitations.
 
 Outline and pins
 ----------------
@@ -327,8 +332,11 @@ Power and IR drop
 
 The block is fed over its M9 straps, which are its supply pins. VDD and VSS
 each have 44 straps of 0.8 um at a pitch of 5.4 um, running north to south
-over the whole core (y = 2.15 to 150.67), with VSS 2.7 um west of each VDD
-strap. M8 holds the via stacks under the straps and the straps of the SRAM
+over the whole core (y = 2.12 to 148.00 in release 1.1), with VSS 2.7 um
+west of each VDD strap. In release 1.1 the pattern is centred on the core:
+the first VSS strap starts at x = 2.246 um and the last VDD strap ends at
+x = 237.946 um (release 1.0: 3.110 and 238.810 um), so every strap of the
+top's grid that meets them moves with them. M8 holds the via stacks under the straps and the straps of the SRAM
 grids.
 
 On the workload run, the block takes 58.6 mW at SS, of which 46.0 mW is in the
@@ -381,16 +389,20 @@ The release run gives SIGNOFF PASS, but the block is not signed off, since
 the project's own cell check fails on one item. Two items stay listed:
 
 * Utilization is 54.1% against the 56% of the specification. The outline was
-  fixed at RTL freeze for a netlist that still carried dead logic, and it is
-  not changed at the end of the flow. For the top this means a block larger
-  than its logic needs, not a timing or routing risk.
+  fixed at RTL freeze for a netlist that still carried dead logic. For the
+  top this means a block larger than its logic needs, not a timing or
+  routing risk. Release 1.1 changes the outline for it: its routed database
+  reads 55.92% before the ECO stages (run 15).
 * The replica drift above (``refinement_drift``).
 
-Hold at FF has 4.2 ps of slack in the block alone, and 4.2 ps in shift mode.
-The sign-off command's notes on closing in this kit report hold inside a
-block 4 to 6 ps worse in flat timing at a top than in the block alone, so the
-top must time the block's hold flat at FF, with ``lto.v`` and ``lto.spef``,
-rather than through the FF model alone.
+Hold at FF has 4.2 ps of slack in release 1.0's block alone, and 4.2 ps in
+shift mode. The sign-off command's notes on closing in this kit report hold
+inside a block 4 to 6 ps worse in flat timing at a top than in the block
+alone, so a top that takes release 1.0 must time the block's hold flat at
+FF, with ``lto.v`` and ``lto.spef``, rather than through the FF model alone.
+Release 1.1 keeps at least 6 ps of hold at FF in the block alone, in both
+modes (specification, section Timing budgets); its ECO stage repairs hold
+at a 10 ps margin for that, and its figure is not measured yet.
 
 * The SRAMs' Liberty has no supply pins, so a top that reads the LVS netlist
   with it sees the SRAMs' VDD and VSS as unknown pins.

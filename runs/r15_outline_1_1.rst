@@ -118,7 +118,112 @@ At global route
 ---------------
 
 No overflow on any layer after three extra iterations; wire length
-1,092,089 um (run 14: 1,089,219 um). After repair on global-route
+1,092,089 um (run 14: 1,089,219 um). The smaller core has 3% fewer routing
+resources for the same demand, and every layer's use rose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - run 14 use
+     - run 15 use
+   * - M2
+     - 59.9%
+     - 60.1%
+   * - M3
+     - 46.8%
+     - 47.5%
+   * - M4
+     - 54.8%
+     - 55.9%
+   * - M5
+     - 20.4%
+     - 21.2%
+   * - M6
+     - 32.4%
+     - 36.5%
+   * - M7
+     - 1.4%
+     - 1.5%
+ After repair on global-route
 estimates: setup -3.1 ps at SS (TNS -6.3 ps), hold +7.7 ps at FF, 181 hold
 buffers (run 14: +0.2 ps, +6.9 ps, 408). Setup was within 10 ps of zero,
 so detailed routing was started.
+
+Detailed routing
+----------------
+
+Detailed routing (12 threads, peak about 35 GB) ended with no marker after
+seven passes, 49,186 / 11,330 / 8,654 / 356 / 6 / 6 / 0, in 11,190 s against
+run 14's 7,584 s and six passes (44,734 / 9,696 / 7,615 / 285 / 3 / 0). Each
+of the first three passes took about 1.6 times as long as in run 14, and
+nothing else of the project ran meanwhile; the denser core (above) is the
+likely cause, and was not measured apart from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database
+     - run 14
+     - run 15
+   * - logic cells
+     - 101,782, 14,076.8 um2
+     - 101,621, 14,069.1 um2
+   * - taps
+     - 112.7 um2
+     - 110.4 um2
+   * - utilization
+     - 54.05%
+     - 55.92%
+
+Extracted (the threshold-voltage stage's plan step, func mode): setup
+-18.3 ps at SS (TNS -436.7 ps), hold +14.3 ps at SS and -4.7 ps at FF (run
+14: -15.2 ps, +15.0 ps, +1.7 ps). The hold miss at FF is one endpoint, the
+address pin ``addr_in[3]`` of histogram lane 1's SRAM, from
+``u_histogram_lane_1.pending_bin[3]_reg``: shift mode times the same pin,
+so the ECO stage's shift hold repair takes it, as it took run 14's worst
+func path (an SRAM data pin) from +1.7 to +4.2 ps.
+
+Threshold-voltage stage
+-----------------------
+
+The stage's first attempt stopped at its check step with ``FLW-0024 the
+swaps took FF hold from -4.7 to -4.7 ps``: the guard compared the unrounded
+slack after the swaps (-4.72 ps) with the slack before them as its report
+gives it, to 0.1 ps. The swaps had not moved the FF hold. The guard now
+rounds both alike (commit 5b694bc, ``flow/eco_vt.tcl``), and the stage
+ran again from its start (558 s): the script chose 14 swaps on run 15's own
+parasitics (ten LVT and four RVT cells to SLVT, three of them scan
+flip-flops), and ``flow/compare_def.py`` passed (``14 masters swapped as
+listed; placement, pins, special nets and all 103001 nets unchanged``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode, extracted
+     - routed
+     - after the swaps
+     - run 14 after its swaps
+   * - setup at SS
+     - -18.3 ps, TNS -436.7 ps
+     - +6.0 ps
+     - +6.0 ps
+   * - hold at SS
+     - +14.3 ps
+     - +14.3 ps
+     - +15.0 ps
+   * - hold at FF
+     - -4.7 ps
+     - -4.7 ps
+     - +1.7 ps
+
+ECO stage and after
+-------------------
+
+The ECO stage (slew, capacitance and shift hold at the new 10 ps margin, then
+incremental routing) was started at 19:09 and had not finished when this
+record was written, and the session landed, within its time limit, before it
+could. Its figures, the final
+stage, the hand-off views, the trunk report, the whole sign-off run with
+``--record`` and the own checks on the final database are still to come, as
+is the before-and-after table against run 14 that needs them.
