@@ -145,9 +145,9 @@ resources for the same demand, and every layer's use rose:
    * - M7
      - 1.4%
      - 1.5%
- After repair on global-route
-estimates: setup -3.1 ps at SS (TNS -6.3 ps), hold +7.7 ps at FF, 181 hold
-buffers (run 14: +0.2 ps, +6.9 ps, 408). Setup was within 10 ps of zero,
+
+After repair on global-route estimates: setup -3.1 ps at SS (TNS -6.3 ps),
+hold +7.7 ps at FF, 181 hold buffers (run 14: +0.2 ps, +6.9 ps, 408). Setup was within 10 ps of zero,
 so detailed routing was started.
 
 Detailed routing
