@@ -33,8 +33,8 @@ final database.
 | core_clk skew, whole domain | <= 80 ps | 66.8 ps; run 7 183.0 ps | release, `check-targets` and `trunk-report`, extracted at SS |
 | core_clk flip-flops behind regional gates | >= 85% | 93.0% (11,106 of 11,945) | release, `check-targets` |
 | gate enable slack at trunk positions | >= 0 | +12.3 ps worst (u_gate_lane_4 clone 5); run 7 -22.2 ps | release, `check-targets`, extracted |
-| utilization | 56% | 54.1% (14,079.9 um2 of logic and 112.7 um2 of taps in 26,250.2 um2), a listed miss; run 7 56.7% | release, `check-targets` |
-| outline | 1.6:1, long side south | die 241.920 x 152.820 um (36,970.2 um2), fixed | release, signoff goals |
+| utilization | 56% | 54.1% (14,079.9 um2 of logic and 112.7 um2 of taps in 26,250.2 um2), a listed miss; run 7 56.7%; release 1.1's routed database 55.92% before its ECO stages (run 15) | release, `check-targets`; run 15 by a scratch OpenDB count |
+| outline | die at 1.599 to 1.601:1 and at most 36,057.7 um2, long side south (1.0's limits: 36,970.3 um2, no aspect goal) | die 241.920 x 152.820 um (36,970.2 um2, 1.583:1), listed in `signoff/pending` against the new goals; release 1.1's die is 240.192 x 150.120 um (36,057.6 um2, 1.600:1, run 15) | release, signoff goals |
 | SLVT share | <= 28% of cells | 0.4% (374 of 101,806) | release, `check-targets` |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | release, signoff |
 | router markers, DRC, LVS | none | 0 after the ECO stage's five passes (six passes at detailed routing); drc and lvs pass; run 11 left 27 router and 104 deck markers on its double-width trunk | release, signoff |
@@ -55,7 +55,7 @@ final database.
 | Release | Commit | Release run | Verdict | Open items |
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
-| 1.1 | not released | not run yet | - | die_area and die_aspect until 1.1's database has been judged; refinement_drift |
+| 1.1 | not released | not run yet; its closure run, run 15, has reached the threshold-voltage stage | - | die_area and die_aspect until 1.1's database has been judged; utilization until 1.1's final database is counted; refinement_drift |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
