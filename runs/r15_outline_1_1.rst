@@ -221,9 +221,20 @@ ECO stage and after
 -------------------
 
 The ECO stage (slew, capacitance and shift hold at the new 10 ps margin, then
-incremental routing) was started at 19:09 and had not finished when this
-record was written, and the session landed, within its time limit, before it
-could. Its figures, the final
+incremental routing) started at 19:18 on the new threshold-voltage database.
+Its repair step, on extracted parasitics in shift mode (``2_repair.log``,
+``timing_repaired.txt``):
+
+* ``repair_design`` at 10% margins: 19 buffers in 21 nets and two resizes
+  (run 14: 10 buffers and one resize);
+* ``repair_timing -hold`` at 10 ps: 83 hold buffers (run 14: 5 at 5 ps),
+  which take shift hold at FF from -4.7 ps to +10.0 ps and at SS from
+  +22.4 ps to +22.7 ps, as estimated;
+* 311 cells new or changed, and the wires of 471 nets removed for routing
+  (run 14: 81 and 152).
+
+Its routing step started at 19:29 and had not finished when this record was
+written, and the session landed, within its time limit, before it could. Its figures, the final
 stage, the hand-off views, the trunk report, the whole sign-off run with
 ``--record`` and the own checks on the final database are still to come, as
 is the before-and-after table against run 14 that needs them.
