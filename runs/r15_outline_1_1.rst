@@ -233,8 +233,12 @@ Its repair step, on extracted parasitics in shift mode (``2_repair.log``,
 * 311 cells new or changed, and the wires of 471 nets removed for routing
   (run 14: 81 and 152).
 
-Its routing step started at 19:29 and had not finished when this record was
-written, and the session landed, within its time limit, before it could. Its figures, the final
+Its routing step started at 19:29. It was stopped four minutes later, in the
+router's track assignment, since at run 14's pace times 1.6 it could not end
+before the session had to land, and the machine was wanted for a run of the
+CI test on a clean clone. The stage has no stamp, so the next ``make`` runs
+it again from its start on the threshold-voltage stage's database, which is
+kept. Its figures, the final
 stage, the hand-off views, the trunk report, the whole sign-off run with
 ``--record`` and the own checks on the final database are still to come, as
 is the before-and-after table against run 14 that needs them.

@@ -143,7 +143,7 @@ own report (``runs/r14_release.rst``) and equal those of the CSV.
      - 0 router markers after 6 passes and, in the ECO stage, 5; drc passes
      - 14,192.6 final
    * - 15
-     - release 1.1's outline (540 rows, die 240.192 x 150.120 um at 1.6:1), frozen RTL and release 1.0's flow: detailed routing and the threshold-voltage stage; the ECO stage had not finished when the session landed
+     - release 1.1's outline (540 rows, die 240.192 x 150.120 um at 1.6:1), frozen RTL and release 1.0's flow: detailed routing and the threshold-voltage stage; the ECO stage's routing was stopped at its start, since it could not end before the session landed
      - +6.0 extracted after the swaps (-18.3 routed, -3.1 at global route)
      - 0 after the swaps
      - -4.7 at FF (one SRAM address pin, timed in shift mode too)
