@@ -18,7 +18,8 @@ OPENDB = flow/opendb.sh
 COMMON = flow/libraries.tcl flow/checks.tcl flow/opendb.sh
 
 .PHONY: synth floorplan pdn global-place place cts global-route route final ci-flow check-floorplan check-floorplan-cases pin-moves times
-.PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final
+.PHONY: model-test bench early xcheck test check-targets check-targets-cases signoff netlist scan-flush scan-flush-fault scan-flush-final \
+	signoff-command scan-flush-fault-final xcheck-final
 .PHONY: do-synth do-floorplan do-pdn do-global-place do-place do-cts do-global-route do-route do-final
 .PHONY: eco do-eco
 
@@ -318,16 +319,23 @@ scan-flush-fault: netlist
 scan-flush-final: final
 	$(PYTHON) checks/scan_flush.py --netlist $(BUILD)/final/lto.v --chains $(BUILD)/place/scan_chains.txt --out $(BUILD)/scan-final
 
-# full sign-off from a clean checkout: the flow to GDS, the command, then the
-# own checks on the final database and netlist
-signoff: final handoff trunk-report
-	status=0; \
-	signoff run signoff/lto.toml --out $(SIGNOFF_OUT)/lto || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory scan-flush-final || status=1; \
-	$(MAKE) --no-print-directory scan-flush-fault CHECKED_DB=$(BUILD)/final/lto.odb || status=1; \
-	$(PYTHON) checks/xcheck.py --netlist $(BUILD)/final/lto.v --out $(BUILD)/xcheck-final || status=1; \
-	exit $$status
+# full sign-off from a clean checkout: the flow to GDS, then side by side the
+# command, the hand-off views, the trunk report and the own checks on the
+# final database and netlist (about 25 minutes, against 46 one after the other
+# in run 14); make -k runs every part and fails if any part fails
+SIGNOFF_PARTS = signoff-command handoff trunk-report check-targets scan-flush-final scan-flush-fault-final xcheck-final
+
+signoff: final
+	$(MAKE) --no-print-directory -k -O -j$(words $(SIGNOFF_PARTS)) $(SIGNOFF_PARTS)
+
+signoff-command: final
+	signoff run signoff/lto.toml --out $(SIGNOFF_OUT)/lto
+
+scan-flush-fault-final: final
+	$(MAKE) --no-print-directory scan-flush-fault CHECKED_DB=$(BUILD)/final/lto.odb
+
+xcheck-final: final
+	$(PYTHON) checks/xcheck.py --netlist $(BUILD)/final/lto.v --out $(BUILD)/xcheck-final
 
 # ci: model, bench, flow through global placement, early sign-off and own checks
 SIGNOFF_OUT ?= build/signoff

@@ -269,8 +269,78 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# FF hold endpoints under the margin before hold repair, with the net and
+# master at each pin of their worst path, on extracted parasitics
+proc path_state {path} {
+    set state {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        lappend state [list [get_full_name $pin] [expr {$net eq "" ? "" : [get_full_name $net]}] \
+            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]]
+    }
+    return $state
+}
+set weak {}
+set unread {}
+foreach path [find_timing_paths -path_delay min -corner FF -slack_max $::env(ECO_HOLD_MARGIN) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    # a path whose pins cannot be read is left to repair alone, and counted
+    if {[catch {list [get_full_name [get_property $path endpoint]] [get_property $path slack] [path_state $path]} entry]} {
+        lappend unread $entry
+        continue
+    }
+    lappend weak $entry
+}
+puts "eco: [llength $weak] FF hold endpoints under $::env(ECO_HOLD_MARGIN) ps before hold repair,\
+    [llength $unread] more whose paths could not be read[expr {[llength $unread] ? " (first: [lindex $unread 0])" : ""}]"
+
 # the margin also covers TT, which signoff times and the flow does not
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# repair times the nets that it changes from their placement, and nets next
+# to its edits can lose their extracted parasitics to placement estimates too,
+# which make some paths that it never touched look repaired: on run 15 the
+# two SRAM data pins at the ends of scan chains 3 and 12 read +21.9 and
+# +20.8 ps of FF hold after repair, and +4.4 and +5.9 ps once routed and
+# extracted, with the same cells and nets as before it. An endpoint under the
+# margin before repair whose worst path keeps every net and master gets a hold
+# buffer at its pin, placed at the driver of its net.
+set patched 0
+foreach endpoint $weak {
+    lassign $endpoint name slack state
+    set same 1
+    foreach point $state {
+        lassign $point pin_name net_name master
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$pin eq "" || [expr {$net eq "" ? "" : [get_full_name $net]}] ne $net_name ||
+            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}] ne $master} {
+            set same 0
+            break
+        }
+    }
+    if {!$same || [get_ports -quiet $name] ne ""} {
+        continue
+    }
+    set driver [lindex $state end-1 0]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    lassign [$driver_inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr patched
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+    puts [format "eco: hold buffer driving %s (net %s), %.1f ps before repair, path untouched by it" \
+              $name [get_full_name [get_nets -of_objects [get_pins $name]]] $slack]
+}
+puts "eco: $patched hold buffers at endpoints whose paths repair left as they were"
 write_summary $out/timing_repaired.txt shift
 # legalize only new and changed cells
 set changed {}
@@ -298,20 +368,30 @@ foreach inst $locked {
 # marker count judge the result
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/repair_congestion.rpt
 
-# wires of every net on a changed cell, before and after repair, are routed again
+# wires of every net on a cell that repair made, resized or that legalizing
+# moved, before and after, are routed again; a cell that only changed nets
+# (a load of a new buffer, an SRAM among them) gives only those nets, since
+# its other wires still reach it as they were
+set placed [instance_states $block]
 set nets {}
 foreach name [dict keys $changed] {
+    set old_nets {}
     if {[dict exists $before $name]} {
-        lappend nets {*}[lindex [dict get $before $name] 3]
+        set old_nets [lindex [dict get $before $name] 3]
     }
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets [$net getName]
+    set new_nets {}
+    if {[dict exists $placed $name]} {
+        set new_nets [lindex [dict get $placed $name] 3]
+    }
+    if {[dict exists $before $name] && [dict exists $placed $name] &&
+        [lrange [dict get $before $name] 0 2] eq [lrange [dict get $placed $name] 0 2]} {
+        foreach net [concat $old_nets $new_nets] {
+            if {$net ni $old_nets || $net ni $new_nets} {
+                lappend nets $net
             }
         }
+    } else {
+        lappend nets {*}$old_nets {*}$new_nets
     }
 }
 set unrouted 0
@@ -322,6 +402,8 @@ foreach name [lsort -unique $nets] {
         incr unrouted
     }
 }
-puts "eco: wires of $unrouted nets removed"
+# the incremental global route has already removed the wires of the nets it
+# routed again, so most of these have none left
+puts "eco: [llength [lsort -unique $nets]] nets to route again, wires of $unrouted of them removed here"
 
 write_db $out/1_repaired.odb

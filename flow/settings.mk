@@ -97,6 +97,10 @@ export ECO_FROM ?= eco_vt
 # func hold at FF rose from +1.7 to +4.2 ps with shift hold, at a 5 ps
 # margin, and read 0.8 ps under the repair's estimate once routed)
 export ECO_HOLD_MARGIN ?= 10
+# cell of the hold buffers that the ECO stage puts at endpoints whose paths
+# hold repair left untouched (flow/eco.tcl); repair itself chose it for all
+# 6,197 hold buffers of run 15
+export ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 
