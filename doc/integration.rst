@@ -5,14 +5,13 @@ Integration manual
 It stands beside its TX octal with its south edge against the DACs. Its ports
 and registers are given in the interface document.
 
-This manual is being brought up to release 1.1, which puts the same frozen
-design on a smaller outline with the die at 1.6:1. The outline, the pins,
-the pin moves and the straps are release 1.1's, from run 15's databases.
-Every other figure is still from the release run of release 1.0 (``make
-signoff`` from a clean checkout of commit cabc9b3 with an empty build
-cache), unless another run is named, and is replaced once release 1.1's
-final database has been judged. The sign-off command passes release 1.0's
-release run; what stays open is listed under Known limitations.
+This manual describes release 1.1, which puts the frozen design of release
+1.0 on a smaller outline with the die at 1.6:1. Its figures come from run
+15, release 1.1's closure run (``runs/r15_outline_1_1.rst``), on its final
+database, unless another run is named. Release 1.1 has no release run yet
+(``make signoff`` from a clean checkout with an empty build cache), so these
+figures are to be confirmed by it. The sign-off command passes run 15; what
+stays open is listed under Known limitations.
 
 Outline and pins
 ----------------
@@ -130,32 +129,33 @@ block's own timing uses, are in each view's ``clock_latency_*.tsv``.
      - FF latest
      - FF mean
    * - ``core_clk`` (11,957 sinks)
-     - 233.2 ps
-     - 314.7 ps
-     - 286.7 ps
-     - 150.1 ps
-     - 204.0 ps
-     - 183.4 ps
+     - 224.2 ps
+     - 306.8 ps
+     - 278.3 ps
+     - 140.5 ps
+     - 194.9 ps
+     - 174.8 ps
    * - ``rpt_clk`` (488 sinks)
-     - 102.9 ps
-     - 118.2 ps
-     - 115.0 ps
-     - 63.0 ps
-     - 73.4 ps
-     - 70.1 ps
+     - 103.8 ps
+     - 120.4 ps
+     - 116.4 ps
+     - 63.3 ps
+     - 75.1 ps
+     - 70.9 ps
    * - ``ring_clk`` (255 sinks)
-     - 120.3 ps
-     - 138.8 ps
-     - 135.1 ps
-     - 74.6 ps
-     - 86.7 ps
-     - 83.9 ps
+     - 110.7 ps
+     - 132.3 ps
+     - 126.2 ps
+     - 68.7 ps
+     - 85.7 ps
+     - 79.1 ps
 
 With the BUFx8 driver of the constraints and the OCV derate, the latest
-``core_clk`` arrival at SS is 333.7 ps, at an SRAM clock pin
-(``make trunk-report``), 3.3 ps above the 330.4 ps that the same derate gives
+``core_clk`` arrival at SS is 325.4 ps, at ``u_convolution_array.u_reduction.residual[55]_reg/CLK``
+(``make trunk-report``), 3.3 ps above the 322.1 ps that the same derate gives
 from an ideal edge. The trunk report gives the arrival at
-each regional gate and its leaves; the skew over the domain is 66.8 ps.
+each regional gate and its leaves; the skew over the domain is 69.6 ps
+(release 1.0: 333.7 ps and 66.8 ps).
 
 Resets
 ------
@@ -324,7 +324,7 @@ and clocks ``scan_clk`` at 100 MHz or slower. ``scan_mode`` selects
 wrappers hold their chip enables low, so shifting writes no SRAM. A load takes
 854 edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of
 each chain through a buffer, and the flow adds hold buffers where shift hold
-needs them. The release run's final netlist shifts through every chain
+needs them. Run 15's final netlist shifts through every chain
 (``make scan-flush-final``).
 
 Power and IR drop
@@ -339,17 +339,18 @@ x = 237.946 um (release 1.0: 3.110 and 238.810 um), so every strap of the
 top's grid that meets them moves with them. M8 holds the via stacks under the straps and the straps of the SRAM
 grids.
 
-On the workload run, the block takes 58.6 mW at SS, of which 46.0 mW is in the
-SRAMs. The SRAM share is an estimate, since the kit gives the SRAMs no
+On the workload run, the block takes 58.8 mW at SS, of which 46.0 mW is in the
+SRAMs (release 1.0: 58.6 mW). The SRAM share is an estimate, since the kit gives the SRAMs no
 power model and the block assumes 6 mW for each 64x256 SRAM and 2 mW for each
 256x32 SRAM.
 
 The static drop limit is 3% of the supply on each rail (18.9 mV at 0.63 V).
 The block was judged as one level and took the whole 3%, fed at every M9 strap
-along its length. It dropped 0.75% on VDD and 0.66% on VSS. In a chip
+along its length. It dropped 0.57% on VDD and 1.07% on VSS (release 1.0: 0.75% and
+0.66%); the worst VSS point is 6.72 mV at ``clock_trunk_top_1_3_3`` (x = 86.8, y = 129.1 um). In a chip
 the 3% is shared between the top's grid from the bumps to the block's M9 pins
 and the block's own drop. The top must show that the two together stay within
-3%, which leaves it 2.25% on VDD and 2.34% on VSS. The block's figure holds
+3%, which leaves it 2.43% on VDD and 1.93% on VSS. The block's figure holds
 only if the top connects to every M9 strap along its length. Fewer feed points
 raise it, since M9 is thin, so a top that feeds the straps at a few points must
 run the block's analysis again with those points as sources.
@@ -358,7 +359,7 @@ Layers of the abstract
 ----------------------
 
 The abstract reserves M1 to M7 over the whole die. On M8 it blocks the shapes
-of the block's grid, 284 rectangles: a column about 0.19 um wide
+of the block's grid, 310 rectangles: a column about 0.19 um wide
 under each M9 strap outside the SRAMs, and the horizontal M8 straps over the
 SRAMs. M8 is free between the columns, but a horizontal M8 wire cannot cross
 them. M9 holds only the supply pins, and the top may route M9 between them.
@@ -385,25 +386,20 @@ saturates, and the predicted ISI, the eye height and the tap steps of that
 lane drift with it (specification, section Known limitations). A replica step
 ``R`` of 0 keeps a replica loaded over the ring as it was loaded.
 
-The release run gives SIGNOFF PASS, but the block is not signed off, since
-the project's own cell check fails on one item. Two items stay listed:
+Run 15 gives SIGNOFF PASS, and every target of the project's own checks
+passes on its final database, utilization among them (56.0%). One item stays
+listed:
 
-* Utilization is 54.1% against the 56% of the specification. The outline was
-  fixed at RTL freeze for a netlist that still carried dead logic. For the
-  top this means a block larger than its logic needs, not a timing or
-  routing risk. Release 1.1 changes the outline for it: its routed database
-  reads 55.92% before the ECO stages (run 15).
 * The replica drift above (``refinement_drift``).
 
-Hold at FF has 4.2 ps of slack in release 1.0's block alone, and 4.2 ps in
-shift mode. The sign-off command's notes on closing in this kit report hold
-inside a block 4 to 6 ps worse in flat timing at a top than in the block
-alone, so a top that takes release 1.0 must time the block's hold flat at
-FF, with ``lto.v`` and ``lto.spef``, rather than through the FF model alone.
-Release 1.1 keeps at least 6 ps of hold at FF in the block alone, in both
-modes (specification, section Timing budgets); its ECO stage repairs hold
-at a 10 ps margin for that, and its figure is not measured yet.
-
+Hold at FF has +6.9 ps of slack in func mode and +9.9 ps in shift mode in
+the block alone (run 15), at least the 6 ps that the specification keeps in
+the block (Timing budgets), since the sign-off command's notes on closing in
+this kit report hold inside a block 4 to 6 ps worse in flat timing at a top
+than in the block alone. Release 1.0 kept only 4.2 ps in both modes, so a top
+that keeps release 1.0 must time the block's hold flat at FF, with ``lto.v``
+and ``lto.spef``, rather than through the FF model alone. These figures are
+run 15's; release 1.1's release run has not been made.
 * The SRAMs' Liberty has no supply pins, so a top that reads the LVS netlist
   with it sees the SRAMs' VDD and VSS as unknown pins.
 * The models cover func mode at SS and FF only. Shift mode and the typical
@@ -472,7 +468,7 @@ trunk at SS from the final database and its SPEF.
        ``make final``; the kit has one rule set, so one file serves SS, FF
        and TT, as in the sign-off run
      - ``read_spef`` on ``lto.v``: every driver with a load is annotated
-       (44 drivers without a load have none)
+       (46 drivers without a load have none)
      - the extracted values against another extractor
    * - ``lto_func.sdc``, ``lto_shift.sdc``
      - ``write_sdc`` from the final database after the block's constraints
@@ -486,5 +482,5 @@ trunk at SS from the final database and its SPEF.
      - they source the sign-off command's procedure for the mean clock arrival
        and need it to be read
 
-All thirteen views of the release run were read back without a failure
+All thirteen views of run 15 were read back without a failure
 (``make handoff``, HANDOFF PASS).

@@ -217,13 +217,16 @@ listed; placement, pins, special nets and all 103001 nets unchanged``).
      - -4.7 ps
      - +1.7 ps
 
-ECO stage and after
--------------------
+ECO stage, first pass
+---------------------
 
 The ECO stage (slew, capacitance and shift hold at the new 10 ps margin, then
-incremental routing) started at 19:18 on the new threshold-voltage database.
-Its repair step, on extracted parasitics in shift mode (``2_repair.log``,
-``timing_repaired.txt``):
+incremental routing) first started at 19:18 on the new threshold-voltage
+database; its routing was stopped in the router's track assignment so that
+the CI test could run on a clean clone before landing, and it ran again from
+its start at 20:27, in a session of its own with nothing else of the project
+beside it. Its repair step, on extracted parasitics in shift mode
+(``2_repair.log``, ``timing_repaired.txt``):
 
 * ``repair_design`` at 10% margins: 19 buffers in 21 nets and two resizes
   (run 14: 10 buffers and one resize);
@@ -233,12 +236,243 @@ Its repair step, on extracted parasitics in shift mode (``2_repair.log``,
 * 311 cells new or changed, and the wires of 471 nets removed for routing
   (run 14: 81 and 152).
 
-Its routing step started at 19:29. It was stopped four minutes later, in the
-router's track assignment, since at run 14's pace times 1.6 it could not end
-before the session had to land, and the machine was wanted for a run of the
-CI test on a clean clone. The stage has no stamp, so the next ``make`` runs
-it again from its start on the threshold-voltage stage's database, which is
-kept. Its figures, the final
-stage, the hand-off views, the trunk report, the whole sign-off run with
-``--record`` and the own checks on the final database are still to come, as
-is the before-and-after table against run 14 that needs them.
+Routing needed no second attempt (no DRT-1231) and ended with no marker after
+seven passes (4,772 / 412 / 290 / 21 / 4 / 4 / 0, 56.6 minutes, peak 35.7 GB);
+the stage took 4,504.5 s (run 14: 4,620.4 s with its two attempts).
+Extracted (``timing_after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted
+     - before the stage
+     - after it
+   * - func setup at SS
+     - +6.0 ps
+     - +2.2 ps
+   * - func hold at SS / FF
+     - +14.3 / -4.7 ps
+     - +14.2 / +4.4 ps
+   * - shift hold at SS / FF
+     - +22.4 / -4.7 ps
+     - +22.6 / +4.4 ps
+
+The final stage (449 s), the hand-off views (885 s, HANDOFF PASS, 13 views),
+the trunk report and the own checks followed, and the whole sign-off run with
+``--record`` (signoff 1.6d, with the two outline rows taken out of
+``signoff/pending``) gave ``SIGNOFF PASS lto: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record``, among them ``goals 4 of 4 items
+passed`` (die 36,057.6 um2, aspect 1.600). Setup +2.2 ps and hold +4.4 ps
+are sign-off's figures too. Every target passed except the hold margin:
+FF hold stayed at +4.4 ps in both modes, under the 6 ps that the
+specification keeps (Timing budgets).
+
+Why FF hold stayed at 4.4 ps
+----------------------------
+
+The worst FF hold endpoints after the stage are two SRAM write-data pins,
+``u_replica_port_2.u_sram.u_macro/wd_in[135]`` (+4.4 ps) and
+``u_replica_port_0.u_sram.u_macro/wd_in[170]`` (+5.9 ps), in both modes;
+the next is +6.7 ps in func mode and +9.0 ps in shift mode. Timed on the
+threshold-voltage database with its extraction, the same paths read +4.5 and
++6.0 ps, with the same cells and nets: the stage did not touch them, though
+both were under its 10 ps margin. Each starts at a flip-flop that ends a scan
+chain (``planned_data[135]_reg`` of replica port 2 on chain 12,
+``planned_data[170]_reg`` of replica port 0 on chain 3), whose QN also runs
+45 um north to the chain's ``scan_out`` buffer.
+
+A scratch session replayed the repair step on the same database
+(``read_db``, ``read_spef`` for SS and FF, shift constraints, the flow's
+wire settings, ``repair_design``, the incremental global route, then
+``repair_timing -hold -hold_margin 10``), and timed ``wd_in[135]`` after each
+step. It read +4.5 ps up to the hold repair, which reported the same 88
+endpoints and 83 buffers as the stage, and +21.9 ps after it, with the QN
+delay of the chain-end flip-flop up from 38.9 to 50.2 ps and no cell or net
+of the path changed; ``wd_in[170]`` read +20.8 ps. Hold repair times the nets
+that it changes from their placement, and these chain-end nets, which keep
+their wires, got placement estimates too, so their paths looked repaired.
+Routed and extracted they are as before.
+
+A second scratch session tried to time the repaired database with the
+extraction on every net that kept its wires and placement estimates on the
+rest (``estimate_parasitics -placement``, then ``read_spef`` of the
+extraction without the nets to be routed): ``wd_in[135]`` then read -13.2
+ps, neither the extracted +4.5 nor the estimated +28.1, so OpenSTA does not
+give a clean mixed view that way, and the idea was dropped.
+
+The fix, in ``flow/eco.tcl``: before hold repair the stage lists every FF
+hold endpoint under the margin with the net and master at each pin of its
+worst path; after repair, an endpoint whose path keeps every net and master
+gets a hold buffer (``ECO_HOLD_CELL``, BUFx2_ASAP7_75t_R, the cell that
+repair chose for every hold buffer of the run) at its pin, placed at the
+driver of its net. A scratch session with the margin set to -15 ps, where the
+same two pins were the only endpoints, showed the buffer adding 17.2 ps to
+the ``wd_in[135]`` path on unrouted estimates.
+
+While that was written, the selection of nets to route again was also found
+too wide: every net of a cell that repair changed was routed again, and an
+SRAM with one new buffer at a data pin counts as changed, which took the
+wires of its 500-odd other nets (1,511 nets in the first try of the fixed
+stage, against 471). A cell that keeps its master, place and orientation now
+gives only the nets that changed on it; every net of a new, resized or moved
+cell is still routed again.
+
+ECO stage, second pass
+----------------------
+
+With both changes (commit 84b149a) the ECO stage ran again from its start on
+the same threshold-voltage database, at 23:41, with nothing else of the
+project beside it. Three earlier starts of it ended in their repair or
+routing steps: the first on a Tcl error in the new path listing
+(``STA-2204``), fixed by leaving a path that cannot be read to repair alone;
+the second was stopped to narrow the net selection above; the third was
+stopped when its repair step reported no wires removed, which a scratch
+OpenDB count on its database then showed to be right (every selected net had
+already lost its wires), and the stage's message now says so. Its repair step
+(``2_repair.log``):
+
+* ``repair_design``: 19 buffers in 21 nets and two resizes, as in the first
+  pass;
+* 87 FF hold endpoints under 10 ps listed before hold repair, and one more
+  whose path could not be read (``STA-2204``), left to repair alone;
+* ``repair_timing -hold``: 88 endpoints, 83 hold buffers, as in the first
+  pass;
+* two hold buffers at endpoints whose paths repair left as they were:
+  ``u_replica_port_2.u_sram.u_macro/wd_in[135]`` (+4.5 ps before repair) and
+  ``u_replica_port_0.u_sram.u_macro/wd_in[170]`` (+6.0 ps), the two pins
+  that the first pass left under 6 ps;
+* 315 cells new or changed and 258 nets to route again (first pass: 311 and
+  471); the incremental global route had already removed the wires of all
+  of them.
+
+Routing needed one attempt and ended with no marker after seven passes
+(1,203 / 105 / 78 / 3 / 2 / 2 / 0, 51.3 minutes, peak 35.4 GB); the stage
+took 4,292.9 s. Extracted (``timing_after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted
+     - before the stage
+     - first pass
+     - second pass
+   * - func setup at SS
+     - +6.0 ps
+     - +2.2 ps
+     - +6.3 ps
+   * - func hold at SS / FF
+     - +14.3 / -4.7 ps
+     - +14.2 / +4.4 ps
+     - +14.4 / +6.9 ps
+   * - shift hold at SS / FF
+     - +22.4 / -4.7 ps
+     - +22.6 / +4.4 ps
+     - +22.6 / +9.9 ps
+
+FF hold now meets the 6 ps margin in both modes. The worst func endpoint at
+FF is ``u_ring_node.access_data[9]_reg`` from the input ``scan_in[15]``
+(+6.9 ps; it read +6.7 ps in the first pass), and the worst shift endpoint
+``u_replica_update.stage_phase[1][0]_reg`` (+9.9 ps). Setup came back to
++6.3 ps, since fewer nets were routed again. The final stage took 446.8 s.
+
+Final stage, hand-off views and sign-off
+----------------------------------------
+
+After ``make final``, ``make -k -O -j6 handoff trunk-report check-targets
+scan-flush-final scan-flush-fault-final xcheck-final`` ran beside the whole
+sign-off run, ``signoff run signoff/lto.toml --record`` (signoff 1.6d, 1,351
+s by its slowest check), as ``make signoff`` now does:
+
+* sign-off: ``SIGNOFF PASS lto: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, record``, with ``goals 4 of 4 items passed`` and lock
+  among the passes; ``runs/signoff.csv`` holds its figures;
+* ``make check-targets``: TARGETS PASS for the clock (insertion 325.4 ps,
+  skew 69.6 ps, gated share 93.0%, worst gate enable +19.4 ps at
+  ``u_gate_lane_7.u_cell_clone_3``, which read -24.9 ps on the tree stage's
+  placement estimate) and for the cells (utilization 56.0%, 14,079.5 um2 of
+  logic and 110.4 um2 of taps; SLVT 0.4%, 402 of 101,732);
+* ``make scan-flush-final``: SCAN PASS, 16 chains, 12,682 flip-flops;
+  ``scan-flush-fault-final``: chains 1 and 2 fail and no other (FAULT
+  DETECTED), as they should; ``checks/xcheck.py`` on ``final/lto.v``: XCHECK
+  PASS;
+* ``make handoff``: HANDOFF PASS, 13 views read back; the trunk report's
+  excerpt is ``doc/trunk_report.txt``, and ``make pin-moves`` on the final
+  database gave the same pin list as the placement database (only its source
+  line changed).
+
+``doc/lto_routed.png`` is ``build/lto/final/lto.png`` of this run.
+
+Before and after
+----------------
+
+Run 14 is release 1.0's release run; run 15 is after its second ECO pass.
+Figures are the sign-off run's unless the row names an own check or a stage
+log.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - run 14 (release 1.0)
+     - run 15 (release 1.1)
+   * - die
+     - 241.920 x 152.820 um, 36,970.2 um2, 1.583:1
+     - 240.192 x 150.120 um, 36,057.6 um2, 1.600:1
+   * - core
+     - 237.600 x 148.500 um (550 rows), 35,283.6 um2
+     - 235.872 x 145.800 um (540 rows), 34,390.1 um2
+   * - utilization (``check-targets``)
+     - 54.1%
+     - 56.0%
+   * - cell area, logic and taps
+     - 14,079.9 + 112.7 um2
+     - 14,079.5 + 110.4 um2
+   * - hold buffers: tree, shift, global route, ECO
+     - 5,783, 153, 408, 5
+     - 5,777, 149, 181, 83 + 2
+   * - setup at SS: global route, routed, final
+     - +0.2, -15.2, +6.3 ps
+     - -3.1, -18.3, +6.3 ps
+   * - hold at FF, func / shift
+     - +4.2 / +4.2 ps
+     - +6.9 / +9.9 ps
+   * - insertion, skew (``check-targets``, extracted at SS)
+     - 333.7, 66.8 ps
+     - 325.4, 69.6 ps
+   * - worst gate enable (``check-targets``)
+     - +12.3 ps
+     - +19.4 ps
+   * - router: detailed routing; ECO stage
+     - 6 passes, 44,734 to 0 markers; 5 passes, 1,670 to 0 (second attempt)
+     - 7 passes, 49,186 to 0; 7 passes, 1,203 to 0
+   * - static IR drop, VDD / VSS
+     - 0.75% / 0.66%
+     - 0.57% / 1.07%
+   * - power on the workload, SS
+     - 58.6 mW
+     - 58.8 mW
+   * - wire length
+     - 897,744 um
+     - 901,541 um
+
+The VSS drop rose from 4.2 to 6.7 mV, its worst point at the trunk buffer
+``clock_trunk_top_1_3_3`` (x = 86.8, y = 129.1 um), where run 14's was at a
+gate clone's leaf; the cause was not analysed further. It stays far under the
+3% limit.
+
+Stage times
+-----------
+
+Synthesis 142 s (run 14's netlist, up to date), floorplan 19 s, grid 81 s,
+global placement 452 s, placement 139 s, tree 1,488 s, global route 1,277
+s, detailed routing 11,190 s, threshold-voltage stage 558 s, ECO stage 4,293
+s (second pass), final 447 s, and about 24 minutes for the sign-off run beside
+the hand-off views and own checks: about 6 hours from synthesis to sign-off,
+against run 14's 5 h 7 min, most of it in the longer detailed routing.
+
+Open
+----
+
+* Release 1.1's release run, ``make signoff`` from a clean checkout with an
+  empty build cache. At run 15's stage times it takes about 6 hours.
+* The replica drift (``refinement_drift``), the next job.

@@ -6,10 +6,11 @@ the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
 SS for setup and at FF for hold, on placement or global-route estimates unless
 the stage says extracted. Each run has a record of its own under its number.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run with
-``--record``, written by ``signoff run signoff/lto.toml -D run=run13 --record``
-on run 13 after its ECO stages. Run 14, the release run, is ``make signoff``
-from a clean checkout, which does not record; its figures are read from its
-own report (``runs/r14_release.rst``) and equal those of the CSV.
+``--record``, written by ``signoff run signoff/lto.toml --record`` on run 15
+after its second ECO pass. Run 14, release 1.0's release run, is ``make
+signoff`` from a clean checkout, which does not record; its figures are read
+from its own report (``runs/r14_release.rst``) and equal those that the CSV
+held from run 13 after its ECO stages.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +143,19 @@ own report (``runs/r14_release.rst``) and equal those of the CSV.
      - 0
      - 0 router markers after 6 passes and, in the ECO stage, 5; drc passes
      - 14,192.6 final
-   * - 15
-     - release 1.1's outline (540 rows, die 240.192 x 150.120 um at 1.6:1), frozen RTL and release 1.0's flow: detailed routing and the threshold-voltage stage; the ECO stage's routing was stopped at its start, since it could not end before the session landed
-     - +6.0 extracted after the swaps (-18.3 routed, -3.1 at global route)
-     - 0 after the swaps
-     - -4.7 at FF (one SRAM address pin, timed in shift mode too)
+   * - 15, first ECO pass
+     - release 1.1's outline (540 rows, die 240.192 x 150.120 um at 1.6:1), frozen RTL and release 1.0's flow to GDS; final, hand-off views, own checks and whole sign-off run with ``--record``
+     - +2.2 extracted (+6.0 after the swaps, -18.3 routed, -3.1 at global route)
      - 0
-     - 0 router markers after 7 passes
-     - 14,179.5 routed (55.92%)
+     - +4.4 at FF in both modes, under the 6 ps margin (two SRAM data pins that hold repair did not touch)
+     - 0
+     - 0 router markers after 7 passes and, in the ECO stage, 7; drc passes
+     - 14,189.8 final (56.0%)
+   * - 15
+     - the ECO stage again on the same threshold-voltage database, with hold buffers at the endpoints whose paths hold repair left untouched and a narrower selection of nets to route again; final, hand-off views, own checks and whole sign-off run with ``--record``
+     - +6.3 extracted (+6.0 after the swaps, -18.3 routed, -3.1 at global route)
+     - 0
+     - +6.9 at FF in func mode, +9.9 in shift mode
+     - 0
+     - 0 router markers after 7 passes and, in the ECO stage, 7; drc passes
+     - 14,189.9 final (56.0%)

@@ -11,7 +11,7 @@ regionally gated clock.
 
 ![routed lto](doc/lto_routed.png)
 
-The routed block of the release run, drawn from its GDS by
+The routed block of run 15, release 1.1's closure run, drawn from its GDS by
 `flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
 east edges, histogram SRAMs along the north edge) and the wiring on M5
 (purple), M6 (ochre) and M7 (blue), power straps on those layers included.
@@ -19,43 +19,47 @@ The layers below M5 are left out, since at this size they cover the core.
 
 ## Targets
 
-The figures are those of the release run, run 14 (commit cabc9b3), unless the
-source names another run; `signoff` marks the sign-off command's report of
-that run, `check-targets` and `trunk-report` the project's own checks on its
+The figures are those of run 15, release 1.1's closure run, after its second
+ECO pass (the flow of commit 84b149a; later commits change only records and
+documents; `runs/r15_outline_1_1.rst`), unless the source names another run, with
+release 1.0's release run (run 14, commit cabc9b3) in brackets where they
+differ. Release 1.1 has no release run yet. `signoff` marks the sign-off
+command's report of run 15 (`--record`, so `runs/signoff.csv` holds its
+figures), `check-targets` and `trunk-report` the project's own checks on its
 final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | slack >= 0 | +6.3 ps; -15.2 ps before the ECO stages; run 11 -23.0 ps | release, signoff |
-| hold at FF | slack >= 0 | +4.2 ps; +1.7 ps before the ECO stages | release, signoff |
-| hold in shift | slack >= 0 | +12.1 ps at SS, +8.0 ps at TT, +4.2 ps at FF; -12.8 ps at SS before the ECO stages | release, signoff |
-| core_clk insertion delay | <= 350 ps | 333.7 ps, latest at an SRAM clock pin; run 7 469.3 ps | release, `check-targets` and `trunk-report`, extracted at SS |
-| core_clk skew, whole domain | <= 80 ps | 66.8 ps; run 7 183.0 ps | release, `check-targets` and `trunk-report`, extracted at SS |
-| core_clk flip-flops behind regional gates | >= 85% | 93.0% (11,106 of 11,945) | release, `check-targets` |
-| gate enable slack at trunk positions | >= 0 | +12.3 ps worst (u_gate_lane_4 clone 5); run 7 -22.2 ps | release, `check-targets`, extracted |
-| utilization | 56% | 54.1% (14,079.9 um2 of logic and 112.7 um2 of taps in 26,250.2 um2), a listed miss; run 7 56.7%; release 1.1's routed database 55.92% before its ECO stages (run 15) | release, `check-targets`; run 15 by a scratch OpenDB count |
-| outline | die at 1.599 to 1.601:1 and at most 36,057.7 um2, long side south (1.0's limits: 36,970.3 um2, no aspect goal) | die 241.920 x 152.820 um (36,970.2 um2, 1.583:1), listed in `signoff/pending` against the new goals; release 1.1's die is 240.192 x 150.120 um (36,057.6 um2, 1.600:1, run 15) | release, signoff goals |
-| SLVT share | <= 28% of cells | 0.4% (374 of 101,806) | release, `check-targets` |
-| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | release, signoff |
-| router markers, DRC, LVS | none | 0 after the ECO stage's five passes (six passes at detailed routing); drc and lvs pass; run 11 left 27 router and 104 deck markers on its double-width trunk | release, signoff |
-| clock slew | <= 60 ps at TT | 45.9 ps; run 7 95.5 ps | release, signoff |
-| slew | <= 320 ps | no violator at SS, TT or FF; 379 ps at 10 pins at SS before the ECO stages | release, signoff |
-| static IR drop | <= 3% per rail | 0.75% (VDD), 0.66% (VSS) | release, signoff |
-| power on the workload, SS | - | 58.6 mW | release, signoff |
-| gate-level bench | passes on both netlists | 24 of 24 | release, signoff |
-| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | release, signoff bench workload run |
+| core_clk setup at SS, with OCV | slack >= 0 | +6.3 ps (1.0: +6.3 ps); -18.3 ps before the ECO stages | run 15, signoff |
+| hold at FF | slack >= 0, and 6 ps kept in the block alone (specification, Timing budgets) | +6.9 ps (1.0: +4.2 ps); -4.7 ps before the ECO stages | run 15, signoff |
+| hold in shift | slack >= 0, 6 ps at FF as above | +22.6 ps at SS, +15.3 ps at TT, +9.9 ps at FF (1.0: +12.1, +8.0, +4.2 ps) | run 15, signoff |
+| core_clk insertion delay | <= 350 ps | 325.4 ps, latest at `u_convolution_array.u_reduction.residual[55]_reg/CLK` (1.0: 333.7 ps) | run 15, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk skew, whole domain | <= 80 ps | 69.6 ps (1.0: 66.8 ps) | run 15, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk flip-flops behind regional gates | >= 85% | 93.0% (11,106 of 11,945) | run 15, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | +19.4 ps worst (`u_gate_lane_7.u_cell_clone_3`; 1.0: +12.3 ps) | run 15, `check-targets`, extracted |
+| utilization | 56% within half a point | 56.0% (14,079.5 um2 of logic and 110.4 um2 of taps; 1.0: 54.1%, a miss) | run 15, `check-targets` |
+| outline | die at 1.599 to 1.601:1 and at most 36,057.7 um2, long side south | die 240.192 x 150.120 um (36,057.6 um2, 1.600:1; 1.0: 241.920 x 152.820 um, 1.583:1) | run 15, signoff goals |
+| SLVT share | <= 28% of cells | 0.4% (402 of 101,732) | run 15, `check-targets` |
+| routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M9 straps over the core, M8 only over the SRAMs | run 15, signoff |
+| router markers, DRC, LVS | none | 0 after the ECO stage's routing; drc and lvs pass | run 15, signoff |
+| clock slew | <= 60 ps at TT | 42.4 ps (1.0: 45.9 ps) | run 15, signoff |
+| slew | <= 320 ps | no violator at SS, TT or FF | run 15, signoff |
+| static IR drop | <= 3% per rail | 0.57% (VDD), 1.07% (VSS) (1.0: 0.75%, 0.66%) | run 15, signoff |
+| power on the workload, SS | - | 58.8 mW (1.0: 58.6 mW) | run 15, signoff |
+| gate-level bench | passes on both netlists | 24 of 24 | run 15, signoff |
+| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | run 15, signoff bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | release, signoff |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | release, signoff; the equivalence proofs are those of the bench of 3771b91 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,806 logic cells in the final database (run 7: 114,735) | release, signoff and `check-targets` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (lock, frozen, antenna, rebuilt, levels); lock passed in its own run (`--only lock`) on the same files | release, signoff |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | run 15, signoff |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | run 15, signoff; the equivalence proofs are those of the bench of 3771b91 |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database | run 15, signoff and `check-targets` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, lock among them; 5 not applicable (frozen, antenna, rebuilt, levels, record) |  run 15, signoff |
 
 ## Releases
 
 | Release | Commit | Release run | Verdict | Open items |
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
-| 1.1 | not released | not run yet; its closure run, run 15, has reached the threshold-voltage stage | - | die_area and die_aspect until 1.1's database has been judged; utilization until 1.1's final database is counted; refinement_drift |
+| 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run yet; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
@@ -133,9 +137,25 @@ run is named:
 * The hand-off views (`make handoff`), read back without a failure, and the
   per-region trunk report at SS (`doc/trunk_report.txt` is its excerpt).
 
-Open: release 1.1, whose outline goals (`die_area`, `die_aspect`) stay
-listed in `signoff/pending` until a run of its database shows them passing,
-and the replica drift.
+Closed in release 1.1's closure run, run 15 (not yet by a release run):
+
+* The outline goals: die 240.192 x 150.120 um (36,057.6 um2, 1.600:1), the
+  aspect taken at the die by `flow/floorplan.tcl`, and the M9 straps centred
+  on the core, 44 VDD and 44 VSS (sign-off goals and `make check-floorplan`).
+* Utilization 56.0% on the final database (14,079.5 um2 of logic and 110.4
+  um2 of taps), from an outline fixed on release 1.0's measured area.
+* At least 6 ps of hold at FF in the block alone in both modes (+6.9 ps in
+  func, +9.9 ps in shift), with setup at +6.3 ps: the ECO stage now puts a
+  hold buffer at each endpoint under its margin whose path hold repair left
+  untouched (Known tool faults).
+* The pin-move table against release 1.0 (`doc/pin_moves.rst`, in the
+  integration manual) and the hand-off views and trunk report rebuilt from
+  run 15's final database.
+
+Open: release 1.1's release run (`make signoff` from a clean checkout with an
+empty build cache, about 6 h at run 15's stage times, longer than a
+working session leaves for it), and the replica drift. While a row stays in
+`signoff/pending`, `signoff run --release` is not run.
 
 ## Building and testing
 
@@ -156,7 +176,8 @@ Python module and Python 3 with pytest, and the ASAP7 platform under
                        # takes the final views from an earlier stage
     make handoff       # hand-off views read back, build/lto/handoff/
     make trunk-report  # per-region core_clk trunk report at SS, build/lto/handoff/
-    make signoff       # the above, the full sign-off run and the own checks
+    make signoff       # make final, then side by side the full sign-off run,
+                       # the hand-off views, the trunk report and the own checks
     make check-targets TARGETS_DB=... TARGETS_SPEF=...   # clock, utilization, SLVT
     make pin-moves     # pin list of the final database and the move table
                        # against release 1.0 (doc/pins/, doc/pin_moves.rst)
@@ -210,6 +231,15 @@ set the router's layers without starting it ended in a segmentation fault
 (`GRouteDbCbk::instItermsDirty`). The ECO stages extract in sessions that
 write nothing, swap masters by odb, run `repair_design` before the router is
 started and hold repair after.
+
+OpenROAD's hold repair on the routed database times the nets that it changes
+from their placement, and nets next to its edits that keep their wires can get
+placement estimates too. On run 15 two SRAM data pins at the ends of scan
+chains read +21.9 and +20.8 ps of FF hold after repair, whose paths it had not
+touched, and +4.4 and +5.9 ps once routed and extracted. The ECO stage now
+lists the endpoints under its margin before repair, with the nets and masters
+of their worst paths, and puts a hold buffer at each one whose path repair
+left as it was (`flow/eco.tcl`).
 
 The mutant flow of `signoff` reads the RTL through Yosys and simulates it in
 Verilator 5.046, which evaluates the negative-base part-select that Yosys
