@@ -66,7 +66,9 @@ ECO stages on the outline that 56% utilization gives at 1.0's measured cell
 area, with the die at 1.6:1 (240.192 x 150.120 um against 1.0's 241.920 x
 152.820 um; specification, section Outline). Its pins move (integration
 manual, Pin moves from release 1.0). Run 15 is its closure run
-(`runs/r15_outline_1_1.rst`).
+(`runs/r15_outline_1_1.rst`); its ECO stage also puts a hold buffer at each
+endpoint whose path hold repair left untouched, which takes FF hold from
++4.4 ps (1.0's stage on 1.1's outline) to +6.9 ps.
 
 A top that keeps release 1.0 builds it from its own commit, in a working
 tree of its own beside this one, with its own empty build folder:
