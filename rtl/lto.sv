@@ -30,6 +30,9 @@ module lto #(
   logic          core_reset;
   logic          rpt_reset;
   logic          ring_reset;
+  logic          core_reset_clocked;
+  logic          rpt_reset_clocked;
+  logic          ring_reset_clocked;
   logic          array_west_clock;
   logic          array_east_clock;
   logic          update_clock;
@@ -200,21 +203,24 @@ module lto #(
   );
 
   reset_synchronizer u_core_reset_synchronizer (
-    .clk     (core_clock),
-    .reset_n (core_rst_n),
-    .reset   (core_reset)
+    .clk           (core_clock),
+    .reset_n       (core_rst_n),
+    .reset         (core_reset),
+    .reset_clocked (core_reset_clocked)
   );
 
   reset_synchronizer u_rpt_reset_synchronizer (
-    .clk     (rpt_clock),
-    .reset_n (rpt_rst_n),
-    .reset   (rpt_reset)
+    .clk           (rpt_clock),
+    .reset_n       (rpt_rst_n),
+    .reset         (rpt_reset),
+    .reset_clocked (rpt_reset_clocked)
   );
 
   reset_synchronizer u_ring_reset_synchronizer (
-    .clk     (ring_clock),
-    .reset_n (ring_rst_n),
-    .reset   (ring_reset)
+    .clk           (ring_clock),
+    .reset_n       (ring_rst_n),
+    .reset         (ring_reset),
+    .reset_clocked (ring_reset_clocked)
   );
 
   // regional gates, all open while the core reset is asserted

@@ -1,19 +1,27 @@
 module reset_synchronizer (
   input  logic clk,
   input  logic reset_n,
-  output logic reset
+  output logic reset,
+  output logic reset_clocked
 );
 
   logic first_stage;
 
+  // both outputs leave reset at the same edge, since both take the one first stage
+  always_ff @(posedge clk) begin
+    first_stage <= !reset_n;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      first_stage <= 1'b1;
       reset <= 1'b1;
     end else begin
-      first_stage <= 1'b0;
       reset <= first_stage;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_clocked <= first_stage;
   end
 
 endmodule
