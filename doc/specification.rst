@@ -1035,9 +1035,10 @@ No clock cell stands on a macro or its halo.
 Every clock buffer takes its size from its load, pins and wire: ``BUFx12f``
 below 30 fF, ``BUFx16f`` below 60 fF and ``BUFx24`` above, so that the buffers
 of one level have about the same delay. Skew then follows from the structure,
-and no tap is padded. The trunk's wires have a non-default rule of twice the
-width and spacing. Clock wires are estimated on M5, where they are routed. The
-tree builder builds only the ``rpt_clk`` and ``ring_clk`` trees.
+and no tap is padded. The trunk's wires, from the clock mux to the taps, have a
+non-default rule of twice the spacing at the default width. Clock wires are
+estimated on M5, where they are routed. The tree builder builds only the
+``rpt_clk`` and ``ring_clk`` trees.
 
 Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,10 +1102,11 @@ leaf and skew.
 Power grid
 ----------
 
-The grid has M1 rails along the rows, horizontal straps on M8 and vertical
-straps on M9, and via stacks from M1 to M8 where the straps cross the rails.
+The grid has M1 and M2 rails along the rows and vertical M9 straps over the
+core, with single-cut via stacks from M2 to M9 where the straps cross the rails.
 Over each SRAM a macro grid of M5 straps ties the macro's horizontal M4 supply
-stripes and is stacked up to M8 and M9. M2 to M7 carry signals outside the via
+stripes and is stacked up to horizontal M8 straps and the M9 straps. M8 has
+straps only over the SRAMs. M2 to M7 carry signals outside the rails, the via
 stacks and the macro grids. The block is fed through its M9 straps.
 
 The M9 straps are 0.8 um wide and come in VDD and VSS pairs at a pitch of
