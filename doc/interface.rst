@@ -309,8 +309,9 @@ plus one (at most 15), or 0. The lane is converged while that count is at least
 ``E``, the evaluations needed (0 counts as 1). A converged lane's taps are not
 changed and ``tap_update`` does not pulse.
 
-Otherwise the taps are stepped and clamped, with ``S`` the tap step, ``G`` the
-main-tap floor and ``F' = max(FULL_SCALE, G)``:
+Otherwise the taps are stepped and clamped, and ``tap_update`` pulses even when
+they are unchanged. With ``S`` the tap step, ``G`` the main-tap floor and
+``F' = max(FULL_SCALE, G)``:
 
 1. ``s[k] = c[k] - S * sign(r[k])``, limited to -512 to 511, where
    ``sign(0) = 0``; then ``s[0]`` is raised to ``G`` if below it.
@@ -327,8 +328,10 @@ main-tap floor and ``F' = max(FULL_SCALE, G)``:
 
 So at every strobe the main tap is at least ``G`` and the sum of tap
 magnitudes is at most ``F'``. A new ``FULL_SCALE`` or floor takes effect at each
-lane's next update. The new taps reach ``tap_coef`` at most 11 ``core_clk``
-edges after the evaluation's last replica read takes its address.
+lane's next update. The same holds for the tap step ``S``, ``CURSOR_TARGET`` and
+``CONVERGE_THRESHOLD``. A new ``E`` applies at once, and a new ``N`` within
+``N + 1`` sweeps. The new taps reach ``tap_coef`` at most 11 ``core_clk`` edges
+after the evaluation's last replica read takes its address.
 
 The eye estimator takes ``H(p) = A(p) - 3 * ISI(p)`` for each phase, the eye
 width as the number of phases with ``H(p) > 0``, and the best phase as the
