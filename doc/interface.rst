@@ -344,14 +344,22 @@ Lane schedule
 While ``run`` is set, the sequencer runs sweeps. A sweep visits lanes 0 to 7 in
 order and evaluates each enabled lane that is not converged, and on every sweep
 whose index is a multiple of ``N`` (the revisit period, 0 for never) also each
-enabled converged lane. Sweeps are numbered from 0 after ``run`` is set. A lane
-is started only after its previous update (strobe, convergence decision and eye
-estimate) is complete. One lane takes ``8 * ceil(512 / C)`` cycles with ``C`` MAC columns, and lanes
-follow each other with no idle cycle when their refinements have drained, so
-a sweep of eight lanes takes ``64 * ceil(512 / C)`` cycles (2,048 at
-``C = 16``) plus the lane overhead derived in the specification.
+enabled converged lane. Sweeps are numbered from 0 when ``run`` changes from 0
+to 1. A lane is started only after its previous update (strobe, convergence
+decision and eye estimate) is complete. One lane takes ``8 * ceil(512 / C)``
+cycles with ``C`` MAC columns, and lanes follow each other with no idle cycle
+when their refinements have drained, so a sweep of eight lanes takes
+``64 * ceil(512 / C)`` cycles (2,048 at ``C = 16``) plus the lane overhead
+derived in the specification.
 
-Clearing ``run`` lets the evaluation in progress finish and starts no other.
+A sweep passes a lane that it does not evaluate in one cycle, once any update
+of that lane in progress is complete. A lane enabled while ``run`` is set counts
+as enabled from the first sweep that reaches it after the write. A sweep that
+evaluates no lane and meets no update in progress takes eight cycles and counts
+in ``SWEEP_COUNT``.
+
+Clearing ``run`` lets every evaluation already started finish, which can include
+the next lane's, and starts no other.
 
 Register ring
 -------------
