@@ -410,7 +410,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. A field that is not listed reads 0, and writes to
-it are ignored. An address that is not listed reads 0.
+it are ignored. An address that is not listed reads 0. A write to a read-only
+register or to an unlisted address is accepted and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +509,8 @@ it are ignored. An address that is not listed reads 0.
    * - 0x004A + 16L
      - ``EYE_HEIGHT[L]``
      - R
-     - ``H`` of the best phase shifted right by 12 bits, saturated to 16-bit
-       two's complement
+     - ``H`` of the best phase shifted right arithmetically by 12 bits (rounded
+       toward minus infinity), saturated to 16-bit two's complement
      - 0
    * - 0x004B + 16L
      - ``EYE_WIDTH[L]``
