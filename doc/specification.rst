@@ -447,9 +447,11 @@ therefore all taken for about 20 cycles near the end of each lane, and the
 dispatcher waits. About 10 reports arrive in the FIFO meanwhile. The write side
 sees the read pointer about five entries late (a two-stage synchronizer on each
 side), so 11 of the FIFO's 16 entries, 22 core cycles at the full rate, are
-available to the dispatcher's waits before ``rpt_ready`` falls. Estimates of
-this kind are checked by the ``workload`` run, which reports the accepted
-reports per sweep and the ``rpt_ready`` duty.
+available to the dispatcher's waits. The ``workload`` run offers reports at the
+full rate, spread evenly over the lanes, with every lane evaluated. In that run
+``rpt_ready`` is low at 4.2% of the ``rpt_clk`` edges with a report offered at
+``C = 16`` and at 49% of them at ``C = 8``. No report is lost, and the sweeps
+keep their length of 2,048 and 4,096 cycles.
 
 With all reports on one lane, the hold queue and then the FIFO fill during each
 evaluation of that lane, and ``rpt_ready`` is low for most of it. Evaluations of
