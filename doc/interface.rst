@@ -155,10 +155,12 @@ Resets
 Each domain has its own active-low reset. A reset is asserted asynchronously
 and released through a two-stage synchronizer in its domain, so the domain
 leaves reset on the second rising edge of its clock after the pin rises. Every
-other register resets synchronously. Each reset must be held low for at least
-64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock. That
-length covers the reset synchronizers, two edges of every gated clock, and the
-round trip of the reset handshake across the slowest crossing below.
+other register resets synchronously. The third rising edge is the first at
+which the ring node can take a flit, and a report is taken only once
+``rpt_ready`` has risen, as given below. Each reset must be held low for at
+least 64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock.
+That length covers the reset synchronizers, two edges of every gated clock, and
+the round trip of the reset handshake across the slowest crossing below.
 
 While ``core_rst_n`` is asserted, every regional clock gate is held open and
 every SRAM chip enable is held low.
@@ -195,9 +197,11 @@ act on it.
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those
 edges is discarded. After both domains leave reset, ``rpt_ready`` rises once the
 synchronizers have passed the release, at most six ``rpt_clk`` edges after the
-later release. The ring node answers every request for this node with status
-*in reset* (not accepted) from the assertion of either ring or core reset until
-both have been released and synchronized.
+later reset pin rises. The ring node answers every request for this node with
+status *in reset* (not accepted) from the assertion of either ring or core reset
+until both have been released and synchronized. A request whose data flit is
+taken four or more ``ring_clk`` edges after the later reset pin rises is not
+answered in reset.
 
 Report port
 -----------
