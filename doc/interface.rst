@@ -155,10 +155,12 @@ Resets
 Each domain has its own active-low reset. A reset is asserted asynchronously
 and released through a two-stage synchronizer in its domain, so the domain
 leaves reset on the second rising edge of its clock after the pin rises. Every
-other register resets synchronously. Each reset must be held low for at least
-64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock. That
-length covers the reset synchronizers, two edges of every gated clock, and the
-round trip of the reset handshake across the slowest crossing below.
+other register resets synchronously. The third rising edge is the first at
+which the ring node can take a flit, and a report is taken only once
+``rpt_ready`` has risen, as given below. Each reset must be held low for at
+least 64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock.
+That length covers the reset synchronizers, two edges of every gated clock, and
+the round trip of the reset handshake across the slowest crossing below.
 
 While ``core_rst_n`` is asserted, every regional clock gate is held open and
 every SRAM chip enable is held low.
@@ -195,9 +197,11 @@ act on it.
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those
 edges is discarded. After both domains leave reset, ``rpt_ready`` rises once the
 synchronizers have passed the release, at most six ``rpt_clk`` edges after the
-later release. The ring node answers every request for this node with status
-*in reset* (not accepted) from the assertion of either ring or core reset until
-both have been released and synchronized.
+later reset pin rises. The ring node answers every request for this node with
+status *in reset* (not accepted) from the assertion of either ring or core reset
+until both have been released and synchronized. A request whose data flit is
+taken four or more ``ring_clk`` edges after the later reset pin rises is not
+answered in reset.
 
 Report port
 -----------
@@ -309,8 +313,9 @@ plus one (at most 15), or 0. The lane is converged while that count is at least
 ``E``, the evaluations needed (0 counts as 1). A converged lane's taps are not
 changed and ``tap_update`` does not pulse.
 
-Otherwise the taps are stepped and clamped, with ``S`` the tap step, ``G`` the
-main-tap floor and ``F' = max(FULL_SCALE, G)``:
+Otherwise the taps are stepped and clamped, and ``tap_update`` pulses even when
+they are unchanged. With ``S`` the tap step, ``G`` the main-tap floor and
+``F' = max(FULL_SCALE, G)``:
 
 1. ``s[k] = c[k] - S * sign(r[k])``, limited to -512 to 511, where
    ``sign(0) = 0``; then ``s[0]`` is raised to ``G`` if below it.
@@ -327,8 +332,10 @@ main-tap floor and ``F' = max(FULL_SCALE, G)``:
 
 So at every strobe the main tap is at least ``G`` and the sum of tap
 magnitudes is at most ``F'``. A new ``FULL_SCALE`` or floor takes effect at each
-lane's next update. The new taps reach ``tap_coef`` at most 11 ``core_clk``
-edges after the evaluation's last replica read takes its address.
+lane's next update. The same holds for the tap step ``S``, ``CURSOR_TARGET`` and
+``CONVERGE_THRESHOLD``. A new ``E`` applies at once, and a new ``N`` within
+``N + 1`` sweeps. The new taps reach ``tap_coef`` at most 11 ``core_clk`` edges
+after the evaluation's last replica read takes its address.
 
 The eye estimator takes ``H(p) = A(p) - 3 * ISI(p)`` for each phase, the eye
 width as the number of phases with ``H(p) > 0``, and the best phase as the
@@ -341,14 +348,22 @@ Lane schedule
 While ``run`` is set, the sequencer runs sweeps. A sweep visits lanes 0 to 7 in
 order and evaluates each enabled lane that is not converged, and on every sweep
 whose index is a multiple of ``N`` (the revisit period, 0 for never) also each
-enabled converged lane. Sweeps are numbered from 0 after ``run`` is set. A lane
-is started only after its previous update (strobe, convergence decision and eye
-estimate) is complete. One lane takes ``8 * ceil(512 / C)`` cycles with ``C`` MAC columns, and lanes
-follow each other with no idle cycle when their refinements have drained, so
-a sweep of eight lanes takes ``64 * ceil(512 / C)`` cycles (2,048 at
-``C = 16``) plus the lane overhead derived in the specification.
+enabled converged lane. Sweeps are numbered from 0 when ``run`` changes from 0
+to 1. A lane is started only after its previous update (strobe, convergence
+decision and eye estimate) is complete. One lane takes ``8 * ceil(512 / C)``
+cycles with ``C`` MAC columns, and lanes follow each other with no idle cycle
+when their refinements have drained, so a sweep of eight lanes takes
+``64 * ceil(512 / C)`` cycles (2,048 at ``C = 16``) plus the lane overhead
+derived in the specification.
 
-Clearing ``run`` lets the evaluation in progress finish and starts no other.
+A sweep passes a lane that it does not evaluate in one cycle, once any update
+of that lane in progress is complete. A lane enabled while ``run`` is set counts
+as enabled from the first sweep that reaches it after the write. A sweep that
+evaluates no lane and meets no update in progress takes eight cycles and counts
+in ``SWEEP_COUNT``.
+
+Clearing ``run`` lets every evaluation already started finish, which can include
+the next lane's, and starts no other.
 
 Register ring
 -------------
@@ -399,7 +414,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. A field that is not listed reads 0, and writes to
-it are ignored. An address that is not listed reads 0.
+it are ignored. An address that is not listed reads 0. A write to a read-only
+register or to an unlisted address is accepted and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +513,8 @@ it are ignored. An address that is not listed reads 0.
    * - 0x004A + 16L
      - ``EYE_HEIGHT[L]``
      - R
-     - ``H`` of the best phase shifted right by 12 bits, saturated to 16-bit
-       two's complement
+     - ``H`` of the best phase shifted right arithmetically by 12 bits (rounded
+       toward minus infinity), saturated to 16-bit two's complement
      - 0
    * - 0x004B + 16L
      - ``EYE_WIDTH[L]``

@@ -447,9 +447,11 @@ therefore all taken for about 20 cycles near the end of each lane, and the
 dispatcher waits. About 10 reports arrive in the FIFO meanwhile. The write side
 sees the read pointer about five entries late (a two-stage synchronizer on each
 side), so 11 of the FIFO's 16 entries, 22 core cycles at the full rate, are
-available to the dispatcher's waits before ``rpt_ready`` falls. Estimates of
-this kind are checked by the ``workload`` run, which reports the accepted
-reports per sweep and the ``rpt_ready`` duty.
+available to the dispatcher's waits. The ``workload`` run offers reports at the
+full rate, spread evenly over the lanes, with every lane evaluated. In that run
+``rpt_ready`` is low at 4.2% of the ``rpt_clk`` edges with a report offered at
+``C = 16`` and at 49% of them at ``C = 8``. No report is lost, and the sweeps
+keep their length of 2,048 and 4,096 cycles.
 
 With all reports on one lane, the hold queue and then the FIFO fill during each
 evaluation of that lane, and ``rpt_ready`` is low for most of it. Evaluations of
@@ -1035,9 +1037,10 @@ No clock cell stands on a macro or its halo.
 Every clock buffer takes its size from its load, pins and wire: ``BUFx12f``
 below 30 fF, ``BUFx16f`` below 60 fF and ``BUFx24`` above, so that the buffers
 of one level have about the same delay. Skew then follows from the structure,
-and no tap is padded. The trunk's wires have a non-default rule of twice the
-width and spacing. Clock wires are estimated on M5, where they are routed. The
-tree builder builds only the ``rpt_clk`` and ``ring_clk`` trees.
+and no tap is padded. The trunk's wires, from the clock mux to the taps, have a
+non-default rule of twice the spacing at the default width. Clock wires are
+estimated on M5, where they are routed. The tree builder builds only the
+``rpt_clk`` and ``ring_clk`` trees.
 
 Insertion and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1101,10 +1104,11 @@ leaf and skew.
 Power grid
 ----------
 
-The grid has M1 rails along the rows, horizontal straps on M8 and vertical
-straps on M9, and via stacks from M1 to M8 where the straps cross the rails.
+The grid has M1 and M2 rails along the rows and vertical M9 straps over the
+core, with single-cut via stacks from M2 to M9 where the straps cross the rails.
 Over each SRAM a macro grid of M5 straps ties the macro's horizontal M4 supply
-stripes and is stacked up to M8 and M9. M2 to M7 carry signals outside the via
+stripes and is stacked up to horizontal M8 straps and the M9 straps. M8 has
+straps only over the SRAMs. M2 to M7 carry signals outside the rails, the via
 stacks and the macro grids. The block is fed through its M9 straps.
 
 The M9 straps are 0.8 um wide and come in VDD and VSS pairs at a pitch of
