@@ -488,7 +488,7 @@ register or to an unlisted address is accepted and has no effect.
    * - 0x000C
      - ``SWEEP_COUNT``
      - R
-     - sweeps started since ``run`` was set, modulo 65536
+     - sweeps started since ``run`` changed from 0 to 1, modulo 65536
      - 0
    * - 0x0010 + j
      - ``STAGING[j]``
