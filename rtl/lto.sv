@@ -166,6 +166,7 @@ module lto #(
   logic          ring_block_request;
   logic          ring_block_acknowledge;
   logic          core_block_request;
+  logic          core_side_blocked;
   logic          core_block_acknowledge;
 
   // evaluation reads
@@ -818,6 +819,7 @@ module lto #(
   ring_node u_ring_node (
     .clk                    (ring_clock),
     .reset                  (ring_reset),
+    .reset_clocked          (ring_reset_clocked),
     .ring_in_data           (ring_in_data),
     .ring_in_valid          (ring_in_valid),
     .ring_out_data          (ring_out_data),
@@ -831,6 +833,7 @@ module lto #(
     .ring_block_request     (ring_block_request),
     .ring_block_acknowledge (ring_block_acknowledge),
     .core_block_request     (core_block_request),
+    .core_side_blocked      (core_side_blocked),
     .core_block_acknowledge (core_block_acknowledge)
   );
 
@@ -838,7 +841,8 @@ module lto #(
     .clk                     (core_clock),
     .registers_clk           (registers_clock),
     .reset                   (core_reset),
-    .registers_clock_on      (gate_enable_registers || core_reset),
+    .reset_clocked           (core_reset_clocked),
+    .registers_clock_on      (gate_enable_registers || core_reset_clocked),
     .access_request          (access_request),
     .access_write            (access_write),
     .access_address          (access_address),
@@ -848,6 +852,7 @@ module lto #(
     .ring_block_request      (ring_block_request),
     .ring_block_acknowledge  (ring_block_acknowledge),
     .core_block_request      (core_block_request),
+    .core_side_blocked       (core_side_blocked),
     .core_block_acknowledge  (core_block_acknowledge),
     .lane_enable             (lane_enable),
     .run                     (run),

@@ -2,6 +2,7 @@ module register_file (
   input  logic          clk,
   input  logic          registers_clk,
   input  logic          reset,
+  input  logic          reset_clocked,
   input  logic          registers_clock_on,
   input  logic          access_request,
   input  logic          access_write,
@@ -12,6 +13,7 @@ module register_file (
   input  logic          ring_block_request,
   input  logic          ring_block_acknowledge,
   output logic          core_block_request,
+  output logic          core_side_blocked,
   output logic          core_block_acknowledge,
   output logic [7:0]    lane_enable,
   output logic          run,
@@ -138,16 +140,20 @@ module register_file (
 
   synchronizer u_ring_acknowledge_sync (
     .clk      (clk),
-    .clear    (reset),
+    .clear    (reset_clocked),
     .data_in  (ring_block_acknowledge),
     .data_out (ring_acknowledge_seen)
   );
 
   assign core_clear = ring_request_seen || (core_block_register && ring_acknowledge_seen);
-  assign core_blocked = reset || core_block_register || ring_request_seen;
+  assign core_blocked = reset_clocked || core_block_register || ring_request_seen;
 
+  // The last acknowledge can rise at the edge before the clocked reset acts.
+  // The blocked side follows two edges later, so that the ring node, which
+  // clears its handshake on it, has always seen that acknowledge first.
   always_ff @(posedge clk) begin
-    core_block_register <= reset || (core_block_register && !ring_acknowledge_seen);
+    core_block_register <= reset_clocked || (core_block_register && !ring_acknowledge_seen);
+    core_side_blocked <= core_block_register;
     core_block_acknowledge <= ring_request_seen;
   end
 
@@ -158,9 +164,11 @@ module register_file (
   // domain at the edge after the request is seen, so that only register to
   // register paths cross. The acknowledge and the read data leave at the next
   // edge, and a write lands in the gated registers one edge later, long
-  // before the ring node can see the acknowledge. An access that has started
-  // completes even if the ring side blocks meanwhile, and its answer is then
-  // lost with the packet.
+  // before the ring node can see the acknowledge. Nothing is written without
+  // the acknowledge, and a core reset leaves a raised acknowledge in place
+  // until the request falls, so the ring node answers it accepted. An access
+  // that has started completes even if the ring side blocks meanwhile, and
+  // its answer is then lost with the packet.
   synchronizer u_access_request_sync (
     .clk      (clk),
     .clear    (core_clear),
@@ -213,7 +221,7 @@ module register_file (
   assign access_pending = request_decoded && !access_acknowledge;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_clocked) begin
       access_go <= 1'b0;
     end else begin
       access_go <= access_pending && !core_blocked;
@@ -273,7 +281,7 @@ module register_file (
 
   // register writes and memory commands
   always_ff @(posedge registers_clk) begin
-    if (reset) begin
+    if (reset_clocked) begin
       control_lane_enable <= 8'd0;
       control_run <= 1'b0;
       full_scale <= 12'd1023;
@@ -393,7 +401,7 @@ module register_file (
   // evaluations are counted at the next edge that the registers' gate passes
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (reset) begin
+      if (reset_clocked) begin
         evaluations_pending[l] <= 1'b0;
       end else if (update_done && update_lane == 3'(l)) begin
         evaluations_pending[l] <= 1'b1;
@@ -405,7 +413,7 @@ module register_file (
 
   always_ff @(posedge registers_clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (reset) begin
+      if (reset_clocked) begin
         evaluations[l] <= 16'd0;
       end else if (evaluations_pending[l]) begin
         evaluations[l] <= evaluations[l] + 16'd1;

@@ -1,6 +1,7 @@
 module ring_node (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_clocked,
   input  logic [15:0] ring_in_data,
   input  logic        ring_in_valid,
   output logic [15:0] ring_out_data,
@@ -14,6 +15,7 @@ module ring_node (
   output logic        ring_block_request,
   output logic        ring_block_acknowledge,
   input  logic        core_block_request,
+  input  logic        core_side_blocked,
   input  logic        core_block_acknowledge
 );
 
@@ -24,7 +26,6 @@ module ring_node (
     STATUS_NONE,
     STATUS_LAUNCHED,
     STATUS_ACCEPTED,
-    STATUS_DELIVERED,
     STATUS_BUSY,
     STATUS_IN_RESET
   } status_t;
@@ -59,6 +60,7 @@ module ring_node (
   logic        acknowledge_seen;
   logic        handshake_busy;
   logic        core_request_seen;
+  logic        core_blocked_seen;
   logic        core_acknowledge_seen;
   logic        ring_clear;
   logic        ring_blocked;
@@ -72,19 +74,30 @@ module ring_node (
     .data_out (core_request_seen)
   );
 
+  synchronizer u_core_blocked_sync (
+    .clk      (clk),
+    .clear    (1'b0),
+    .data_in  (core_side_blocked),
+    .data_out (core_blocked_seen)
+  );
+
   synchronizer u_core_acknowledge_sync (
     .clk      (clk),
-    .clear    (reset),
+    .clear    (reset_clocked),
     .data_in  (core_block_acknowledge),
     .data_out (core_acknowledge_seen)
   );
 
-  assign ring_clear = core_request_seen || (ring_block_register && core_acknowledge_seen);
-  assign ring_blocked = reset || ring_block_register || core_request_seen;
+  // The core's block request stops new accesses at once, but the core can
+  // still acknowledge for two of its edges. The handshake is cleared only on
+  // its blocked side, which is raised after its last acknowledge and so is
+  // never seen ahead of it.
+  assign ring_clear = core_blocked_seen || (ring_block_register && core_acknowledge_seen);
+  assign ring_blocked = reset_clocked || ring_block_register || core_request_seen || core_blocked_seen;
 
   always_ff @(posedge clk) begin
-    ring_block_register <= reset || (ring_block_register && !core_acknowledge_seen);
-    ring_block_acknowledge <= core_request_seen;
+    ring_block_register <= reset_clocked || (ring_block_register && !core_acknowledge_seen);
+    ring_block_acknowledge <= core_blocked_seen;
   end
 
   // the core sees a ring reset from its first edge
@@ -92,7 +105,7 @@ module ring_node (
 
   // flit pipeline
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_clocked) begin
       for (int s = 0; s <= LAST; s++) begin
         stage_valid[s] <= 1'b0;
       end
@@ -157,7 +170,7 @@ module ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_clocked) begin
       answer_step <= 2'd0;
     end else if (for_this_node) begin
       answer_step <= 2'd1;
@@ -177,10 +190,10 @@ module ring_node (
     end
   end
 
-  // The outcome of an answer travels with its flits: a launched access turns
-  // accepted when the acknowledge arrives, and a read only while its data flit
-  // is still inside. Seeing either side blocked meanwhile turns it in reset,
-  // except a read whose data has been handed over, which stays accepted.
+  // The outcome of an answer travels with its flits. A launched access turns
+  // accepted when the acknowledge arrives, a read only while its data flit is
+  // still inside. A launched access that leaves without it is answered in
+  // reset, since the core then blocked its side before acknowledging.
   always_comb begin
     read_data_waiting = 1'b0;
     for (int s = 1; s < LAST; s++) begin
@@ -192,35 +205,29 @@ module ring_node (
 
   assign acknowledge_arrives = access_request && acknowledge_seen && (!launch_read || read_data_waiting);
 
-  function automatic status_t progress(input status_t status, input logic acknowledged, input logic blocked);
+  function automatic status_t progress(input status_t status, input logic acknowledged);
     progress = status;
-    if (status == STATUS_LAUNCHED && acknowledged && launch_read) begin
-      progress = STATUS_DELIVERED;
-    end
-    if (status == STATUS_LAUNCHED && acknowledged && !launch_read) begin
+    if (status == STATUS_LAUNCHED && acknowledged) begin
       progress = STATUS_ACCEPTED;
-    end
-    if ((status == STATUS_LAUNCHED || status == STATUS_ACCEPTED) && blocked) begin
-      progress = STATUS_IN_RESET;
     end
   endfunction
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_clocked) begin
       for (int s = 1; s < LAST; s++) begin
         stage_answer_data[s] <= DATA_NONE;
         stage_answer_status[s] <= STATUS_NONE;
       end
     end else begin
       stage_answer_data[1] <= mark_data;
-      stage_answer_status[1] <= progress(mark_status, acknowledge_arrives, ring_blocked);
+      stage_answer_status[1] <= progress(mark_status, acknowledge_arrives);
       for (int s = 2; s < LAST; s++) begin
         if (stage_answer_data[s-1] == DATA_WAITING && acknowledge_arrives) begin
           stage_answer_data[s] <= DATA_READY;
         end else begin
           stage_answer_data[s] <= stage_answer_data[s-1];
         end
-        stage_answer_status[s] <= progress(stage_answer_status[s-1], acknowledge_arrives, ring_blocked);
+        stage_answer_status[s] <= progress(stage_answer_status[s-1], acknowledge_arrives);
       end
     end
   end
@@ -270,8 +277,7 @@ module ring_node (
       output_data = access_read_data;
     end
     case (stage_answer_status[LAST-1])
-      STATUS_ACCEPTED: output_data[2:0] = ring_blocked ? 3'b100 : 3'b001;
-      STATUS_DELIVERED: output_data[2:0] = 3'b001;
+      STATUS_ACCEPTED: output_data[2:0] = 3'b001;
       STATUS_BUSY: output_data[2:0] = 3'b010;
       STATUS_LAUNCHED, STATUS_IN_RESET: output_data[2:0] = 3'b100;
       default: ;

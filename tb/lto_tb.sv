@@ -1499,7 +1499,9 @@ module lto_tb;
     end
     if (ring_armed)
       bench.ring_receive();
-    if (ring_assert_edges == 1)
+
+    // the node's clocked reset empties it at the third edge
+    if (ring_assert_edges == 3)
       bench.ring_discard();
     if (!ring_armed && ring_assert_edges >= 3)
       ring_armed = 1;
