@@ -994,6 +994,127 @@
       fail("report never taken");
   endtask
 
+  // core_rst_n swept across ring accesses. One answered in reset must have done nothing, and one answered
+  // accepted must have been done in full when the reset fell seven ring edges or more after its header.
+  task automatic core_reset_across_accesses();
+    ring_packet packet;
+    realtime fall;
+    bit late;
+    int kind;
+    int status;
+    int value;
+    int word_value;
+    int staged;
+    int strobes_before;
+    int strobes;
+    int taken_before;
+    longint count;
+    longint bin_count;
+    int outcome [4][2];
+    int abandoned [4];
+    string names [4];
+    names = '{"FULL_SCALE read", "TAP write", "histogram read and clear", "replica write"};
+    for (int k = 0; k < 4; k++) begin
+      outcome[k] = '{0, 0};
+      abandoned[k] = 0;
+    end
+
+    histogram_read(1, 'h4f, 0, bin_count);
+    memory_command(OPERATION_REPLICA_READ, 5, 9);
+    register_read(ADDRESS_STAGING, word_value);
+    for (int step = 0; step < 4 * 81; step++) begin
+      kind = step % 4;
+
+      // the register, bin or word before the request
+      case (kind)
+        0: register_write(ADDRESS_FULL_SCALE, 'h0588);
+        1: begin
+          strobes_before = strobe_count[0];
+          lane_mode[0] = LANE_FREE;
+        end
+        2: if (bin_count == 0) begin
+          for (int i = 0; i < 3; i++) begin
+            taken_before = reports_all.size();
+            report_waiting.push_back(make_report(1, $urandom_range(3), $urandom_range(8190), 'h4f - 128,
+                                                 1'($urandom_range(1)), '0));
+            wait_report_taken(taken_before);
+          end
+          #(100.0);
+          bin_count = 3;
+        end
+        default: begin
+          staged = (word_value + 1 + $urandom_range(100)) & 'hffff;
+          if (staged == 0)
+            staged = 1;
+          register_write(ADDRESS_STAGING, staged);
+        end
+      endcase
+
+      case (kind)
+        0: packet = post(0, ADDRESS_FULL_SCALE, 0);
+        1: packet = post(1, lane_address(0, 2), 77);
+        2: packet = post(1, ADDRESS_MEMORY_COMMAND, (OPERATION_HISTOGRAM_CLEAR << 14) | (1 << 11) | 'h4f);
+        default: packet = post(1, ADDRESS_MEMORY_COMMAND, (OPERATION_REPLICA_WRITE << 14) | (5 << 11) | 9);
+      endcase
+      while (ring_flight.size() == 0 || ring_flight[ring_flight.size() - 1] != packet)
+        @(posedge ring_clk);
+      wait_until(packet.header_time + (step / 4) * 0.5 + 0.01);
+      pulse_resets(1, 0, 0, 64.0);
+      fall = core_fall_time - packet.header_time;
+      late = fall >= 7.0 * ring_period;
+      wait_packet(packet);
+      #(60.0);
+      drain_checkers();
+      reset_shadows();
+      status = packet.status;
+      if (status != STATUS_ACCEPTED && status != STATUS_IN_RESET) begin
+        fail($sformatf("%s with core_rst_n %0.3f ns after its header answered with status %0d", names[kind], fall,
+                       status));
+        continue;
+      end
+      outcome[kind][status == STATUS_ACCEPTED]++;
+
+      // what the access left
+      case (kind)
+        0: if (status == STATUS_ACCEPTED && packet.answer[2] != 'h0588)
+          fail($sformatf("FULL_SCALE read accepted with %h, core_rst_n %0.3f ns after its header", packet.answer[2],
+                         fall));
+        1: begin
+          strobes = strobe_count[0] - strobes_before;
+          if (status == STATUS_IN_RESET && strobes != 0 || strobes > 1 || late && status == STATUS_ACCEPTED && strobes != 1)
+            fail($sformatf("TAP write answered with status %0d gave %0d strobes, core_rst_n %0.3f ns after its header",
+                           status, strobes, fall));
+          if (status == STATUS_ACCEPTED && strobes == 0)
+            abandoned[kind]++;
+        end
+        2: begin
+          histogram_read(1, 'h4f, 0, count);
+          if (status == STATUS_IN_RESET && count != bin_count || count != bin_count && count != 0 ||
+              late && status == STATUS_ACCEPTED && count != 0)
+            fail($sformatf("bin of %0d counts reads %0d after a read and clear answered with status %0d, core_rst_n %0.3f ns after its header",
+                           bin_count, count, status, fall));
+          if (status == STATUS_ACCEPTED && count != 0)
+            abandoned[kind]++;
+          bin_count = count;
+        end
+        default: begin
+          memory_command(OPERATION_REPLICA_READ, 5, 9);
+          register_read(ADDRESS_STAGING, value);
+          if (status == STATUS_IN_RESET && value != word_value || value != word_value && value != staged ||
+              late && status == STATUS_ACCEPTED && value != staged)
+            fail($sformatf("replica word reads %h after a write of %h over %h answered with status %0d, core_rst_n %0.3f ns after its header",
+                           value, staged, word_value, status, fall));
+          if (status == STATUS_ACCEPTED && value != staged)
+            abandoned[kind]++;
+          word_value = value;
+        end
+      endcase
+    end
+    for (int k = 0; k < 4; k++)
+      note($sformatf("core_rst_n across a %s: %0d in reset, %0d accepted, %0d of them cut short by the reset", names[k],
+                     outcome[k][0], outcome[k][1], abandoned[k]));
+  endtask
+
   task automatic test_reset_cycles();
     longint count;
     int value;
@@ -1121,6 +1242,7 @@
         fail("TAP write replayed after core_rst_n");
     end
     note($sformatf("core_rst_n across a TAP write: %0d strobes before the reset in %0d writes", outcome[1], 12));
+    core_reset_across_accesses();
 
     // core_rst_n in each cycle of a tap update
     load_lane(1, 8, 1.0, 0.0, 700.0, 1.6, 350.0);
