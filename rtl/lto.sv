@@ -166,7 +166,7 @@ module lto #(
   logic          ring_block_request;
   logic          ring_block_acknowledge;
   logic          core_block_request;
-  logic          core_side_blocked;
+  logic          core_block_complete;
   logic          core_block_acknowledge;
 
   // evaluation reads
@@ -833,7 +833,7 @@ module lto #(
     .ring_block_request     (ring_block_request),
     .ring_block_acknowledge (ring_block_acknowledge),
     .core_block_request     (core_block_request),
-    .core_side_blocked      (core_side_blocked),
+    .core_block_complete    (core_block_complete),
     .core_block_acknowledge (core_block_acknowledge)
   );
 
@@ -852,7 +852,7 @@ module lto #(
     .ring_block_request      (ring_block_request),
     .ring_block_acknowledge  (ring_block_acknowledge),
     .core_block_request      (core_block_request),
-    .core_side_blocked       (core_side_blocked),
+    .core_block_complete     (core_block_complete),
     .core_block_acknowledge  (core_block_acknowledge),
     .lane_enable             (lane_enable),
     .run                     (run),

@@ -13,7 +13,7 @@ module register_file (
   input  logic          ring_block_request,
   input  logic          ring_block_acknowledge,
   output logic          core_block_request,
-  output logic          core_side_blocked,
+  output logic          core_block_complete,
   output logic          core_block_acknowledge,
   output logic [7:0]    lane_enable,
   output logic          run,
@@ -149,11 +149,11 @@ module register_file (
   assign core_blocked = reset_clocked || core_block_register || ring_request_seen;
 
   // The last acknowledge can rise at the edge before the clocked reset acts.
-  // The blocked side follows two edges later, so that the ring node, which
-  // clears its handshake on it, has always seen that acknowledge first.
+  // The block is marked complete two edges later, so that the ring node,
+  // which clears its handshake on that mark, has always seen the acknowledge.
   always_ff @(posedge clk) begin
     core_block_register <= reset_clocked || (core_block_register && !ring_acknowledge_seen);
-    core_side_blocked <= core_block_register;
+    core_block_complete <= core_block_register;
     core_block_acknowledge <= ring_request_seen;
   end
 

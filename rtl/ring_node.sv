@@ -15,7 +15,7 @@ module ring_node (
   output logic        ring_block_request,
   output logic        ring_block_acknowledge,
   input  logic        core_block_request,
-  input  logic        core_side_blocked,
+  input  logic        core_block_complete,
   input  logic        core_block_acknowledge
 );
 
@@ -60,7 +60,7 @@ module ring_node (
   logic        acknowledge_seen;
   logic        handshake_busy;
   logic        core_request_seen;
-  logic        core_blocked_seen;
+  logic        core_complete_seen;
   logic        core_acknowledge_seen;
   logic        ring_clear;
   logic        ring_blocked;
@@ -74,11 +74,11 @@ module ring_node (
     .data_out (core_request_seen)
   );
 
-  synchronizer u_core_blocked_sync (
+  synchronizer u_core_complete_sync (
     .clk      (clk),
     .clear    (1'b0),
-    .data_in  (core_side_blocked),
-    .data_out (core_blocked_seen)
+    .data_in  (core_block_complete),
+    .data_out (core_complete_seen)
   );
 
   synchronizer u_core_acknowledge_sync (
@@ -89,15 +89,15 @@ module ring_node (
   );
 
   // The core's block request stops new accesses at once, but the core can
-  // still acknowledge for two of its edges. The handshake is cleared only on
-  // its blocked side, which is raised after its last acknowledge and so is
-  // never seen ahead of it.
-  assign ring_clear = core_blocked_seen || (ring_block_register && core_acknowledge_seen);
-  assign ring_blocked = reset_clocked || ring_block_register || core_request_seen || core_blocked_seen;
+  // still acknowledge for two of its edges. The handshake is cleared only when
+  // the core marks its block complete, which it does after its last
+  // acknowledge, so the mark is never seen ahead of it.
+  assign ring_clear = core_complete_seen || (ring_block_register && core_acknowledge_seen);
+  assign ring_blocked = reset_clocked || ring_block_register || core_request_seen || core_complete_seen;
 
   always_ff @(posedge clk) begin
     ring_block_register <= reset_clocked || (ring_block_register && !core_acknowledge_seen);
-    ring_block_acknowledge <= core_blocked_seen;
+    ring_block_acknowledge <= core_complete_seen;
   end
 
   // the core sees a ring reset from its first edge

@@ -75,10 +75,10 @@ gated_by = ["u_core_reset_synchronizer.reset_reg", "u_rpt_reset_synchronizer.res
   "u_core_reset_synchronizer.reset_clocked_reg", "u_ring_reset_synchronizer.reset_clocked_reg"]
 reason = "level handshake that carries a reset into the other domain, held until it is acknowledged"
 
-# the core's blocked side, on which the ring node clears the access handshake
+# the core's block complete, on which the ring node clears the access handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.core_side_blocked_reg"]
+from = ["u_register_file.core_block_complete_reg"]
 reason = "level that rises two core edges after the last edge that can acknowledge an access and is held until the ring node acknowledges the block, so the ring node never sees it ahead of that acknowledge"
 
 # ring access handshake, four-phase
@@ -86,7 +86,7 @@ reason = "level that rises two core edges after the last edge that can acknowled
 scheme = "synchroniser"
 from = ["u_ring_node.access_request_reg", "u_register_file.access_acknowledge_reg"]
 gated_by = ["u_register_file.u_ring_request_sync.data_out_reg", "u_register_file.core_block_register_reg",
-  "u_register_file.u_ring_acknowledge_sync.data_out_reg", "u_ring_node.u_core_blocked_sync.data_out_reg",
+  "u_register_file.u_ring_acknowledge_sync.data_out_reg", "u_ring_node.u_core_complete_sync.data_out_reg",
   "u_ring_node.ring_block_register_reg", "u_ring_node.u_core_acknowledge_sync.data_out_reg"]
 reason = "four-phase request and acknowledge, idle at 0, cleared only while both sides are blocked"
 
