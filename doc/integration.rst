@@ -184,7 +184,7 @@ rises. The resets may be asserted at any time and released in any order.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 64 ns
-     - ``ring_out_valid`` falls at the next ``ring_clk`` edge
+     - ``ring_out_valid`` falls at the third ``ring_clk`` edge
 
 The 64 ns are 16 periods of ``ring_clk``, the slowest functional clock. Inside
 the block each reset pin reaches only its own synchronizer, within 0.9 ns and

@@ -171,6 +171,12 @@ sees both sides blocked does it clear its pointers or handshake state. No
 pointer or handshake signal therefore changes while the other side can still
 act on it.
 
+In the ring handshake the block of the core stops new accesses at once, but
+the core can still acknowledge the access in progress at the first two
+``core_clk`` edges after ``core_rst_n`` falls. Its side counts as blocked only
+after that, so the ring node has seen every acknowledge that the core gave
+before it clears the handshake.
+
 .. list-table::
    :header-rows: 1
 
@@ -180,16 +186,21 @@ act on it.
      - Every core register returns to its reset value: registers, taps (all
        zero), lane state, histogram and refinement queues. SRAM contents are
        kept. Reports in the FIFO and not yet dispatched are discarded. A ring
-       request in progress is answered *in reset*, and a write that it
-       carried is undone by the reset. A read whose data had already been
-       placed in its packet is answered accepted. ``tap_update`` stays low.
+       request in progress is answered accepted if the core acknowledged it,
+       and *in reset* otherwise, in which case nothing was done. The reset
+       undoes an accepted write to a register, and abandons a memory command
+       that has not finished, so its SRAM access is done in full or not at
+       all. A read whose data had already been placed in its packet is
+       answered accepted. ``tap_update`` stays low.
    * - ``rpt_rst_n``
      - ``rpt_ready`` falls at once. The FIFO is emptied on both sides.
        Reports already dispatched are completed. The core keeps running.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` falls at the next ``ring_clk`` edge. Flits inside the
-       node are discarded. A request whose handshake already reached the core
-       completes there, but its answer is lost with the packet.
+     - ``ring_out_valid`` falls at the third ``ring_clk`` edge after
+       ``ring_rst_n`` falls, and the flits then inside the node are discarded.
+       A request that the core acknowledged is carried out there, and its
+       answer is lost with the packet unless its status flit had left. A lost
+       answer therefore does not show whether the access was done.
 
 ``rpt_ready`` is low while the report domain is in reset, and falls within
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those

@@ -670,6 +670,22 @@ After both domains leave reset, each side unblocks once it sees the other side
 out of reset through its synchronizer. Both pointers and both handshake halves
 are then at 0.
 
+In the ring crossing with the core as side ``A`` the first step is split. The
+core's block request rises at once and stops new accesses at the ring node, but
+the core's logic runs until its clocked reset acts and can still acknowledge the
+access in progress at the first two core edges. Two core edges after the last of
+them the core marks its block complete (``core_block_complete``), and the ring
+node clears its handshake and returns its acknowledge only on that mark. The acknowledge leaves 1.8 ns ahead
+of it and a crossing path takes at most 0.9 ns, so the ring node has always seen
+the acknowledge first. It answers accepted every access that the core
+acknowledged and *in reset* every other. The core writes nothing without its
+acknowledge and holds a raised acknowledge through its reset until the request
+falls.
+
+With the ring as side ``A``, the ring node can still launch an access at the
+first two ring edges after ``ring_rst_n`` falls. The core sees the ring's block
+request before such an access could be acknowledged, so it is never carried out.
+
 Each reset alone and together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -680,14 +696,16 @@ A core reset alone resets all core registers through the open gates, keeps the
 SRAM contents, discards the reports in the FIFO and in the dispatcher, and
 blocks both crossings. The report domain sees the block within three ``rpt_clk``
 edges and lowers ``rpt_ready``. The ring node answers requests for this node *in
-reset* from the first ring edge that sees the block.
+reset* from the first ring edge that sees the block, and the access in progress
+as the core acknowledged it.
 
 A report reset alone blocks the FIFO at once on its side. The dispatcher
 completes the reports that it has already taken, and the core keeps running.
 
-A ring reset alone discards the flits in the node's pipeline at the next ring
-edge. A request that has already reached the core is carried out there once, and
-both halves of its handshake return to 0 in the reset handshake.
+A ring reset alone discards the flits in the node's pipeline at the third ring
+edge, when the clocked reset acts. A request that the core has acknowledged is
+carried out there once, and both halves of its handshake return to 0 in the
+reset handshake.
 
 With several resets asserted together, both sides of a crossing block at once,
 and each clears when it sees the other blocked, within three periods of its
@@ -699,11 +717,12 @@ Minimum length
 Each reset must be held low for at least 64 ns, 16 periods of ``ring_clk``, the
 slowest functional clock. The longest sequence that a reset must complete is the
 reset handshake of the ring crossing with ``ring_clk`` as side ``B``, which
-takes four ring periods (16 ns) to the ring side's clear, while the core side
-clears within three core periods after the ring side blocks. The ring node's
-synchronous reset (two ring edges, 8 ns) and two edges of each gated clock (1.8
-ns of ``core_clk``) fall within that time. A pulse of 64 ns is four times the
-longest sequence and is sampled by each synchronizer on all three clocks.
+takes four core periods to the core's block complete and four ring periods more
+(19.6 ns) to the ring side's clear, while the core side clears within three core
+periods after the ring side blocks. The ring node's synchronous reset (three
+ring edges, 12 ns) and two edges of each gated clock (1.8 ns of ``core_clk``)
+fall within that time. A pulse of 64 ns is more than three times the longest
+sequence and is sampled by each synchronizer on all three clocks.
 
 Modes
 -----
