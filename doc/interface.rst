@@ -326,9 +326,16 @@ main-tap floor and ``F' = max(FULL_SCALE, G)``:
    with ``Nb`` the sum of the limited magnitudes.
 
 So at every strobe the main tap is at least ``G`` and the sum of tap
-magnitudes is at most ``F'``. A new ``FULL_SCALE`` or floor takes effect at each
-lane's next update. The new taps reach ``tap_coef`` at most 11 ``core_clk``
-edges after the evaluation's last replica read takes its address.
+magnitudes is at most ``F'``. The new taps reach ``tap_coef`` at most 11
+``core_clk`` edges after the evaluation's last replica read takes its address.
+
+An update uses the values that ``FULL_SCALE``, ``MAIN_FLOOR``,
+``CURSOR_TARGET``, ``CONVERGE_THRESHOLD`` and ``S`` hold in the cycle after the
+evaluation's last replica read takes its address, one value of each for the
+whole update. A write to one of them therefore takes effect at the first update
+of each lane whose last read comes after it. A write that lands with the load
+of the new taps or later is not used by that update, and one that lands more
+than 11 edges before the load is.
 
 The eye estimator takes ``H(p) = A(p) - 3 * ISI(p)`` for each phase, the eye
 width as the number of phases with ``H(p) > 0``, and the best phase as the
@@ -533,7 +540,11 @@ effect. A ``TAP`` write puts the value on ``tap_coef`` and pulses
 3 to 123 stores the nearer end of that range. A ``TAP`` read returns the value
 on ``tap_coef``; a read that meets an update of the same lane returns the
 value either before or after it. A lane that is disabled while it is being
-evaluated completes that evaluation.
+evaluated completes that evaluation. Its update is stepped from the taps that
+the evaluation started with and loads all eight taps, so a ``TAP`` write that
+lands before the update's load is overwritten by it, after a ``tap_update``
+pulse of its own. A write that lands with the load or later stays on top of the
+new taps, with one pulse if both come in the same cycle.
 
 A write to ``MEMORY_COMMAND`` starts a memory command, unless one is still
 busy (``STATUS`` bit 8), in which case the write is ignored. The operations are:

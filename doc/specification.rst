@@ -284,7 +284,11 @@ the SRAM's figures.
 The residual signs are taken from the last accumulate, and the decision phase
 ``P`` comes from the lane's previous evaluation, so the step does not wait for
 the eye estimate. The array latches the lane's 80-bit tap vector at the start,
-and the tap broadcast is not part of the loop.
+and the tap broadcast is not part of the loop. At edge 1 the tap update takes
+these start taps from the array, which holds them until the lane's last group
+ends at edge 4 or later, and the settings from the registers. It holds both
+until the next update, so its candidates and clamp limits come from one value
+of each, and a ring write during the update cannot reach them.
 
 Histogram read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1222,7 +1226,8 @@ cell estimate, mostly for the clamp candidates that the tap update registers so
 that its clamp stage only selects. At 0.3645 um2 for ``SDFHx1`` the flip-flops
 take about 3,650 um2, close to half of the 7,800 um2. The ungated ``core_clk``
 flip-flops are the sequencer, the dispatcher, the FIFO's read side, the word
-counters, the jump-ahead pipeline and the synchronizers, about 500 in all. The
+counters, the jump-ahead pipeline, the synchronizers and the flag that starts
+the tap update, about 500 in all. The
 12 SRAMs take 9,033.4 um2.
 
 Planned size

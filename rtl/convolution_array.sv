@@ -9,6 +9,7 @@ module convolution_array #(
   input  logic [6:0]   cursor_ui,
   input  logic [1:0]   phase,
   input  logic [79:0]  taps,
+  output logic [79:0]  start_taps,
   output logic         ready,
   output logic         busy,
   output logic         read_valid,
@@ -291,9 +292,14 @@ module convolution_array #(
   end
 
   // The result lane changes as the lane's last group begins, before its last
-  // read, so the tap vector selected by it is settled before the step.
+  // read.
   assign residual_lane = result_lane;
   assign eye_lane = result_lane;
+
+  // The start taps hold the evaluated lane's taps until its last group ends,
+  // at least three edges after its last read, and the tap update takes them
+  // one edge after that read.
+  assign start_taps = lane_taps;
 
   // read schedule
   // Each group reads its highest real word late, at step 2, straight into

@@ -113,6 +113,8 @@ module lto #(
   logic [255:0]  read_data;
   logic          last_read;
   logic [2:0]    last_read_lane;
+  logic [79:0]   start_taps;
+  logic          update_begin;
   logic          residual_valid;
   logic [2:0]    residual_lane;
   logic [255:0]  residual;
@@ -759,6 +761,7 @@ module lto #(
     .cursor_ui      (cursor_ui[7*start_lane +: 7]),
     .phase          (lane_phase[2*start_lane +: 2]),
     .taps           (tap_coef[80*start_lane +: 80]),
+    .start_taps     (start_taps),
     .ready          (array_ready),
     .busy           (array_busy),
     .read_valid     (read_valid),
@@ -792,13 +795,20 @@ module lto #(
     .done_lane        ()
   );
 
+  // The update clock passes no edge while last_read is high, so the pulse is
+  // held one edge for the update to take its taps and settings.
+  always_ff @(posedge core_clock) begin
+    update_begin <= last_read;
+  end
+
   tap_update u_tap_update (
     .clk                (update_clock),
     .reset              (core_reset),
+    .update_begin       (update_begin),
     .residual_valid     (residual_valid),
     .residual_lane      (residual_lane),
     .residual           (residual),
-    .taps               (tap_coef[80*residual_lane +: 80]),
+    .taps               (start_taps),
     .full_scale         (full_scale),
     .main_floor         (main_floor),
     .cursor_target      (cursor_target),

@@ -1,6 +1,7 @@
 module tap_update (
   input  logic         clk,
   input  logic         reset,
+  input  logic         update_begin,
   input  logic         residual_valid,
   input  logic [2:0]   residual_lane,
   input  logic [255:0] residual,
@@ -24,9 +25,10 @@ module tap_update (
   localparam logic signed [9:0] TAP_MIN = 10'sb10_0000_0000;
   localparam logic signed [9:0] TAP_MAX = 10'sb01_1111_1111;
 
-  // Taps and settings are staged every cycle while the update clock runs.
-  // The lane's taps are stable from before its last read, so the candidate
-  // taps and the old-tap sums are ready long before the residuals arrive.
+  // The start taps and the settings are taken once per update, at the edge
+  // after the last read, and hold until the next update. Every stage below
+  // then works from one value of each, and the candidate taps and old-tap
+  // sums are ready long before the residuals arrive.
   logic signed [9:0]  old_tap [8];
   logic [3:0]         step_size;
   logic [8:0]         floor_level;
@@ -117,18 +119,20 @@ module tap_update (
   logic               clamp_strobed;
   logic [1:0]         done_delay;
 
-  // stage inputs
+  // update inputs
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      old_tap[i] <= signed'(taps[10*i +: 10]);
+    if (update_begin) begin
+      for (int i = 0; i < 8; i++) begin
+        old_tap[i] <= signed'(taps[10*i +: 10]);
+      end
+      step_size <= tap_step;
+      floor_level <= main_floor;
+      full_limit <= full_effective;
+      headroom <= headroom_next;
+      bound <= {1'b0, headroom_next[11:3]};
+      target_level <= {cursor_target, 8'd0};
+      threshold_level <= {converge_threshold, 8'd0};
     end
-    step_size <= tap_step;
-    floor_level <= main_floor;
-    full_limit <= full_effective;
-    headroom <= headroom_next;
-    bound <= {1'b0, headroom_next[11:3]};
-    target_level <= {cursor_target, 8'd0};
-    threshold_level <= {converge_threshold, 8'd0};
   end
 
   // candidate taps for each residual sign
