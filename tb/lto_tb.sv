@@ -179,6 +179,7 @@ module lto_tb;
   bit [79:0] taps_previous [LANES];
   int strobe_count [LANES];
   longint strobe_history [LANES][$];
+  bit [79:0] strobe_taps [LANES][$];
   strobe_t strobe_queue [LANES][$];
   bit checker_busy [LANES];
 
@@ -228,6 +229,17 @@ module lto_tb;
 
   // memory commands
   bit memory_locked = 0;
+
+  // time from a ring header to the strobe cycle of the write it carries, less up to one core period
+  real landing_delay = 0.0;
+
+  // a lane evaluated behind a companion lane: the companion's period alone, the delays from the companion's
+  // strobe to the lane's update and from that update to the companion's next strobe, and that strobe's cycle
+  int companion = 0;
+  longint companion_period = 0;
+  longint behind_delay = 0;
+  longint behind_after = 0;
+  longint companion_next = 0;
 
   // the procedures sit in a class so that Verilator builds each one once instead of inlining it at every call
   class procedures;
@@ -463,6 +475,7 @@ module lto_tb;
           strobe.taps = lane_taps;
           strobe_queue[lane].push_back(strobe);
           strobe_history[lane].push_back(core_cycle);
+          strobe_taps[lane].push_back(lane_taps);
           strobe_count[lane]++;
         end else if (lane_taps !== taps_previous[lane]) begin
           fail($sformatf("tap_coef of lane %0d changed from %h to %h without tap_update", lane, taps_previous[lane],
@@ -784,6 +797,88 @@ module lto_tb;
       register_read(address, value);
       if (value != (expected & 'hffff))
         fail($sformatf("%s (address %h) reads %h, expected %h", what, address, value, expected & 'hffff));
+    endtask
+
+    // write landing
+    function automatic realtime cycle_time(longint cycle);
+      return core_start + (real'(cycle) - 0.5) * core_period;
+    endfunction
+
+    // the cycle in which the strobe of a write sent with this header is seen; other registers take the write at
+    // the same edge
+    function automatic longint landing_cycle(realtime header);
+      return longint'($floor((header + landing_delay - core_start) / core_period + 0.5)) + 1;
+    endfunction
+
+    // TAP writes to a disabled lane at ring edges of varied phase bound the delay from header to strobe
+    task automatic calibrate_landing(int lane);
+      ring_packet packets [8];
+      longint cycles [8];
+      real delta;
+      real low;
+      real high;
+      int seen;
+      lane_mode_t mode;
+      mode = lane_mode[lane];
+      lane_mode[lane] = LANE_FREE;
+      low = 1.0e9;
+      high = -1.0e9;
+      for (int n = 0; n < 8; n++) begin
+        repeat ($urandom_range(7)) @(posedge ring_clk);
+        seen = strobe_count[lane];
+        before_write(lane_address(lane, 0), n);
+        packets[n] = post(1, lane_address(lane, 0), n);
+        wait_packet(packets[n]);
+        after_write(lane_address(lane, 0), n);
+        repeat (4) @(posedge core_clk);
+        if (packets[n].status != STATUS_ACCEPTED || strobe_count[lane] != seen + 1) begin
+          fail($sformatf("calibration write %0d to TAP[%0d][0] answered %0d with %0d strobes", n, lane,
+                         packets[n].status, strobe_count[lane] - seen));
+          return;
+        end
+        cycles[n] = strobe_history[lane][$];
+        delta = cycle_time(cycles[n]) - packets[n].header_time;
+        low = delta < low ? delta : low;
+        high = delta > high ? delta : high;
+      end
+      lane_mode[lane] = mode;
+      if (high - low > core_period)
+        fail($sformatf("write landing spreads over %0.3f ns, more than a core period", high - low));
+      landing_delay = (low + high - core_period) / 2.0;
+      for (int n = 0; n < 8; n++)
+        if (landing_cycle(packets[n].header_time) != cycles[n])
+          fail($sformatf("write landing at cycle %0d, predicted %0d", cycles[n], landing_cycle(packets[n].header_time)));
+    endtask
+
+    // the header time, at or after the earliest, whose write lands nearest the target cycle
+    function automatic realtime header_for(longint target, realtime earliest);
+      realtime header;
+      realtime best;
+      longint distance;
+      longint best_distance;
+      header = ring_start + 0.5 * ring_period + ring_period * $ceil((earliest - ring_start - 0.5 * ring_period) / ring_period);
+      best = header;
+      best_distance = 1 << 30;
+      while (landing_cycle(header) <= target + 8) begin
+        distance = landing_cycle(header) - target;
+        if (distance < 0)
+          distance = -distance;
+        if (distance < best_distance) begin
+          best = header;
+          best_distance = distance;
+        end
+        header += ring_period;
+      end
+      return best;
+    endfunction
+
+    // sends a request so that its header leaves at the given ring edge
+    task automatic post_at(realtime header, bit write, int address, int data, output ring_packet packet);
+      wait_until(header - 1.5 * ring_period);
+      packet = post(write, address, data, 0);
+      wait_packet(packet);
+      if (packet.header_time < header - 0.01 || packet.header_time > header + 0.01)
+        fail($sformatf("request header left at %0.3f ns, planned for %0.3f ns", packet.header_time, header));
     endtask
 
     task automatic wait_packets(ring_packet packets [$]);

@@ -211,8 +211,137 @@
     if (eye_checks < 20)
       fail($sformatf("only %0d evaluations had their eye registers read in time", eye_checks));
     eye_carries();
+    tap_write_near_update();
   endtask
 
+  // One evaluation of a stopped lane that is disabled while it is evaluated, with a TAP write that lands at an
+  // offset from the update's load. The update steps from the start taps, so a write whose strobe comes first is
+  // overwritten, and one that lands with the load or later stays on top.
+  task automatic tap_write_trial(int lane, int index, int targets [$], inout bit covered [int]);
+    lane_state_t state;
+    lane_state_t expected;
+    bit strobed;
+    int value;
+    int written [TAPS];
+    int on_top [TAPS];
+    int first [TAPS];
+    int second [TAPS];
+    realtime header;
+    longint update;
+    int target;
+    int offset;
+    int mark;
+    int count;
+    ring_packet packet;
+
+    state = model_state[lane];
+    for (int i = 0; i < TAPS; i++)
+      state.taps[i] = pin_tap(lane, i);
+    expected = state;
+    step_lane(expected, model_replica[lane], lane_cursor[lane], settings_now, strobed);
+    if (!strobed) begin
+      fail($sformatf("lane %0d converges in the reference", lane));
+      return;
+    end
+    value = -35;
+    while (value == state.taps[index] || value == expected.taps[index])
+      value++;
+    written = state.taps;
+    written[index] = value;
+    on_top = expected.taps;
+    on_top[index] = value;
+
+    mark = strobe_history[lane].size();
+    evaluate_behind(lane, targets, covered, update);
+    if (behind_delay > 0) begin
+      target = reachable_target(update, targets, covered);
+      header = header_for(update + target, $realtime + 2.0 * ring_period);
+      before_write(lane_address(lane, index), value & 'h3ff);
+      post_at(header, 1, lane_address(lane, index), value & 'h3ff, packet);
+      after_write(lane_address(lane, index), value & 'h3ff);
+      if (packet.status != STATUS_ACCEPTED)
+        fail($sformatf("TAP[%0d][%0d] write answered %0d", lane, index, packet.status));
+    end
+    while (strobe_history[lane].size() == mark && (behind_delay == 0 || core_cycle < update + 20))
+      @(posedge core_clk);
+    behind_done(lane, update, mark);
+
+    // outcome
+    count = strobe_history[lane].size() - mark;
+    for (int i = 0; i < TAPS; i++) begin
+      first[i] = count >= 1 ? tap_value(strobe_taps[lane][mark], i) : 0;
+      second[i] = count >= 2 ? tap_value(strobe_taps[lane][mark + 1], i) : 0;
+    end
+    model_state[lane] = expected;
+    for (int i = 0; i < TAPS; i++)
+      model_state[lane].taps[i] = pin_tap(lane, i);
+    if (header == 0.0) begin
+      if (count != 1 || !same_taps(first, expected.taps))
+        fail($sformatf("lane %0d: %0d strobes, %s, from an evaluation without a write, expected %s", lane, count,
+                       taps_text(first), taps_text(expected.taps)));
+      return;
+    end
+    if (count == 2 && same_taps(first, written) && same_taps(second, expected.taps)) begin
+      offset = int'(strobe_history[lane][mark] - strobe_history[lane][mark + 1]);
+    end else if (count == 2 && same_taps(first, expected.taps) && same_taps(second, on_top)) begin
+      offset = int'(strobe_history[lane][mark + 1] - strobe_history[lane][mark]);
+    end else if (count == 1 && same_taps(first, on_top)) begin
+      offset = 0;
+    end else begin
+      offset = 1 << 30;
+      fail($sformatf("lane %0d: TAP[%0d][%0d] write of %0d planned %0d edges from the update: %0d strobes, %s then %s; expected the write %s then the update %s, or the update then %s",
+                     lane, lane, index, value, int'(landing_cycle(header) - update), count,
+                     count >= 1 ? taps_text(first) : "none", count >= 2 ? taps_text(second) : "none",
+                     taps_text(written), taps_text(expected.taps), taps_text(on_top)));
+    end
+    if (covered.exists(offset))
+      covered[offset] = 1;
+  endtask
+
+  // TAP writes to a lane disabled while it is evaluated, from well before its update's load to just after it,
+  // with lane 2 running beside
+  task automatic tap_write_near_update();
+    int lane;
+    bit covered [int];
+    int targets [$];
+    int trials;
+    bit left;
+    string missed;
+    lane = 4;
+    targets = '{-60, -30, -12, -11, -10, -9, -8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2};
+    foreach (targets[i])
+      covered[targets[i]] = 0;
+    lane_mode[lane] = LANE_FREE;
+    lane_mode[2] = LANE_FREE;
+    calibrate_landing(7);
+    companion = 2;
+    companion_period = 0;
+    behind_delay = 0;
+    companion_next = 0;
+    register_write(ADDRESS_STEP, 2);
+    register_write(ADDRESS_CONVERGE_THRESHOLD, 0);
+    register_write(ADDRESS_CONVERGE_CONFIG, 'h13);
+    set_taps(lane, '{51, 59, 45, 68, 49, -67, -21, -58});
+    register_write(ADDRESS_CONTROL, (1 << companion) | 'h100);
+    tap_write_trial(lane, 1, targets, covered);
+    for (trials = 0; trials < 3 * targets.size(); trials++) begin
+      left = 0;
+      foreach (targets[i])
+        if (!covered[targets[i]])
+          left = 1;
+      if (!left)
+        break;
+      tap_write_trial(lane, 1, targets, covered);
+    end
+    stop_lanes();
+    missed = "";
+    foreach (targets[i])
+      if (!covered[targets[i]])
+        missed = {missed, $sformatf(" %0d", targets[i])};
+    if (missed != "")
+      fail($sformatf("TAP write beside an update: landing offsets%s never reached", missed));
+    note($sformatf("TAP write beside an update: %0d offsets in %0d evaluations", targets.size(), trials));
+  endtask
   // each phase's ISI is 0xff04 + 0x00fc, whose carry runs from bit 3 through bits 4 to 15 into bit 16
   // the four phases tie, so a wrong sum at any one of them moves the best phase or the height
   // the cursor meets its target and the floor is 0, so each evaluation keeps the taps and repeats the sums
@@ -304,6 +433,245 @@
       fail($sformatf("boundary case for rule %0d used rule %0d", rule, used));
   endtask
 
+  // One evaluation of a stopped lane queued behind a companion lane that runs throughout, so that its update
+  // follows the companion's timing and not the ring's. The lane is enabled to land before a start of the
+  // companion, the first whose timing lets a write land exactly at an open target offset from the update, and it
+  // is disabled with run kept once its own evaluation has started. Without a known delay the first call
+  // measures the delays from the companion's strobe to the update and from the update to the companion's next
+  // strobe.
+  task automatic evaluate_behind(int lane, int targets [$], bit covered [int], output longint update);
+    longint next;
+    int mark;
+    int control;
+    realtime header;
+    ring_packet packet;
+    next = companion_next;
+    if (companion_period == 0 || next < core_cycle + 100) begin
+      mark = strobe_history[companion].size();
+      while (strobe_history[companion].size() < mark + (companion_period == 0 ? 2 : 1))
+        @(posedge core_clk);
+      if (companion_period == 0)
+        companion_period = strobe_history[companion][mark + 1] - strobe_history[companion][mark];
+      next = strobe_history[companion][$] + companion_period;
+    end
+    for (int k = 0; k < 8 && behind_delay > 0; k++) begin
+      update = next + behind_delay;
+      if (reachable_target(update, targets, covered, 1) != 1 << 30)
+        break;
+      next += companion_period;
+    end
+    update = next + behind_delay;
+    control = (1 << companion) | (1 << lane) | 'h100;
+    header = header_for(next - 40, $realtime + 2.0 * ring_period);
+    before_write(ADDRESS_CONTROL, control);
+    post_at(header, 1, ADDRESS_CONTROL, control, packet);
+    after_write(ADDRESS_CONTROL, control);
+    if (packet.status != STATUS_ACCEPTED || landing_cycle(header) > next - 12)
+      fail($sformatf("lane %0d enable landed at cycle %0d, answered %0d, planned before %0d", lane,
+                     landing_cycle(header), packet.status, next - 12));
+    control = (1 << companion) | 'h100;
+    header = header_for(next + 300, $realtime + 2.0 * ring_period);
+    before_write(ADDRESS_CONTROL, control);
+    post_at(header, 1, ADDRESS_CONTROL, control, packet);
+    after_write(ADDRESS_CONTROL, control);
+  endtask
+
+  // the companion's strobes continue after the lane's update at a fixed delay, which the next evaluation uses
+  task automatic behind_done(int lane, inout longint update, input int mark);
+    int companion_mark;
+    if (behind_delay == 0) begin
+      if (strobe_history[lane].size() == mark) begin
+        fail($sformatf("lane %0d not evaluated behind lane %0d", lane, companion));
+        return;
+      end
+      behind_delay = strobe_history[lane][mark] - (update - behind_delay);
+      update = strobe_history[lane][mark];
+      companion_mark = strobe_history[companion].size();
+      while (strobe_history[companion].size() == companion_mark || strobe_history[companion][$] < update)
+        @(posedge core_clk);
+      behind_after = strobe_history[companion][$] - update;
+      note($sformatf("lane %0d updates %0d cycles after a strobe of lane %0d, which strobes again %0d cycles later",
+                     lane, behind_delay, companion, behind_after));
+    end
+    companion_next = update + behind_after;
+    while (core_cycle < update + 20)
+      @(posedge core_clk);
+  endtask
+
+  // the first open target that a write can reach exactly, else the first open one, or none if exact is asked
+  function automatic int reachable_target(longint update, int targets [$], bit covered [int], bit exact = 0);
+    int chosen;
+    chosen = 1 << 30;
+    foreach (targets[i])
+      if (!covered[targets[i]]) begin
+        if (chosen == 1 << 30 && !exact)
+          chosen = targets[i];
+        if (landing_cycle(header_for(update + targets[i], $realtime + 2.0 * ring_period)) == update + targets[i])
+          return targets[i];
+      end
+    return chosen;
+  endfunction
+
+  // One evaluation with a setting written to land at an offset from the update's load and written back after
+  // it. Steps 1 to 5 must hold with the old settings or with the new ones, the old when the write lands with the
+  // load or later, the new when it lands more than 11 edges before. A negative address writes nothing.
+  task automatic setting_trial(int lane, int taps [TAPS], int address, int old_value, int new_value,
+                               int targets [$], inout bit covered [int]);
+    lane_state_t state;
+    lane_state_t with_old;
+    lane_state_t with_new;
+    settings_t new_settings;
+    bit strobed_old;
+    bit strobed_new;
+    bit matched_old;
+    bit matched_new;
+    bit use_new;
+    realtime header;
+    longint update;
+    longint landing;
+    int target;
+    int offset;
+    int mark;
+    int value;
+    int observed [TAPS];
+    ring_packet packet;
+
+    set_taps(lane, taps);
+    state = model_state[lane];
+    state.taps = taps;
+    new_settings = settings_now;
+    settings_from_write(new_settings, address, new_value);
+    with_old = state;
+    step_lane(with_old, model_replica[lane], lane_cursor[lane], settings_now, strobed_old);
+    with_new = state;
+    step_lane(with_new, model_replica[lane], lane_cursor[lane], new_settings, strobed_new);
+
+    mark = strobe_history[lane].size();
+    evaluate_behind(lane, targets, covered, update);
+    landing = update;
+    if (address >= 0) begin
+      target = reachable_target(update, targets, covered);
+      header = header_for(update + target, $realtime + 2.0 * ring_period);
+      before_write(address, new_value);
+      post_at(header, 1, address, new_value, packet);
+      after_write(address, new_value);
+      landing = landing_cycle(header);
+      if (packet.status != STATUS_ACCEPTED)
+        fail($sformatf("write of %0d to %h answered %0d", new_value, address, packet.status));
+      register_write(address, old_value);
+    end
+    while (strobe_history[lane].size() == mark && (behind_delay == 0 || core_cycle < update + 20))
+      @(posedge core_clk);
+    behind_done(lane, update, mark);
+
+    // outcome
+    if (strobe_history[lane].size() > mark + 1)
+      fail($sformatf("lane %0d: %0d strobes from one evaluation", lane, strobe_history[lane].size() - mark));
+    for (int i = 0; i < TAPS; i++)
+      observed[i] = pin_tap(lane, i);
+    if (strobe_history[lane].size() > mark) begin
+      if (strobe_history[lane][mark] != update)
+        note($sformatf("lane %0d updated at cycle %0d, expected at %0d", lane, strobe_history[lane][mark], update));
+      update = strobe_history[lane][mark];
+      matched_old = strobed_old && same_taps(observed, with_old.taps);
+      matched_new = strobed_new && same_taps(observed, with_new.taps);
+    end else begin
+      register_read(lane_address(lane, OFFSET_CONVERGE_STATE), value);
+      matched_old = !strobed_old && value == (with_old.count | (with_old.converged ? 16 : 0));
+      matched_new = !strobed_new && value == (with_new.count | (with_new.converged ? 16 : 0));
+    end
+    offset = int'(landing - update);
+    if (address >= 0 && covered.exists(offset))
+      covered[offset] = 1;
+    if (!matched_old && !matched_new)
+      fail($sformatf("lane %0d, write of %0d to %h landing %0d edges from the load: taps %s, expected %s with the old settings or %s with the new",
+                     lane, new_value, address, offset, taps_text(observed), strobed_old ? taps_text(with_old.taps) : "none",
+                     strobed_new ? taps_text(with_new.taps) : "none"));
+    else if (address >= 0 && offset >= 0 && !matched_old)
+      fail($sformatf("lane %0d: write of %0d to %h landing %0d edges after the load was used", lane, new_value, address,
+                     offset));
+    else if (address >= 0 && offset <= -11 && !matched_new)
+      fail($sformatf("lane %0d: write of %0d to %h landing %0d edges before the load was not used", lane, new_value,
+                     address, -offset));
+    use_new = matched_new && (offset < 0 || !matched_old);
+    if ((matched_old || matched_new) && strobe_history[lane].size() > mark)
+      check_limits(lane, observed, use_new ? new_settings : settings_now);
+    model_state[lane] = use_new ? with_new : with_old;
+    model_state[lane].taps = observed;
+  endtask
+
+  task automatic setting_sweep(string name, int lane, int taps [TAPS], int address, int old_value, int new_value,
+                               int targets [$]);
+    bit covered [int];
+    int trials;
+    bit left;
+    string missed;
+    if ((register_shadow[address] & writable_mask(address)) != old_value)
+      register_write(address, old_value);
+    foreach (targets[i])
+      covered[targets[i]] = 0;
+    for (trials = 0; trials < 3 * targets.size(); trials++) begin
+      left = 0;
+      foreach (targets[i])
+        if (!covered[targets[i]])
+          left = 1;
+      if (!left)
+        break;
+      setting_trial(lane, taps, address, old_value, new_value, targets, covered);
+    end
+    missed = "";
+    foreach (targets[i])
+      if (!covered[targets[i]])
+        missed = {missed, $sformatf(" %0d", targets[i])};
+    if (missed != "")
+      fail($sformatf("%s: landing offsets%s never reached", name, missed));
+    note($sformatf("%s: %0d offsets from the load in %0d evaluations", name, targets.size(), trials));
+  endtask
+
+  // settings written in the last edges before an update's load, and just after it, with lane 1 running beside
+  task automatic settings_near_update();
+    int lane;
+    int far [$];
+    int near [$];
+    bit none [int];
+    lane = 3;
+    far = '{-12, -6, -5, -4, -3, -2, -1, 0, 1, 2};
+    near = '{-5, -4, -3, -2, -1, 0};
+    lane_mode[lane] = LANE_FREE;
+    lane_mode[1] = LANE_FREE;
+    calibrate_landing(7);
+    companion = 1;
+    companion_period = 0;
+    behind_delay = 0;
+    companion_next = 0;
+
+    write_settings(0, 0, 0, 'h84);
+    register_write(ADDRESS_MAIN_FLOOR, 56);
+    register_write(ADDRESS_FULL_SCALE, 510);
+    register_write(ADDRESS_CONTROL, (1 << companion) | 'h100);
+    setting_trial(lane, '{-6, 1, 4, 138, -8, -16, 6, -17}, -1, 0, 0, far, none);
+    setting_sweep("FULL_SCALE 510 to 106", lane, '{-6, 1, 4, 138, -8, -16, 6, -17}, ADDRESS_FULL_SCALE, 510, 106, far);
+    register_write(ADDRESS_MAIN_FLOOR, 34);
+    setting_sweep("FULL_SCALE 435 to 70", lane, '{-4, 0, 10, 121, 0, -9, 18, 14}, ADDRESS_FULL_SCALE, 435, 70, far);
+    register_write(ADDRESS_STEP, 4);
+    register_write(ADDRESS_FULL_SCALE, 126);
+    setting_sweep("MAIN_FLOOR 87 to 56", lane, '{46, 57, 37, 90, 23, 45, 38, 60}, ADDRESS_MAIN_FLOOR, 87, 56, far);
+    register_write(ADDRESS_STEP, 0);
+    register_write(ADDRESS_FULL_SCALE, 259);
+    setting_sweep("MAIN_FLOOR 324 to 75", lane, '{5, -10, 8, 119, -12, 6, -9, 5}, ADDRESS_MAIN_FLOOR, 324, 75, far);
+
+    register_write(ADDRESS_FULL_SCALE, 1023);
+    register_write(ADDRESS_MAIN_FLOOR, 40);
+    setting_sweep("STEP 1 to 7", lane, '{12, -30, 25, 160, -40, 18, -9, 6}, ADDRESS_STEP, 1, 7, near);
+    register_write(ADDRESS_STEP, 3);
+    setting_sweep("CURSOR_TARGET 0 to 0xffff", lane, '{12, -30, 25, 160, -40, 18, -9, 6}, ADDRESS_CURSOR_TARGET, 0,
+                  'hffff, near);
+    register_write(ADDRESS_CONVERGE_CONFIG, 'h11);
+    setting_sweep("CONVERGE_THRESHOLD 0 to 0xffff", lane, '{12, -30, 25, 160, -40, 18, -9, 6},
+                  ADDRESS_CONVERGE_THRESHOLD, 0, 'hffff, near);
+    stop_lanes();
+    register_write(ADDRESS_CONVERGE_CONFIG, 'h84);
+  endtask
   // full-scale clamp
   task automatic test_clamp();
     int lanes [$];
@@ -393,6 +761,7 @@
     for (int rule = 2; rule <= 5; rule++)
       if (rule_hits[rule] == 0)
         fail($sformatf("clamp rule %0d never used", rule));
+    settings_near_update();
   endtask
 
   // replica writes and reads of the other lane of an SRAM while the evaluated lane's reads take its port
