@@ -29,7 +29,7 @@
     {"port": "core_clk", "period_ns": 0.9035, "target_ns": 0.9035},
     {"port": "rpt_clk", "period_ns": 1.8068, "target_ns": 1.8068},
     {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -321,10 +321,15 @@ The chains hold 12,682 flip-flops. To shift, the tester holds ``scan_mode`` and
 ``scan_en`` at 1, the three functional clocks low and the three resets high,
 and clocks ``scan_clk`` at 100 MHz or slower. ``scan_mode`` selects
 ``scan_clk`` at every clock root and opens every regional gate, and the SRAM
-wrappers hold their chip enables low, so shifting writes no SRAM. A load takes
-854 edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of
-each chain through a buffer, and the flow adds hold buffers where shift hold
-needs them. Run 15's final netlist shifts through every chain
+wrappers hold their chip enables low, so shifting writes no SRAM. To return to
+functional mode with the SRAM contents kept, the tester sets ``scan_en`` to 0,
+asserts the three resets, gives at least two ``scan_clk`` edges, and then sets
+``scan_mode`` to 0 with all clocks low. The chip enables are then held low by
+the core reset when the functional clocks start, and the resets are released
+once the functional clocks have run for the minimum low time. A load takes 854
+edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of each
+chain through a buffer, and the flow adds hold buffers where shift hold needs
+them. Run 15's final netlist shifts through every chain
 (``make scan-flush-final``).
 
 Power and IR drop

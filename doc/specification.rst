@@ -729,7 +729,9 @@ Modes
 
 In shift mode the SRAM wrappers hold their chip enables low, so shifting cannot
 write an SRAM. ``scan_mode`` and ``scan_en`` are constant in each mode and are
-not timed as data.
+not timed as data. The registers hold arbitrary values after a shift, so the
+resets are asserted and clocked by ``scan_clk`` before ``scan_mode`` falls
+(integration manual, Scan).
 
 Timing budgets
 --------------

@@ -1,6 +1,7 @@
 module histogram_lane (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_mode,
   input  logic        update_valid,
   input  logic [7:0]  update_bin,
   output logic        busy,
@@ -111,10 +112,10 @@ module histogram_lane (
 
   assign command_done = command_state == COMMAND_DONE;
 
-  // no access while the core reset is asserted
+  // no access in reset or while the chains shift
   sram_256x32 u_sram (
     .clk          (clk),
-    .chip_enable  (chip_enable && !reset),
+    .chip_enable  (chip_enable && !reset && !scan_mode),
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),

@@ -422,6 +422,7 @@ module lto #(
   replica_port u_replica_port_0 (
     .clk             (replica_clock[0]),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[0]),
     .read_address    (read_address),
     .capture         (replica_capture[255:0]),
@@ -446,6 +447,7 @@ module lto #(
   replica_port u_replica_port_1 (
     .clk             (replica_clock[1]),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[1]),
     .read_address    (read_address),
     .capture         (replica_capture[511:256]),
@@ -470,6 +472,7 @@ module lto #(
   replica_port u_replica_port_2 (
     .clk             (replica_clock[2]),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[2]),
     .read_address    (read_address),
     .capture         (replica_capture[767:512]),
@@ -494,6 +497,7 @@ module lto #(
   replica_port u_replica_port_3 (
     .clk             (replica_clock[3]),
     .reset           (core_reset),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[3]),
     .read_address    (read_address),
     .capture         (replica_capture[1023:768]),
@@ -519,6 +523,7 @@ module lto #(
   histogram_lane u_histogram_lane_0 (
     .clk           (lane_clock[0]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[0]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[0]),
@@ -532,6 +537,7 @@ module lto #(
   histogram_lane u_histogram_lane_1 (
     .clk           (lane_clock[1]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[1]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[1]),
@@ -545,6 +551,7 @@ module lto #(
   histogram_lane u_histogram_lane_2 (
     .clk           (lane_clock[2]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[2]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[2]),
@@ -558,6 +565,7 @@ module lto #(
   histogram_lane u_histogram_lane_3 (
     .clk           (lane_clock[3]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[3]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[3]),
@@ -571,6 +579,7 @@ module lto #(
   histogram_lane u_histogram_lane_4 (
     .clk           (lane_clock[4]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[4]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[4]),
@@ -584,6 +593,7 @@ module lto #(
   histogram_lane u_histogram_lane_5 (
     .clk           (lane_clock[5]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[5]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[5]),
@@ -597,6 +607,7 @@ module lto #(
   histogram_lane u_histogram_lane_6 (
     .clk           (lane_clock[6]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[6]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[6]),
@@ -610,6 +621,7 @@ module lto #(
   histogram_lane u_histogram_lane_7 (
     .clk           (lane_clock[7]),
     .reset         (core_reset),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[7]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[7]),

@@ -1,6 +1,7 @@
 module replica_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_mode,
   input  logic         read_valid,
   input  logic [5:0]   read_address,
   output logic [255:0] capture,
@@ -227,10 +228,10 @@ module replica_port (
     end
   end
 
-  // no access while the core reset is asserted
+  // no access in reset or while the chains shift
   sram_64x256 u_sram (
     .clk          (clk),
-    .chip_enable  (chip_enable && !reset),
+    .chip_enable  (chip_enable && !reset && !scan_mode),
     .write_enable (write_enable),
     .address      (address),
     .write_data   (planned_data),

@@ -142,6 +142,7 @@ module lto_tb;
   realtime core_start = 0.0;
   realtime rpt_start = 0.0;
   realtime ring_start = 0.0;
+  bit clocks_held = 0;
 
   // resets
   realtime core_fall_time = 0.0;
@@ -1373,7 +1374,25 @@ module lto_tb;
     forever begin
       edges++;
       #(core_start + edges * core_period / 2.0 - $realtime);
+      if (!core_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(core_period / 2.0);
+        core_start = $realtime - edges * core_period / 2.0;
+      end
       core_clk = ~core_clk;
+    end
+  end
+
+  // scan_clk at 100 MHz while a test asks for it
+  bit scan_clock_on = 0;
+
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      #(5.0);
+      scan_clk = 1'b1;
+      #(5.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -1385,6 +1404,11 @@ module lto_tb;
     forever begin
       edges++;
       #(rpt_start + edges * rpt_period / 2.0 - $realtime);
+      if (!rpt_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(rpt_period / 2.0);
+        rpt_start = $realtime - edges * rpt_period / 2.0;
+      end
       rpt_clk = ~rpt_clk;
     end
   end
@@ -1397,6 +1421,11 @@ module lto_tb;
     forever begin
       edges++;
       #(ring_start + edges * ring_period / 2.0 - $realtime);
+      if (!ring_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(ring_period / 2.0);
+        ring_start = $realtime - edges * ring_period / 2.0;
+      end
       ring_clk = ~ring_clk;
     end
   end

@@ -1390,6 +1390,113 @@
                    ready_cycles, valid_cycles, reports_all.size()));
     check_lane_bins(all, already_read);
     check_counters(all);
+
+    shift_with_reports();
+  endtask
+
+  // Shift mode with the functional clocks stopped and reports arriving. The
+  // bench has no chains to drive, so the RTL runs on scan_clk and takes the
+  // reports, and only the chip enables keep the SRAMs unchanged.
+  task automatic shift_with_reports();
+    int lanes [$];
+    int watched [$];
+    int lane_list [$];
+    int bin_list [$];
+    longint counts_before [$];
+    longint counts_after [$];
+    int replica_before [2][SAMPLES];
+    int replica_after [SAMPLES];
+    logic [63:0] reports [$];
+    int mismatches;
+    lanes = '{6, 7};
+    watched = '{255, 10, 200, 131};
+    foreach (lanes[i])
+      foreach (watched[j]) begin
+        lane_list.push_back(lanes[i]);
+        bin_list.push_back(watched[j]);
+      end
+
+    // known counts, then known words
+    histogram_clear_bins(lane_list, bin_list);
+    for (int i = 0; i < 10; i++)
+      reports.push_back(make_report(6, i % 4, $urandom_range(8190), 255 - 128, 1'(i % 2), '0));
+    for (int i = 0; i < 3; i++)
+      reports.push_back(make_report(7, i % 4, $urandom_range(8190), 10 - 128, 1'(i % 2), '0));
+    send_reports(reports);
+    repeat (100) @(posedge core_clk);
+    histogram_read_bins(lane_list, bin_list, counts_before);
+    if (counts_before[0] != 10)
+      fail($sformatf("lane 6 bin 255 holds %0d after 10 reports", counts_before[0]));
+    foreach (lanes[i]) begin
+      for (int n = 0; n < SAMPLES; n++)
+        replica_before[i][n] = ((n * 37 + lanes[i] * 1009) % 4001) - 2000;
+      load_replica(lanes[i], replica_before[i]);
+    end
+    register_write(ADDRESS_STEP, 'h0302);
+    while (ring_waiting.size() > 0 || ring_sending != null || ring_flight.size() > 0)
+      @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+
+    // functional clocks stopped low, then shift mode
+    clocks_held = 1;
+    #(2.0 * ring_period);
+    if (core_clk !== 1'b0 || rpt_clk !== 1'b0 || ring_clk !== 1'b0)
+      fail("functional clocks not stopped low");
+    scan_mode = 1'b1;
+    #(5.0);
+    scan_en = 1'b1;
+    #(5.0);
+    scan_clock_on = 1;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge scan_clk);
+      #(2.5);
+      rpt_valid <= 1'($urandom_range(1));
+      rpt_data <= make_report(lanes[$urandom_range(1)], $urandom_range(3), $urandom_range(8190),
+                              watched[$urandom_range(3)] - 128, 1'($urandom_range(1)), 37'({$urandom, $urandom}));
+    end
+    #(2.5);
+    rpt_valid <= 1'b0;
+    scan_en = 1'b0;
+    #(5.0);
+
+    // The resets are asserted before scan_mode falls, and scan_clk gives the
+    // synchronizers their edges, so the core is in reset with its chip
+    // enables low before the functional clocks start.
+    set_resets(1, 1, 1, 1'b0);
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_clock_on = 0;
+    #(5.0);
+    scan_mode = 1'b0;
+    #(5.0);
+    // the tap monitor covers functional mode only
+    for (int lane = 0; lane < LANES; lane++)
+      taps_previous[lane] = tap_coef[80*lane +: 80];
+    clocks_held = 0;
+    #(64.0);
+    set_resets(1, 1, 1, 1'b1);
+    repeat (20) @(posedge ring_clk);
+    reset_shadows();
+
+    // every bin and word that the reports could reach
+    histogram_read_bins(lane_list, bin_list, counts_after);
+    foreach (lane_list[i])
+      if (counts_after[i] != counts_before[i])
+        fail($sformatf("shift mode changed lane %0d bin %0d from %0d to %0d", lane_list[i], bin_list[i],
+                       counts_before[i], counts_after[i]));
+    foreach (lanes[i]) begin
+      read_replica(lanes[i], replica_after);
+      mismatches = 0;
+      for (int n = 0; n < SAMPLES; n++)
+        if (replica_after[n] != replica_before[i][n]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("shift mode changed lane %0d sample %0d (word %0d, phase %0d) from %0d to %0d", lanes[i], n,
+                           n / 16, n % 4, replica_before[i][n], replica_after[n]));
+        end
+      if (mismatches > 0)
+        fail($sformatf("shift mode changed %0d of the 512 replica samples of lane %0d", mismatches, lanes[i]));
+    end
   endtask
 
   // every report for the one enabled lane
