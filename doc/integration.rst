@@ -160,10 +160,11 @@ each regional gate and its leaves; the skew over the domain is 69.6 ps
 Resets
 ------
 
-Each domain has its own active-low reset pin. A reset is asserted
-asynchronously and released through a two-stage synchronizer in its domain, so
-the domain leaves reset on the second rising edge of its clock after the pin
-rises. The resets may be asserted at any time and released in any order.
+Each domain has its own active-low reset pin, sampled by a two-stage
+synchronizer in its domain. The domain's registers take the reset at the third
+rising edge of its clock after the pin falls, and the domain leaves reset on the
+second rising edge after the pin rises. The resets may be asserted at any time
+and released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +176,9 @@ rises. The resets may be asserted at any time and released in any order.
    * - ``core_rst_n``
      - ``core_clk``
      - 64 ns
-     - while low, every regional clock gate is open and every SRAM chip enable
-       is low
+     - from the third ``core_clk`` edge after the fall until the core leaves
+       reset, every regional clock gate is open and every SRAM chip enable is
+       low
    * - ``rpt_rst_n``
      - ``rpt_clk``
      - 64 ns
@@ -187,10 +189,14 @@ rises. The resets may be asserted at any time and released in any order.
      - ``ring_out_valid`` falls at the next ``ring_clk`` edge
 
 The 64 ns are 16 periods of ``ring_clk``, the slowest functional clock. Inside
-the block each reset pin reaches only its own synchronizer, within 0.9 ns and
-with no hold check, so a reset needs no timing at the top level beyond its
-low time. In shift mode the tester holds every reset high. The outcome of each
-reset at the ports is given in the interface document (section Resets).
+the block each reset pin reaches the first stage of its own synchronizer and
+the asynchronous set of the synchronizer's output register, whose output
+reaches only ``rpt_ready`` and the block requests of the crossings. These paths
+are bounded to 0.9 ns with no hold check, and every register takes the
+synchronizer's clocked output, so a reset needs no timing at the top level
+beyond its low time. In shift mode the tester holds every reset high. The
+outcome of each reset at the ports is given in the interface document (section
+Resets).
 
 Port budgets
 ------------
@@ -325,11 +331,11 @@ wrappers hold their chip enables low, so shifting writes no SRAM. To return to
 functional mode with the SRAM contents kept, the tester sets ``scan_en`` to 0,
 asserts the three resets, gives at least two ``scan_clk`` edges, and then sets
 ``scan_mode`` to 0 with all clocks low. The chip enables are then held low by
-the core reset when the functional clocks start, and the resets are released
-once the functional clocks have run for the minimum low time. A load takes 854
-edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin of each
-chain through a buffer, and the flow adds hold buffers where shift hold needs
-them. Run 15's final netlist shifts through every chain
+the clocked core reset when the functional clocks start, and the resets are
+released once the functional clocks have run for the minimum low time. A load
+takes 854 edges (8.54 us at 100 MHz). The scan-in ports feed the first SI pin
+of each chain through a buffer, and the flow adds hold buffers where shift hold
+needs them. Run 15's final netlist shifts through every chain
 (``make scan-flush-final``).
 
 Power and IR drop

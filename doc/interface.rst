@@ -152,16 +152,24 @@ In functional mode ``scan_mode`` and ``scan_en`` are held at 0.
 Resets
 ------
 
-Each domain has its own active-low reset. A reset is asserted asynchronously
-and released through a two-stage synchronizer in its domain, so the domain
-leaves reset on the second rising edge of its clock after the pin rises. Every
-other register resets synchronously. Each reset must be held low for at least
-64 ns, which is 16 periods of ``ring_clk``, the slowest functional clock. That
-length covers the reset synchronizers, two edges of every gated clock, and the
-round trip of the reset handshake across the slowest crossing below.
+Each domain has its own active-low reset, which a two-stage synchronizer in
+the domain samples. The registers of the domain take the reset at the third
+rising edge of its clock after the pin falls, and the domain leaves reset on the
+second rising edge after the pin rises. A pin that changes within the setup
+window of the synchronizer's first stage can add one edge to either figure.
+Until then the domain runs on, and each SRAM access is made or not made as a
+whole at a clock edge. A histogram increment or refinement still in progress at
+the third edge is dropped, and its word keeps its old content. Only
+``rpt_ready`` and the block requests of the crossings follow the pin at once.
 
-While ``core_rst_n`` is asserted, every regional clock gate is held open and
-every SRAM chip enable is held low.
+Each reset must be held low for at least 64 ns, which is 16 periods of
+``ring_clk``, the slowest functional clock. That length covers the reset
+synchronizers, two edges of every gated clock, and the round trip of the reset
+handshake across the slowest crossing below.
+
+From the third rising edge of ``core_clk`` after ``core_rst_n`` falls until the
+core leaves reset, every regional clock gate is held open and no SRAM is
+accessed.
 
 Each crossing (the report FIFO and the ring handshake) resets both of its sides
 together, in this order. The domain that enters reset blocks its side at once.
@@ -182,7 +190,10 @@ act on it.
        kept. Reports in the FIFO and not yet dispatched are discarded. A ring
        request in progress is answered *in reset*, and a write that it
        carried is undone by the reset. A read whose data had already been
-       placed in its packet is answered accepted. ``tap_update`` stays low.
+       placed in its packet is answered accepted. ``tap_coef`` and
+       ``tap_update`` keep to their normal rules up to the second rising edge
+       of ``core_clk`` after the fall. From the third edge ``tap_coef`` reads
+       zero and ``tap_update`` stays low.
    * - ``rpt_rst_n``
      - ``rpt_ready`` falls at once. The FIFO is emptied on both sides.
        Reports already dispatched are completed. The core keeps running.

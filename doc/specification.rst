@@ -533,8 +533,9 @@ The sequencer, the dispatcher, the FIFO's read side, the jump-ahead pipeline
 with the word counters, the synchronizers and the gate enable registers stay
 ungated. A unit that needs its region computes the request in cycle ``t - 1``.
 The sequencer registers the enable at edge ``t``, one flip-flop per gate, and
-the gate passes edge ``t + 1``. Each enable is OR-ed with the core reset, so all
-gates are open while ``core_rst_n`` is asserted.
+the gate passes edge ``t + 1``. Each enable is OR-ed with the clocked core
+reset, so all gates are open while the core is in reset, and an enable never
+changes between clock edges.
 
 Gate enable budget
 ~~~~~~~~~~~~~~~~~~
@@ -558,7 +559,7 @@ RTL instantiates it), which the tree's LVT ``ICGx8DC`` improves on.
      - -200
    * - clock-to-output of the enable register (``SDFHx1``)
      - -99
-   * - one level of decode, the OR with the core reset (``OR2x2``)
+   * - one level of decode, the OR with the clocked core reset (``OR2x2``)
      - -53
    * - enable setup of the gate (``ICGx1``)
      - -64
@@ -634,11 +635,19 @@ Synchronizers
 ~~~~~~~~~~~~~
 
 Each domain has its own active-low reset (``core_rst_n``, ``rpt_rst_n``,
-``ring_rst_n``). A two-stage reset synchronizer in each domain asserts its
-output at once and releases it on the second rising edge of its clock. All other
-registers reset synchronously from that output. While the core reset is
-asserted, all regional gates are open and each SRAM wrapper holds its chip
-enable low.
+``ring_rst_n``), sampled by a two-stage reset synchronizer in the domain. The
+synchronizer has two outputs. The clocked reset rises at the second rising edge
+of its clock after the pin falls and falls at the second rising edge after the
+pin rises. Every register of the domain resets synchronously from it, and so do
+the chip enables of the SRAM wrappers and the regional gate enables, so that
+none of them changes between clock edges. An asynchronous assertion could cut
+an SRAM write inside the macro's 50 ps setup window, or leave a runt pulse on a
+gated clock.
+
+The asynchronous reset rises at once with the pin and falls at the same edge as
+the clocked reset. It reaches only ``rpt_ready`` and the block requests of the
+two crossings, which must act at once. While the clocked core reset is high,
+all regional gates are open and each SRAM wrapper holds its chip enable low.
 
 Each crossing also carries the reset state of each side into the other domain
 through a two-stage synchronizer that passes both the assertion and the release.
@@ -697,13 +706,14 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 64 ns, 16 periods of ``ring_clk``, the
-slowest functional clock. The longest sequence that a reset must complete is the
-reset handshake of the ring crossing with ``ring_clk`` as side ``B``, which
+slowest functional clock. The longest sequence that a reset must complete is
+the reset handshake of the ring crossing with ``ring_clk`` as side ``B``, which
 takes four ring periods (16 ns) to the ring side's clear, while the core side
-clears within three core periods after the ring side blocks. The ring node's
-synchronous reset (two ring edges, 8 ns) and two edges of each gated clock (1.8
-ns of ``core_clk``) fall within that time. A pulse of 64 ns is four times the
-longest sequence and is sampled by each synchronizer on all three clocks.
+clears within three core periods after the ring side blocks. The synchronous
+resets (three edges of each clock from the fall, 12 ns of ``ring_clk``) and two
+edges of each gated clock after them (1.8 ns of ``core_clk``) fall within that
+time. A pulse of 64 ns is four times the longest sequence and is sampled by
+each synchronizer on all three clocks.
 
 Modes
 -----
@@ -729,9 +739,10 @@ Modes
 
 In shift mode the SRAM wrappers hold their chip enables low, so shifting cannot
 write an SRAM. ``scan_mode`` and ``scan_en`` are constant in each mode and are
-not timed as data. The registers hold arbitrary values after a shift, so the
-resets are asserted and clocked by ``scan_clk`` before ``scan_mode`` falls
-(integration manual, Scan).
+not timed as data. The registers hold arbitrary values after a shift, and the
+chip enables follow the clocked reset once ``scan_mode`` falls, so the resets
+are asserted and clocked by ``scan_clk`` before it falls (integration manual,
+Scan).
 
 Timing budgets
 --------------

@@ -226,134 +226,136 @@ module lto #(
   // regional gates, all open while the core reset is asserted
   clock_gate u_gate_array_west (
     .clk         (core_clock),
-    .enable      (gate_enable_array_west || core_reset),
+    .enable      (gate_enable_array_west || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (array_west_clock)
   );
 
   clock_gate u_gate_array_east (
     .clk         (core_clock),
-    .enable      (gate_enable_array_east || core_reset),
+    .enable      (gate_enable_array_east || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (array_east_clock)
   );
 
   clock_gate u_gate_update (
     .clk         (core_clock),
-    .enable      (gate_enable_update || core_reset),
+    .enable      (gate_enable_update || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (update_clock)
   );
 
   clock_gate u_gate_lane_0 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[0] || core_reset),
+    .enable      (gate_enable_lane[0] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[0])
   );
 
   clock_gate u_gate_lane_1 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[1] || core_reset),
+    .enable      (gate_enable_lane[1] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[1])
   );
 
   clock_gate u_gate_lane_2 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[2] || core_reset),
+    .enable      (gate_enable_lane[2] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[2])
   );
 
   clock_gate u_gate_lane_3 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[3] || core_reset),
+    .enable      (gate_enable_lane[3] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[3])
   );
 
   clock_gate u_gate_lane_4 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[4] || core_reset),
+    .enable      (gate_enable_lane[4] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[4])
   );
 
   clock_gate u_gate_lane_5 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[5] || core_reset),
+    .enable      (gate_enable_lane[5] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[5])
   );
 
   clock_gate u_gate_lane_6 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[6] || core_reset),
+    .enable      (gate_enable_lane[6] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[6])
   );
 
   clock_gate u_gate_lane_7 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[7] || core_reset),
+    .enable      (gate_enable_lane[7] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[7])
   );
 
   clock_gate u_gate_replica_0 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[0] || core_reset),
+    .enable      (gate_enable_replica[0] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[0])
   );
 
   clock_gate u_gate_replica_1 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[1] || core_reset),
+    .enable      (gate_enable_replica[1] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[1])
   );
 
   clock_gate u_gate_replica_2 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[2] || core_reset),
+    .enable      (gate_enable_replica[2] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[2])
   );
 
   clock_gate u_gate_replica_3 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[3] || core_reset),
+    .enable      (gate_enable_replica[3] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[3])
   );
 
   clock_gate u_gate_registers (
     .clk         (core_clock),
-    .enable      (gate_enable_registers || core_reset),
+    .enable      (gate_enable_registers || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (registers_clock)
   );
 
   // reports in
   report_receiver u_report_receiver (
-    .rpt_clk    (rpt_clock),
-    .rpt_reset  (rpt_reset),
-    .rpt_data   (rpt_data[26:0]),
-    .rpt_valid  (rpt_valid),
-    .rpt_ready  (rpt_ready),
-    .clk        (core_clock),
-    .reset      (core_reset),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_lane  (head_lane),
-    .pop        (pop)
+    .rpt_clk           (rpt_clock),
+    .rpt_reset         (rpt_reset),
+    .rpt_reset_clocked (rpt_reset_clocked),
+    .rpt_data          (rpt_data[26:0]),
+    .rpt_valid         (rpt_valid),
+    .rpt_ready         (rpt_ready),
+    .clk               (core_clock),
+    .reset             (core_reset),
+    .reset_clocked     (core_reset_clocked),
+    .head_valid        (head_valid),
+    .head_data         (head_data),
+    .head_lane         (head_lane),
+    .pop               (pop)
   );
 
   report_dispatch u_report_dispatch (
     .clk               (core_clock),
-    .reset             (core_reset),
+    .reset             (core_reset_clocked),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_lane         (head_lane),
@@ -380,7 +382,7 @@ module lto #(
   replica_update u_replica_update (
     .clk               (core_clock),
     .replica_clk       (replica_clock),
-    .reset             (core_reset),
+    .reset             (core_reset_clocked),
     .pop               (pop),
     .pop_lane          (pop_lane),
     .refine_valid      (refine_valid),
@@ -421,7 +423,7 @@ module lto #(
   // replica SRAMs, lanes 2k and 2k+1 in SRAM k
   replica_port u_replica_port_0 (
     .clk             (replica_clock[0]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
     .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[0]),
     .read_address    (read_address),
@@ -446,7 +448,7 @@ module lto #(
 
   replica_port u_replica_port_1 (
     .clk             (replica_clock[1]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
     .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[1]),
     .read_address    (read_address),
@@ -471,7 +473,7 @@ module lto #(
 
   replica_port u_replica_port_2 (
     .clk             (replica_clock[2]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
     .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[2]),
     .read_address    (read_address),
@@ -496,7 +498,7 @@ module lto #(
 
   replica_port u_replica_port_3 (
     .clk             (replica_clock[3]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
     .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[3]),
     .read_address    (read_address),
@@ -522,7 +524,7 @@ module lto #(
   // histograms and tap banks, one lane each
   histogram_lane u_histogram_lane_0 (
     .clk           (lane_clock[0]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[0]),
     .update_bin    (histogram_bin),
@@ -536,7 +538,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_1 (
     .clk           (lane_clock[1]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[1]),
     .update_bin    (histogram_bin),
@@ -550,7 +552,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_2 (
     .clk           (lane_clock[2]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[2]),
     .update_bin    (histogram_bin),
@@ -564,7 +566,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_3 (
     .clk           (lane_clock[3]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[3]),
     .update_bin    (histogram_bin),
@@ -578,7 +580,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_4 (
     .clk           (lane_clock[4]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[4]),
     .update_bin    (histogram_bin),
@@ -592,7 +594,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_5 (
     .clk           (lane_clock[5]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[5]),
     .update_bin    (histogram_bin),
@@ -606,7 +608,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_6 (
     .clk           (lane_clock[6]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[6]),
     .update_bin    (histogram_bin),
@@ -620,7 +622,7 @@ module lto #(
 
   histogram_lane u_histogram_lane_7 (
     .clk           (lane_clock[7]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
     .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[7]),
     .update_bin    (histogram_bin),
@@ -634,7 +636,7 @@ module lto #(
 
   tap_bank u_tap_bank_0 (
     .clk         (lane_clock[0]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[0]),
     .new_taps    (new_taps),
     .write       (tap_write[0]),
@@ -646,7 +648,7 @@ module lto #(
 
   tap_bank u_tap_bank_1 (
     .clk         (lane_clock[1]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[1]),
     .new_taps    (new_taps),
     .write       (tap_write[1]),
@@ -658,7 +660,7 @@ module lto #(
 
   tap_bank u_tap_bank_2 (
     .clk         (lane_clock[2]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[2]),
     .new_taps    (new_taps),
     .write       (tap_write[2]),
@@ -670,7 +672,7 @@ module lto #(
 
   tap_bank u_tap_bank_3 (
     .clk         (lane_clock[3]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[3]),
     .new_taps    (new_taps),
     .write       (tap_write[3]),
@@ -682,7 +684,7 @@ module lto #(
 
   tap_bank u_tap_bank_4 (
     .clk         (lane_clock[4]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[4]),
     .new_taps    (new_taps),
     .write       (tap_write[4]),
@@ -694,7 +696,7 @@ module lto #(
 
   tap_bank u_tap_bank_5 (
     .clk         (lane_clock[5]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[5]),
     .new_taps    (new_taps),
     .write       (tap_write[5]),
@@ -706,7 +708,7 @@ module lto #(
 
   tap_bank u_tap_bank_6 (
     .clk         (lane_clock[6]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[6]),
     .new_taps    (new_taps),
     .write       (tap_write[6]),
@@ -718,7 +720,7 @@ module lto #(
 
   tap_bank u_tap_bank_7 (
     .clk         (lane_clock[7]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[7]),
     .new_taps    (new_taps),
     .write       (tap_write[7]),
@@ -731,7 +733,7 @@ module lto #(
   // evaluation
   sequencer u_sequencer (
     .clk                    (core_clock),
-    .reset                  (core_reset),
+    .reset                  (core_reset_clocked),
     .lane_enable            (lane_enable),
     .run                    (run),
     .revisit_period         (revisit_period),
@@ -765,7 +767,7 @@ module lto #(
   ) u_convolution_array (
     .clk_west       (array_west_clock),
     .clk_east       (array_east_clock),
-    .reset          (core_reset),
+    .reset          (core_reset_clocked),
     .start          (start),
     .start_lane     (start_lane),
     .cursor_ui      (cursor_ui[7*start_lane +: 7]),
@@ -790,7 +792,7 @@ module lto #(
 
   eye_estimator u_eye_estimator (
     .clk              (update_clock),
-    .reset            (core_reset),
+    .reset            (core_reset_clocked),
     .eye_valid        (eye_valid),
     .eye_lane         (eye_lane),
     .cursor           (cursor),
@@ -806,7 +808,7 @@ module lto #(
 
   tap_update u_tap_update (
     .clk                (update_clock),
-    .reset              (core_reset),
+    .reset              (core_reset_clocked),
     .residual_valid     (residual_valid),
     .residual_lane      (residual_lane),
     .residual           (residual),
@@ -932,7 +934,7 @@ module lto #(
   // registers here, which keeps the histograms' own busy flags off the pop.
   assign histogram_busy = histogram_valid | histogram_command_valid;
 
-  assert property (@(posedge core_clock) core_reset || histogram_busy == histogram_port_busy);
+  assert property (@(posedge core_clock) core_reset_clocked || histogram_busy == histogram_port_busy);
 
   // region requests, to which the sequencer adds evaluation reads and tap updates
   assign lane_request = dispatch_lane_request | register_lane_request;
@@ -952,7 +954,7 @@ module lto #(
   // new taps reach the pins at most 11 edges after the last read takes its address; a lane that
   // converges has no strobe, and that decision is registered with the eye results one edge later
   for (genvar l = 0; l < 8; l++) begin : tap_loop
-    assert property (@(posedge core_clock) core_reset || !$past(last_read_taken[l], 13) ||
+    assert property (@(posedge core_clock) core_reset_clocked || !$past(last_read_taken[l], 13) ||
       loop_closed[l] ||
       $past(loop_closed[l] || tap_update[l], 1) ||
       $past(loop_closed[l] || tap_update[l], 2) ||

@@ -1,11 +1,13 @@
 module report_receiver (
   input  logic        rpt_clk,
   input  logic        rpt_reset,
+  input  logic        rpt_reset_clocked,
   input  logic [26:0] rpt_data,
   input  logic        rpt_valid,
   output logic        rpt_ready,
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_clocked,
   output logic        head_valid,
   output logic [26:0] head_data,
   output logic [7:0]  head_lane,
@@ -59,7 +61,8 @@ module report_receiver (
   // synchronizer, so an acknowledge left from an earlier reset is never used.
   // The request leaves as the reset or its register, so the other side sees a
   // reset from its first edge. The register is set while the reset is high,
-  // which keeps the or free of glitches.
+  // which keeps the or free of glitches. Only the request and rpt_ready take
+  // the reset at once; every register takes its clocked copy.
   synchronizer u_core_request_sync (
     .clk      (rpt_clk),
     .clear    (1'b0),
@@ -69,14 +72,14 @@ module report_receiver (
 
   synchronizer u_core_acknowledge_sync (
     .clk      (rpt_clk),
-    .clear    (rpt_reset),
+    .clear    (rpt_reset_clocked),
     .data_in  (core_block_acknowledge),
     .data_out (core_acknowledge_seen)
   );
 
-  assign rpt_block_request_next = rpt_reset || (rpt_block_request && !core_acknowledge_seen);
+  assign rpt_block_request_next = rpt_reset_clocked || (rpt_block_request && !core_acknowledge_seen);
   assign rpt_clear = core_request_seen || (rpt_block_request && core_acknowledge_seen);
-  assign rpt_blocked = rpt_reset || rpt_block_request || core_request_seen;
+  assign rpt_blocked = rpt_reset_clocked || rpt_block_request || core_request_seen;
 
   always_ff @(posedge rpt_clk) begin
     rpt_block_request <= rpt_block_request_next;
@@ -96,7 +99,11 @@ module report_receiver (
   );
 
   assign full = write_gray == {~read_gray_seen[4:3], read_gray_seen[2:0]};
-  assign take = rpt_valid && rpt_ready;
+
+  // Taking follows the clocked reset. A report offered after the pin falls,
+  // while rpt_ready is already low, can still be taken here, and the FIFO is
+  // emptied before the core can read it.
+  assign take = rpt_valid && ready && !rpt_reset_clocked && !core_request_seen;
   assign transfer = input_valid && !full && !rpt_blocked;
   assign write_pointer_next = write_pointer + 5'(transfer);
   assign input_valid_next = take || (input_valid && !transfer);
@@ -119,7 +126,7 @@ module report_receiver (
   end
 
   always_ff @(posedge rpt_clk) begin
-    if (rpt_reset || rpt_clear) begin
+    if (rpt_reset_clocked || rpt_clear) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= input_valid_next;
@@ -133,7 +140,7 @@ module report_receiver (
   end
 
   always_ff @(posedge rpt_clk) begin
-    if (rpt_reset) begin
+    if (rpt_reset_clocked) begin
       ready <= 1'b0;
     end else begin
       ready <= !rpt_block_request_next && (rpt_clear || !(input_valid_next && full_next));
@@ -153,16 +160,16 @@ module report_receiver (
 
   synchronizer u_rpt_acknowledge_sync (
     .clk      (clk),
-    .clear    (reset),
+    .clear    (reset_clocked),
     .data_in  (rpt_block_acknowledge),
     .data_out (rpt_acknowledge_seen)
   );
 
   assign core_clear = rpt_request_seen || (core_block_request && rpt_acknowledge_seen);
-  assign core_blocked = reset || core_block_request || rpt_request_seen;
+  assign core_blocked = reset_clocked || core_block_request || rpt_request_seen;
 
   always_ff @(posedge clk) begin
-    core_block_request <= reset || (core_block_request && !rpt_acknowledge_seen);
+    core_block_request <= reset_clocked || (core_block_request && !rpt_acknowledge_seen);
     core_block_acknowledge <= rpt_request_seen;
   end
 
@@ -191,7 +198,7 @@ module report_receiver (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || core_clear) begin
+    if (reset_clocked || core_clear) begin
       head_loaded <= 1'b0;
     end else if (head_load) begin
       head_loaded <= 1'b1;

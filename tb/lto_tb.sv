@@ -4,6 +4,9 @@ module lto_tb;
   // a flit driven after edge k is taken by the node at k + 1, leaves at k + 9 and is sampled back at k + 10
   localparam int RING_DELAY = 10;
 
+  // the core registers take a reset at the third core_clk edge after core_rst_n falls
+  localparam int CORE_RESET_EDGES = 3;
+
   // reads of one evaluation with its first group, and the reports taken but not yet written to one SRAM: the
   // input register, the FIFO, its head and the eight reservations of the SRAM's queue
   localparam int EVALUATION_READS = 37;
@@ -142,6 +145,7 @@ module lto_tb;
   realtime core_start = 0.0;
   realtime rpt_start = 0.0;
   realtime ring_start = 0.0;
+  realtime core_rise_seen = 0.0;
   bit clocks_held = 0;
 
   // resets
@@ -453,7 +457,7 @@ module lto_tb;
       strobe_t strobe;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_taps = tap_coef[80*lane +: 80];
-        if (core_assert_edges >= 2) begin
+        if (core_assert_edges > CORE_RESET_EDGES) begin
           if (tap_update[lane] !== 1'b0)
             fail($sformatf("tap_update[%0d] high during core reset", lane));
           if (lane_taps !== '0)
@@ -1379,6 +1383,8 @@ module lto_tb;
         #(core_period / 2.0);
         core_start = $realtime - edges * core_period / 2.0;
       end
+      if (!core_clk)
+        core_rise_seen = $realtime;
       core_clk = ~core_clk;
     end
   end
@@ -1445,6 +1451,11 @@ module lto_tb;
     if (core_armed)
       bench.watch_taps();
   end
+
+  // in functional mode the tap outputs move only at a rising edge of core_clk
+  always @(tap_coef or tap_update)
+    if (core_armed && !scan_mode && $realtime != core_rise_seen)
+      bench.fail($sformatf("tap outputs changed %0.3f ns after the last core_clk edge", $realtime - core_rise_seen));
 
   always @(negedge core_rst_n) begin
     core_epoch++;

@@ -1157,6 +1157,62 @@
         fail("tap_update after the core reset released");
     end
     note($sformatf("core_rst_n around a tap update: %0d before the strobe, %0d after", outcome[0], outcome[1]));
+
+    reset_near_edge();
+  endtask
+
+  // core_rst_n falling shortly before a core_clk edge while reports keep the SRAMs busy
+  task automatic reset_near_edge();
+    real lead [3];
+    int lanes [$];
+    int applied_before [LANES];
+    bit [79:0] taps_before [LANES];
+    bit [79:0] taps_now;
+    int start;
+    int value;
+    lead = '{0.020, 0.300, 0.880};
+    lanes = '{6, 7};
+    lane_bins[6] = '{10, 200, 255};
+    lane_bins[7] = '{50, 131};
+    foreach (lead[n]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        write_tap(lane, (lane + n) % TAPS, 40 + 10 * lane + n);
+      clear_lane_bins(lanes);
+      foreach (lanes[i]) begin
+        register_read(lane_address(lanes[i], OFFSET_APPLIED), value);
+        applied_before[lanes[i]] = value;
+      end
+      start = reports_all.size();
+      stream_start(STREAM_ROUND_ROBIN, lanes);
+      repeat (200) @(posedge core_clk);
+
+      #(core_period - lead[n]);
+      for (int lane = 0; lane < LANES; lane++)
+        taps_before[lane] = tap_coef[80*lane +: 80];
+      core_rst_n = 1'b0;
+      core_fall_time = $realtime;
+      for (int edge_count = 1; edge_count <= CORE_RESET_EDGES; edge_count++) begin
+        @(posedge core_clk);
+        #(0.1);
+        for (int lane = 0; lane < LANES; lane++) begin
+          taps_now = tap_coef[80*lane +: 80];
+          if (edge_count < CORE_RESET_EDGES && taps_now != taps_before[lane])
+            fail($sformatf("core_rst_n fell %0.0f ps before a core_clk edge: lane %0d taps %h after edge %0d, expected %h",
+                           lead[n] * 1000.0, lane, taps_now, edge_count, taps_before[lane]));
+          if (edge_count == CORE_RESET_EDGES && taps_now != '0)
+            fail($sformatf("core_rst_n fell %0.0f ps before a core_clk edge: lane %0d taps %h after edge %0d, expected zero",
+                           lead[n] * 1000.0, lane, taps_now, edge_count));
+        end
+      end
+      wait_until(core_fall_time + 64.0);
+      set_resets(1, 0, 0, 1'b1);
+      #(300.0);
+      stream_stop();
+      #(200.0);
+      drain_checkers();
+      reset_shadows();
+      check_prefix(lanes, start, core_fall_time, 1, 1, applied_before);
+    end
   endtask
 
   // rpt_clk off its nominal rate, refinements on
