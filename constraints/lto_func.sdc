@@ -76,14 +76,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# resets, each on its own domain's clock
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$report 0 [get_ports rpt_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-
-# resets are asserted asynchronously and released through each domain's
-# reset synchronizer, so only a bound to its first stage applies
+# Resets, asynchronous to every clock. Each pin reaches the first stage of its
+# own reset synchronizer and, through the synchronizer's asynchronous output,
+# rpt_ready and the block requests of the crossings. The virtual clock only
+# gives the pins an arrival, and every path from them is bounded below one core
+# period instead of timed against it.
+create_clock -name reset_pins -period 903.5
 set resets [get_ports {core_rst_n rpt_rst_n ring_rst_n}]
+set_input_delay 0 -clock reset_pins $resets
 set_max_delay 900 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

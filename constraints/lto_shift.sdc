@@ -45,6 +45,6 @@ set_output_delay {*}$tester -min 0 $outputs
 set crossing_sources [get_cells {u_report_receiver.write_gray[*]_reg u_report_receiver.read_gray[*]_reg
     u_report_receiver.entries[*][*]_reg u_report_receiver.*_block_request_reg u_report_receiver.*_block_acknowledge_reg
     u_register_file.core_block_*_reg u_register_file.access_*_reg u_ring_node.ring_block_*_reg u_ring_node.access_*_reg
-    u_core_reset_synchronizer.reset_reg u_rpt_reset_synchronizer.reset_reg u_ring_reset_synchronizer.reset_reg}]
+    u_core_reset_synchronizer.u_second_stage u_rpt_reset_synchronizer.u_second_stage u_ring_reset_synchronizer.u_second_stage}]
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 set_false_path -hold -from $crossing_sources -to $scan_data_pins

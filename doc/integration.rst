@@ -189,14 +189,13 @@ and released in any order.
      - ``ring_out_valid`` falls at the next ``ring_clk`` edge
 
 The 64 ns are 16 periods of ``ring_clk``, the slowest functional clock. Inside
-the block each reset pin reaches the first stage of its own synchronizer and
-the asynchronous set of the synchronizer's output register, whose output
-reaches only ``rpt_ready`` and the block requests of the crossings. These paths
-are bounded to 0.9 ns with no hold check, and every register takes the
-synchronizer's clocked output, so a reset needs no timing at the top level
-beyond its low time. In shift mode the tester holds every reset high. The
-outcome of each reset at the ports is given in the interface document (section
-Resets).
+the block each reset pin reaches the first stage of its own synchronizer and,
+through the synchronizer's asynchronous output, ``rpt_ready`` and the block
+requests of the crossings. These paths are bounded to 0.9 ns with no hold
+check, and every register takes the synchronizer's clocked output, so a reset
+needs no timing at the top level beyond its low time. In shift mode the tester
+holds every reset high. The outcome of each reset at the ports is given in the
+interface document (section Resets).
 
 Port budgets
 ------------

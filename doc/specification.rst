@@ -644,10 +644,11 @@ none of them changes between clock edges. An asynchronous assertion could cut
 an SRAM write inside the macro's 50 ps setup window, or leave a runt pulse on a
 gated clock.
 
-The asynchronous reset rises at once with the pin and falls at the same edge as
-the clocked reset. It reaches only ``rpt_ready`` and the block requests of the
-two crossings, which must act at once. While the clocked core reset is high,
-all regional gates are open and each SRAM wrapper holds its chip enable low.
+The asynchronous reset is the pin OR-ed with the clocked reset, so it rises at
+once and falls at the same edge as the clocked reset. It reaches only
+``rpt_ready`` and the block requests of the two crossings, which must act at
+once. While the clocked core reset is high, all regional gates are open and
+each SRAM wrapper holds its chip enable low.
 
 Each crossing also carries the reset state of each side into the other domain
 through a two-stage synchronizer that passes both the assertion and the release.

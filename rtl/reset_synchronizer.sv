@@ -6,22 +6,30 @@ module reset_synchronizer (
 );
 
   logic first_stage;
+  logic second_stage_n;
 
-  // both outputs leave reset at the same edge, since both take the one first stage
-  always_ff @(posedge clk) begin
-    first_stage <= !reset_n;
-  end
+  // Kit flip-flops with set and reset tied off. Scan insertion swaps only the
+  // plain ones, so both stages stay off the chains and no chain ends on the
+  // first stage. Each flip-flop holds the inverse of its input at QN.
+  DFFASRHQNx1_ASAP7_75t_R u_first_stage (
+    .CLK    (clk),
+    .D      (reset_n),
+    .SETN   (1'b1),
+    .RESETN (1'b1),
+    .QN     (first_stage)
+  );
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      reset <= 1'b1;
-    end else begin
-      reset <= first_stage;
-    end
-  end
+  DFFASRHQNx1_ASAP7_75t_R u_second_stage (
+    .CLK    (clk),
+    .D      (first_stage),
+    .SETN   (1'b1),
+    .RESETN (1'b1),
+    .QN     (second_stage_n)
+  );
 
-  always_ff @(posedge clk) begin
-    reset_clocked <= first_stage;
-  end
+  assign reset_clocked = !second_stage_n;
+
+  // the pin asserts at once, and the clocked copy holds the reset until it falls
+  assign reset = !reset_n || reset_clocked;
 
 endmodule

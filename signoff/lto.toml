@@ -47,11 +47,11 @@ output_ns = [0.0, 0.2]
 scheme = "reset"
 from = ["core_rst_n", "rpt_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each domain's reset pin reaches only its own reset synchronizer"
+reason = "each reset pin reaches the first stage of its own reset synchronizer and the synchronizer's asynchronous output, which reaches only rpt_ready and the block requests of the crossings, while every register takes the clocked output"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_synchronizer.reset_reg", "u_rpt_reset_synchronizer.reset_reg", "u_ring_reset_synchronizer.reset_reg"]
+from = ["u_core_reset_synchronizer.u_second_stage", "u_rpt_reset_synchronizer.u_second_stage", "u_ring_reset_synchronizer.u_second_stage"]
 modes = ["func"]
 reason = "a domain in reset raises its block request at once, and the peer takes it through a two-stage synchronizer"
 
@@ -71,7 +71,7 @@ from = ["u_report_receiver.core_block_request_reg", "u_report_receiver.core_bloc
   "u_report_receiver.rpt_block_request_reg", "u_report_receiver.rpt_block_acknowledge_reg",
   "u_register_file.core_block_register_reg", "u_register_file.core_block_acknowledge_reg",
   "u_ring_node.ring_block_register_reg", "u_ring_node.ring_block_acknowledge_reg"]
-gated_by = ["u_core_reset_synchronizer.reset_reg", "u_rpt_reset_synchronizer.reset_reg", "u_ring_reset_synchronizer.reset_reg"]
+gated_by = ["u_core_reset_synchronizer.u_second_stage", "u_rpt_reset_synchronizer.u_second_stage", "u_ring_reset_synchronizer.u_second_stage"]
 reason = "level handshake that carries a reset into the other domain, held until it is acknowledged"
 
 # ring access handshake, four-phase

@@ -149,6 +149,9 @@ module lto_tb;
   bit clocks_held = 0;
 
   // resets
+  logic core_rst_level = 1'b0;
+  logic rpt_rst_level = 1'b0;
+  logic ring_rst_level = 1'b0;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = -1.0;
   realtime rpt_fall_time = 0.0;
@@ -263,21 +266,21 @@ module lto_tb;
     task automatic set_resets(bit core, bit rpt, bit ring, bit level);
       avoid_edges();
       if (core) begin
-        core_rst_n = level;
+        core_rst_level = level;
         if (level)
           core_rise_time = $realtime;
         else
           core_fall_time = $realtime;
       end
       if (rpt) begin
-        rpt_rst_n = level;
+        rpt_rst_level = level;
         if (level)
           rpt_rise_time = $realtime;
         else
           rpt_fall_time = $realtime;
       end
       if (ring) begin
-        ring_rst_n = level;
+        ring_rst_level = level;
         if (level)
           ring_rise_time = $realtime;
         else
@@ -1387,6 +1390,16 @@ module lto_tb;
         core_rise_seen = $realtime;
       core_clk = ~core_clk;
     end
+  end
+
+  // A gate that reads a variable written in a class method is left unevaluated
+  // by the simulator until another event reaches it. The reset pins reach
+  // rpt_ready through gates alone, so they are driven here.
+  initial forever begin
+    @(core_rst_level or rpt_rst_level or ring_rst_level);
+    core_rst_n = core_rst_level;
+    rpt_rst_n = rpt_rst_level;
+    ring_rst_n = ring_rst_level;
   end
 
   // scan_clk at 100 MHz while a test asks for it

@@ -1189,7 +1189,7 @@
       #(core_period - lead[n]);
       for (int lane = 0; lane < LANES; lane++)
         taps_before[lane] = tap_coef[80*lane +: 80];
-      core_rst_n = 1'b0;
+      core_rst_level = 1'b0;
       core_fall_time = $realtime;
       for (int edge_count = 1; edge_count <= CORE_RESET_EDGES; edge_count++) begin
         @(posedge core_clk);
