@@ -229,134 +229,136 @@ module lto #(
   // regional gates, all open while the core reset is asserted
   clock_gate u_gate_array_west (
     .clk         (core_clock),
-    .enable      (gate_enable_array_west || core_reset),
+    .enable      (gate_enable_array_west || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (array_west_clock)
   );
 
   clock_gate u_gate_array_east (
     .clk         (core_clock),
-    .enable      (gate_enable_array_east || core_reset),
+    .enable      (gate_enable_array_east || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (array_east_clock)
   );
 
   clock_gate u_gate_update (
     .clk         (core_clock),
-    .enable      (gate_enable_update || core_reset),
+    .enable      (gate_enable_update || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (update_clock)
   );
 
   clock_gate u_gate_lane_0 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[0] || core_reset),
+    .enable      (gate_enable_lane[0] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[0])
   );
 
   clock_gate u_gate_lane_1 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[1] || core_reset),
+    .enable      (gate_enable_lane[1] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[1])
   );
 
   clock_gate u_gate_lane_2 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[2] || core_reset),
+    .enable      (gate_enable_lane[2] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[2])
   );
 
   clock_gate u_gate_lane_3 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[3] || core_reset),
+    .enable      (gate_enable_lane[3] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[3])
   );
 
   clock_gate u_gate_lane_4 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[4] || core_reset),
+    .enable      (gate_enable_lane[4] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[4])
   );
 
   clock_gate u_gate_lane_5 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[5] || core_reset),
+    .enable      (gate_enable_lane[5] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[5])
   );
 
   clock_gate u_gate_lane_6 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[6] || core_reset),
+    .enable      (gate_enable_lane[6] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[6])
   );
 
   clock_gate u_gate_lane_7 (
     .clk         (core_clock),
-    .enable      (gate_enable_lane[7] || core_reset),
+    .enable      (gate_enable_lane[7] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (lane_clock[7])
   );
 
   clock_gate u_gate_replica_0 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[0] || core_reset),
+    .enable      (gate_enable_replica[0] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[0])
   );
 
   clock_gate u_gate_replica_1 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[1] || core_reset),
+    .enable      (gate_enable_replica[1] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[1])
   );
 
   clock_gate u_gate_replica_2 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[2] || core_reset),
+    .enable      (gate_enable_replica[2] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[2])
   );
 
   clock_gate u_gate_replica_3 (
     .clk         (core_clock),
-    .enable      (gate_enable_replica[3] || core_reset),
+    .enable      (gate_enable_replica[3] || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (replica_clock[3])
   );
 
   clock_gate u_gate_registers (
     .clk         (core_clock),
-    .enable      (gate_enable_registers || core_reset),
+    .enable      (gate_enable_registers || core_reset_clocked),
     .test_enable (scan_mode),
     .gated_clk   (registers_clock)
   );
 
   // reports in
   report_receiver u_report_receiver (
-    .rpt_clk    (rpt_clock),
-    .rpt_reset  (rpt_reset),
-    .rpt_data   (rpt_data[26:0]),
-    .rpt_valid  (rpt_valid),
-    .rpt_ready  (rpt_ready),
-    .clk        (core_clock),
-    .reset      (core_reset),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_lane  (head_lane),
-    .pop        (pop)
+    .rpt_clk           (rpt_clock),
+    .rpt_reset         (rpt_reset),
+    .rpt_reset_clocked (rpt_reset_clocked),
+    .rpt_data          (rpt_data[26:0]),
+    .rpt_valid         (rpt_valid),
+    .rpt_ready         (rpt_ready),
+    .clk               (core_clock),
+    .reset             (core_reset),
+    .reset_clocked     (core_reset_clocked),
+    .head_valid        (head_valid),
+    .head_data         (head_data),
+    .head_lane         (head_lane),
+    .pop               (pop)
   );
 
   report_dispatch u_report_dispatch (
     .clk               (core_clock),
-    .reset             (core_reset),
+    .reset             (core_reset_clocked),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_lane         (head_lane),
@@ -383,7 +385,7 @@ module lto #(
   replica_update u_replica_update (
     .clk               (core_clock),
     .replica_clk       (replica_clock),
-    .reset             (core_reset),
+    .reset             (core_reset_clocked),
     .pop               (pop),
     .pop_lane          (pop_lane),
     .refine_valid      (refine_valid),
@@ -424,7 +426,8 @@ module lto #(
   // replica SRAMs, lanes 2k and 2k+1 in SRAM k
   replica_port u_replica_port_0 (
     .clk             (replica_clock[0]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[0]),
     .read_address    (read_address),
     .capture         (replica_capture[255:0]),
@@ -448,7 +451,8 @@ module lto #(
 
   replica_port u_replica_port_1 (
     .clk             (replica_clock[1]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[1]),
     .read_address    (read_address),
     .capture         (replica_capture[511:256]),
@@ -472,7 +476,8 @@ module lto #(
 
   replica_port u_replica_port_2 (
     .clk             (replica_clock[2]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[2]),
     .read_address    (read_address),
     .capture         (replica_capture[767:512]),
@@ -496,7 +501,8 @@ module lto #(
 
   replica_port u_replica_port_3 (
     .clk             (replica_clock[3]),
-    .reset           (core_reset),
+    .reset           (core_reset_clocked),
+    .scan_mode       (scan_mode),
     .read_valid      (evaluation_read[3]),
     .read_address    (read_address),
     .capture         (replica_capture[1023:768]),
@@ -521,7 +527,8 @@ module lto #(
   // histograms and tap banks, one lane each
   histogram_lane u_histogram_lane_0 (
     .clk           (lane_clock[0]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[0]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[0]),
@@ -534,7 +541,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_1 (
     .clk           (lane_clock[1]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[1]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[1]),
@@ -547,7 +555,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_2 (
     .clk           (lane_clock[2]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[2]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[2]),
@@ -560,7 +569,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_3 (
     .clk           (lane_clock[3]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[3]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[3]),
@@ -573,7 +583,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_4 (
     .clk           (lane_clock[4]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[4]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[4]),
@@ -586,7 +597,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_5 (
     .clk           (lane_clock[5]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[5]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[5]),
@@ -599,7 +611,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_6 (
     .clk           (lane_clock[6]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[6]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[6]),
@@ -612,7 +625,8 @@ module lto #(
 
   histogram_lane u_histogram_lane_7 (
     .clk           (lane_clock[7]),
-    .reset         (core_reset),
+    .reset         (core_reset_clocked),
+    .scan_mode     (scan_mode),
     .update_valid  (histogram_valid[7]),
     .update_bin    (histogram_bin),
     .busy          (histogram_port_busy[7]),
@@ -625,7 +639,7 @@ module lto #(
 
   tap_bank u_tap_bank_0 (
     .clk         (lane_clock[0]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[0]),
     .new_taps    (new_taps),
     .write       (tap_write[0]),
@@ -637,7 +651,7 @@ module lto #(
 
   tap_bank u_tap_bank_1 (
     .clk         (lane_clock[1]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[1]),
     .new_taps    (new_taps),
     .write       (tap_write[1]),
@@ -649,7 +663,7 @@ module lto #(
 
   tap_bank u_tap_bank_2 (
     .clk         (lane_clock[2]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[2]),
     .new_taps    (new_taps),
     .write       (tap_write[2]),
@@ -661,7 +675,7 @@ module lto #(
 
   tap_bank u_tap_bank_3 (
     .clk         (lane_clock[3]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[3]),
     .new_taps    (new_taps),
     .write       (tap_write[3]),
@@ -673,7 +687,7 @@ module lto #(
 
   tap_bank u_tap_bank_4 (
     .clk         (lane_clock[4]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[4]),
     .new_taps    (new_taps),
     .write       (tap_write[4]),
@@ -685,7 +699,7 @@ module lto #(
 
   tap_bank u_tap_bank_5 (
     .clk         (lane_clock[5]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[5]),
     .new_taps    (new_taps),
     .write       (tap_write[5]),
@@ -697,7 +711,7 @@ module lto #(
 
   tap_bank u_tap_bank_6 (
     .clk         (lane_clock[6]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[6]),
     .new_taps    (new_taps),
     .write       (tap_write[6]),
@@ -709,7 +723,7 @@ module lto #(
 
   tap_bank u_tap_bank_7 (
     .clk         (lane_clock[7]),
-    .reset       (core_reset),
+    .reset       (core_reset_clocked),
     .load        (tap_load[7]),
     .new_taps    (new_taps),
     .write       (tap_write[7]),
@@ -722,7 +736,7 @@ module lto #(
   // evaluation
   sequencer u_sequencer (
     .clk                    (core_clock),
-    .reset                  (core_reset),
+    .reset                  (core_reset_clocked),
     .lane_enable            (lane_enable),
     .run                    (run),
     .revisit_period         (revisit_period),
@@ -756,7 +770,7 @@ module lto #(
   ) u_convolution_array (
     .clk_west       (array_west_clock),
     .clk_east       (array_east_clock),
-    .reset          (core_reset),
+    .reset          (core_reset_clocked),
     .start          (start),
     .start_lane     (start_lane),
     .cursor_ui      (cursor_ui[7*start_lane +: 7]),
@@ -782,7 +796,7 @@ module lto #(
 
   eye_estimator u_eye_estimator (
     .clk              (update_clock),
-    .reset            (core_reset),
+    .reset            (core_reset_clocked),
     .eye_valid        (eye_valid),
     .eye_lane         (eye_lane),
     .cursor           (cursor),
@@ -804,7 +818,7 @@ module lto #(
 
   tap_update u_tap_update (
     .clk                (update_clock),
-    .reset              (core_reset),
+    .reset              (core_reset_clocked),
     .update_begin       (update_begin),
     .residual_valid     (residual_valid),
     .residual_lane      (residual_lane),
@@ -935,7 +949,7 @@ module lto #(
   // registers here, which keeps the histograms' own busy flags off the pop.
   assign histogram_busy = histogram_valid | histogram_command_valid;
 
-  assert property (@(posedge core_clock) core_reset || histogram_busy == histogram_port_busy);
+  assert property (@(posedge core_clock) core_reset_clocked || histogram_busy == histogram_port_busy);
 
   // region requests, to which the sequencer adds evaluation reads and tap updates
   assign lane_request = dispatch_lane_request | register_lane_request;
@@ -955,7 +969,7 @@ module lto #(
   // new taps reach the pins at most 11 edges after the last read takes its address; a lane that
   // converges has no strobe, and that decision is registered with the eye results one edge later
   for (genvar l = 0; l < 8; l++) begin : tap_loop
-    assert property (@(posedge core_clock) core_reset || !$past(last_read_taken[l], 13) ||
+    assert property (@(posedge core_clock) core_reset_clocked || !$past(last_read_taken[l], 13) ||
       loop_closed[l] ||
       $past(loop_closed[l] || tap_update[l], 1) ||
       $past(loop_closed[l] || tap_update[l], 2) ||

@@ -4,6 +4,9 @@ module lto_tb;
   // a flit driven after edge k is taken by the node at k + 1, leaves at k + 9 and is sampled back at k + 10
   localparam int RING_DELAY = 10;
 
+  // the core registers take a reset at the third core_clk edge after core_rst_n falls
+  localparam int CORE_RESET_EDGES = 3;
+
   // reads of one evaluation with its first group, and the reports taken but not yet written to one SRAM: the
   // input register, the FIFO, its head and the eight reservations of the SRAM's queue
   localparam int EVALUATION_READS = 37;
@@ -142,8 +145,13 @@ module lto_tb;
   realtime core_start = 0.0;
   realtime rpt_start = 0.0;
   realtime ring_start = 0.0;
+  realtime core_rise_seen = 0.0;
+  bit clocks_held = 0;
 
   // resets
+  logic core_rst_level = 1'b0;
+  logic rpt_rst_level = 1'b0;
+  logic ring_rst_level = 1'b0;
   realtime core_fall_time = 0.0;
   realtime core_rise_time = -1.0;
   realtime rpt_fall_time = 0.0;
@@ -270,21 +278,21 @@ module lto_tb;
     task automatic set_resets(bit core, bit rpt, bit ring, bit level);
       avoid_edges();
       if (core) begin
-        core_rst_n = level;
+        core_rst_level = level;
         if (level)
           core_rise_time = $realtime;
         else
           core_fall_time = $realtime;
       end
       if (rpt) begin
-        rpt_rst_n = level;
+        rpt_rst_level = level;
         if (level)
           rpt_rise_time = $realtime;
         else
           rpt_fall_time = $realtime;
       end
       if (ring) begin
-        ring_rst_n = level;
+        ring_rst_level = level;
         if (level)
           ring_rise_time = $realtime;
         else
@@ -464,7 +472,7 @@ module lto_tb;
       strobe_t strobe;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_taps = tap_coef[80*lane +: 80];
-        if (core_assert_edges >= 2) begin
+        if (core_assert_edges > CORE_RESET_EDGES) begin
           if (tap_update[lane] !== 1'b0)
             fail($sformatf("tap_update[%0d] high during core reset", lane));
           if (lane_taps !== '0)
@@ -1468,7 +1476,37 @@ module lto_tb;
     forever begin
       edges++;
       #(core_start + edges * core_period / 2.0 - $realtime);
+      if (!core_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(core_period / 2.0);
+        core_start = $realtime - edges * core_period / 2.0;
+      end
+      if (!core_clk)
+        core_rise_seen = $realtime;
       core_clk = ~core_clk;
+    end
+  end
+
+  // A gate that reads a variable written in a class method is left unevaluated
+  // by the simulator until another event reaches it. The reset pins reach
+  // rpt_ready through gates alone, so they are driven here.
+  initial forever begin
+    @(core_rst_level or rpt_rst_level or ring_rst_level);
+    core_rst_n = core_rst_level;
+    rpt_rst_n = rpt_rst_level;
+    ring_rst_n = ring_rst_level;
+  end
+
+  // scan_clk at 100 MHz while a test asks for it
+  bit scan_clock_on = 0;
+
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      #(5.0);
+      scan_clk = 1'b1;
+      #(5.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -1480,6 +1518,11 @@ module lto_tb;
     forever begin
       edges++;
       #(rpt_start + edges * rpt_period / 2.0 - $realtime);
+      if (!rpt_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(rpt_period / 2.0);
+        rpt_start = $realtime - edges * rpt_period / 2.0;
+      end
       rpt_clk = ~rpt_clk;
     end
   end
@@ -1492,6 +1535,11 @@ module lto_tb;
     forever begin
       edges++;
       #(ring_start + edges * ring_period / 2.0 - $realtime);
+      if (!ring_clk && clocks_held) begin
+        wait (!clocks_held);
+        #(ring_period / 2.0);
+        ring_start = $realtime - edges * ring_period / 2.0;
+      end
       ring_clk = ~ring_clk;
     end
   end
@@ -1511,6 +1559,11 @@ module lto_tb;
     if (core_armed)
       bench.watch_taps();
   end
+
+  // in functional mode the tap outputs move only at a rising edge of core_clk
+  always @(tap_coef or tap_update)
+    if (core_armed && !scan_mode && $realtime != core_rise_seen)
+      bench.fail($sformatf("tap outputs changed %0.3f ns after the last core_clk edge", $realtime - core_rise_seen));
 
   always @(negedge core_rst_n) begin
     core_epoch++;
