@@ -16,6 +16,7 @@ from lto_model import (
     decode_report,
     encode_report,
     equalize,
+    error_direction,
     estimate_eye,
     evaluate,
     group_order,
@@ -23,6 +24,7 @@ from lto_model import (
     pack_taps,
     plain_state,
     prbs13,
+    predicted_error,
     refinement_signs,
     run_sweeps,
     state_at,
@@ -425,45 +427,103 @@ def test_symbol_levels():
     assert sorted(set(levels)) == [-3, -1, 1, 3]
 
 
+def test_error_direction_in_error_bytes():
+    assert error_direction(5, 5 * 1024) == 0
+    assert error_direction(5, 5 * 1024 + 1023) == 0
+    assert error_direction(5, 5 * 1024 - 1) == 1
+    assert error_direction(5, 6 * 1024) == -1
+    assert error_direction(-1, -1) == 0
+    assert error_direction(0, -1) == 1
+
+    # both sides saturate to the error byte
+    assert error_direction(127, 1 << 35) == 0
+    assert error_direction(126, 1 << 35) == -1
+    assert error_direction(-128, -(1 << 35)) == 0
+    assert error_direction(-127, -(1 << 35)) == 1
+
+
+def test_predicted_error_skips_the_cursor():
+    rng = random.Random(5)
+    y = [rng.randint(-(1 << 27), 1 << 27) for _ in range(512)]
+    for _ in range(50):
+        phase = rng.randrange(4)
+        position = rng.randrange(PERIOD)
+        cursor_ui = rng.randint(3, 123)
+        expected = sum(
+            y[4 * u + phase] * symbol_level((position + cursor_ui - u) % PERIOD) for u in range(128) if u != cursor_ui
+        )
+        assert predicted_error(y, phase, position, cursor_ui) == expected
+        assert abs(expected) < 1 << 36
+
+    y = [0] * 512
+    y[4 * 20 + 1] = 1000
+    assert predicted_error(y, 1, 0, 20) == 0
+    assert predicted_error(y, 1, 0, 21) == 1000 * symbol_level(1)
+
+
 def test_refinement_hand_case():
     h = [0] * 512
     h[1] = -32767
     h[9] = 32766
     replica = Replica(h)
+    y = [0] * 512
 
-    # w = 0, u = 0..3, q = 8..5, bits b[16], b[14], b[12], b[10] = 0, 1, 1, 1
+    # the prediction is 0 and the error 12, so every UI u at phase 1 moves by 2 s(8 - u)
     report = decode_report(encode_report(0, 1, 0, 12, False))
-    assert replica.apply_report(report, 8, 2) == 0
+    assert replica.refine(report, y, 8, 2) == 1
+
+    # u = 0..3, q = 8..5, bits b[16], b[14], b[12], b[10] = 0, 1, 1, 1
     assert [replica.samples[n] for n in (1, 5, 9, 13)] == [-32768, 2, 32767, 2]
 
-    # w = 1, u = 4..7, q = 4..1, bits b[8], b[6], b[4], b[2] all 1, error negative
-    report = decode_report(encode_report(0, 1, 8191, -40, True))
+    # u = 4..7, q = 4..1, bits b[8], b[6], b[4], b[2] all 1
+    assert [replica.samples[n] for n in (17, 21, 25, 29)] == [2, 2, 2, 2]
+    for u in range(3, 128):
+        assert replica.samples[4 * u + 1] == 2 * symbol_sign((8 - u) % PERIOD)
+    assert all(value == 0 for n, value in enumerate(replica.samples) if n % 4 != 1)
+
+    # an error equal to the prediction leaves the replica alone
+    before = list(replica.samples)
+    assert replica.refine(decode_report(encode_report(0, 2, 8191, 0, False)), y, 8, 2) == 0
+    assert replica.samples == before
+
+    # a negative difference at phase 2, position 8191 taken as 0
+    report = decode_report(encode_report(0, 2, 8191, -40, True))
     assert report.position == 0
-    assert replica.apply_report(report, 8, 2) == 1
-    assert [replica.samples[n] for n in (17, 21, 25, 29)] == [-2, -2, -2, -2]
-
-    # phase 2 keeps its own counter
-    replica.refine(2, 0, 1, 8, 2)
-    assert [replica.samples[n] for n in (2, 6, 10, 14)] == [-2, 2, 2, 2]
-    assert replica.counters == [0, 2, 1, 0]
-    assert replica.applied == 3
-
-    changed = {n for n, value in enumerate(replica.samples) if value != h[n]}
-    assert changed == {1, 5, 9, 13, 17, 21, 25, 29, 2, 6, 10, 14}
+    assert replica.refine(report, y, 8, 2) == -1
+    assert [replica.samples[n] for n in (2, 6, 10, 14)] == [2, -2, -2, -2]
+    assert replica.samples[1::4] == before[1::4]
 
 
-def test_refinement_word_counter_wraps():
+def test_waiting_report_joins_the_next_evaluation():
     replica = Replica()
-    words = [replica.refine(3, 100, -1, 60, 1) for _ in range(33)]
-    assert words == list(range(32)) + [0]
-    assert replica.counters == [0, 0, 0, 1]
-    assert all(abs(value) in (0, 1, 2) for value in replica.samples)
-    assert all(value == 0 for n, value in enumerate(replica.samples) if n % 4 != 3)
+    reports = [decode_report(encode_report(0, n % 4, 100 + n, n, False)) for n in range(3)]
+    for report in reports:
+        replica.take(report)
+    assert replica.waiting == reports[0]
+    assert replica.begin() == reports[0]
+    assert (replica.applied, replica.applied_at_start) == (3, 3)
+    assert replica.begin() is None
 
-    for phase in range(3):
-        assert [replica.refine(phase, 0, 1, 8, 1) for _ in range(phase + 2)] == list(range(phase + 2))
-    assert replica.counters == [2, 3, 4, 1]
-    assert replica.applied == 33 + 9
+    replica.take(reports[2])
+    replica.take(reports[1])
+    assert replica.begin() == reports[2]
+    assert (replica.applied, replica.applied_at_start) == (5, 5)
+
+    # the lane's update refines with the pulse of that evaluation
+    lane = Lane(replica=Replica(cursor_lane(8, {0: [1000] * 4})), taps=[0, 0, 0, 300, 0, 0, 0, 0])
+    position = 40
+    y = equalize(lane.replica.samples, lane.taps)
+    expected = predicted_error(y, 3, position, 8) >> 10
+    assert expected == 0
+    lane.replica.take(decode_report(encode_report(0, 3, position, 1, False)))
+    before = list(lane.replica.samples)
+    update_lane(lane, Config(replica_step=3))
+    assert lane.applied_at_start == 1
+    assert lane.replica.samples[0::4] == before[0::4]
+    assert all(
+        lane.replica.samples[4 * u + 3] == before[4 * u + 3] + 3 * symbol_sign((position + 8 - u) % PERIOD)
+        for u in range(128)
+    )
 
 
 def test_replica_word_layout():
@@ -584,26 +644,24 @@ def test_last_read_slot():
     assert not fresh
 
 
-# known weakness
+# replica against a fixed channel
 
-@pytest.mark.xfail(
-    strict=True,
-    reason="the refinement step does not depend on the stored value, so a correct sample drifts; listed as an open item",
-)
-def test_refinement_keeps_a_correct_replica():
-    cursor_ui = 8
-    far_ui = cursor_ui + 20
-    channel = cursor_lane(cursor_ui, {-1: [150] * 4, 0: [2000] * 4, 1: [500] * 4, 20: [100] * 4})
-    taps = [0, 0, -40, 400, -100, 0, 0, 0]
-    y = equalize(channel, taps)
-    assert y[4 * far_ui] == 400 * 100
+FAR_END_TAPS = [0, 0, -40, 400, -100, 0, 0, 0]
 
+
+def fixed_channel(cursor_ui):
+    return cursor_lane(cursor_ui, {-1: [150] * 4, 0: [2000] * 4, 1: [500] * 4, 20: [100] * 4})
+
+
+def refine_against_channel(replica, cursor_ui, reports, seed):
+    channel = fixed_channel(cursor_ui)
+    y = equalize(channel, FAR_END_TAPS)
     levels = [symbol_level(q) for q in range(PERIOD)]
-    replica = Replica(channel)
-    rng = random.Random(11)
+    pulse = equalize(replica.samples, FAR_END_TAPS)
+    rng = random.Random(seed)
 
-    # far-end slicer error is the residual ISI of the equalized pulse
-    for count in range(16384):
+    # far-end slicer error is the residual ISI of the equalized pulse, and each report joins an evaluation
+    for count in range(reports):
         phase = count % 4
         position = rng.randrange(PERIOD)
         error = sum(
@@ -612,7 +670,40 @@ def test_refinement_keeps_a_correct_replica():
             if ui != cursor_ui
         )
         word = encode_report(0, phase, position, max(-128, min(127, error >> 10)), error < 0)
-        replica.apply_report(decode_report(word), cursor_ui, 1)
+        replica.take(decode_report(word))
+        if replica.refine(replica.begin(), pulse, cursor_ui, 1):
+            pulse = equalize(replica.samples, FAR_END_TAPS)
+
+
+def test_refinement_keeps_a_correct_replica():
+    cursor_ui = 8
+    far_ui = cursor_ui + 20
+    channel = fixed_channel(cursor_ui)
+    assert equalize(channel, FAR_END_TAPS)[4 * far_ui] == 400 * 100
+
+    replica = Replica(channel)
+    refine_against_channel(replica, cursor_ui, 16384, 11)
 
     for phase in range(4):
         assert abs(replica.samples[4 * far_ui + phase] - 100) <= 16
+
+
+def test_refinement_report_case():
+    cursor_ui = 67
+    channel = fixed_channel(cursor_ui)
+    replica = Replica(channel)
+    refine_against_channel(replica, cursor_ui, 16384, 67)
+    assert [replica.samples[4 * 87 + phase] for phase in range(4)] == [100] * 4
+    assert replica.samples == channel
+    assert replica.applied == 16384
+
+
+def test_refinement_moves_a_wrong_sample_back():
+    cursor_ui = 67
+    replica = Replica(fixed_channel(cursor_ui))
+    for phase in range(4):
+        replica.samples[4 * 87 + phase] = 160
+    refine_against_channel(replica, cursor_ui, 1024, 3)
+    far = [replica.samples[4 * 87 + phase] for phase in range(4)]
+    assert all(value < 140 for value in far)
+    assert sum(far) / 4 < 130

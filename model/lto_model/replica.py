@@ -1,10 +1,15 @@
-from .evaluation import PHASES, SAMPLE_BITS, SAMPLES, WORD_SAMPLES, WORDS, fits, saturate
+from .evaluation import PHASES, SAMPLE_BITS, SAMPLES, UNIT_INTERVALS, WORD_SAMPLES, WORDS, fits, saturate
 
 PERIOD = 8191
 STATE_BITS = 13
 INITIAL_STATE = (1 << STATE_BITS) - 1
 FEEDBACK_TAPS = (1, 2, 12, 13)
 REPLICA_STEP_MAX = 15
+
+# the error byte counts in units of 2^10 of the equalized pulse
+ERROR_SHIFT = 10
+ERROR_MIN = -128
+ERROR_MAX = 127
 
 
 def prbs13(length):
@@ -99,13 +104,28 @@ def refinement_signs(position, cursor_ui, word):
     return [1 if state >> (2 * (3 - i)) & 1 else -1 for i in range(4)]
 
 
+def predicted_error(y, phase, position, cursor_ui):
+    total = 0
+    for ui in range(UNIT_INTERVALS):
+        if ui != cursor_ui:
+            total += y[4 * ui + phase] * symbol_level((position + cursor_ui - ui) % PERIOD)
+    return total
+
+
+# sign of the reported error less the predicted one, both as error bytes
+def error_direction(error, predicted):
+    expected = min(max(predicted >> ERROR_SHIFT, ERROR_MIN), ERROR_MAX)
+    return (error > expected) - (error < expected)
+
+
 class Replica:
     def __init__(self, samples=None):
         self.samples = list(samples) if samples is not None else [0] * SAMPLES
         if len(self.samples) != SAMPLES or not all(fits(value, SAMPLE_BITS) for value in self.samples):
             raise ValueError("a replica holds 512 signed 16-bit samples")
-        self.counters = [0] * PHASES
+        self.waiting = None
         self.applied = 0
+        self.applied_at_start = 0
 
     def read_word(self, word):
         value = 0
@@ -118,20 +138,30 @@ class Replica:
             sample = (value >> (16 * j)) & 0xFFFF
             self.samples[WORD_SAMPLES * word + j] = sample - 0x10000 if sample & 0x8000 else sample
 
-    def refine(self, phase, position, error_sign, cursor_ui, replica_step):
+    # a report waits in the lane's slot when the slot is free
+    def take(self, report):
+        self.applied += 1
+        if self.waiting is None:
+            self.waiting = report
+
+    # an evaluation takes the waiting report, and the slot is free again
+    def begin(self):
+        report = self.waiting
+        self.waiting = None
+        self.applied_at_start = self.applied
+        return report
+
+    def refine(self, report, y, cursor_ui, replica_step):
         if not 0 <= replica_step <= REPLICA_STEP_MAX:
             raise ValueError(f"replica step {replica_step} outside 0 to 15")
-        word = self.counters[phase]
-        self.counters[phase] = (word + 1) % WORDS
+        position = report.position % PERIOD
+        direction = error_direction(report.error, predicted_error(y, report.phase, position, cursor_ui))
+        if direction == 0:
+            return 0
 
-        signs = refinement_signs(position % PERIOD, cursor_ui, word)
-        for i in range(4):
-            n = 4 * (4 * word + i) + phase
-            moved = self.samples[n] + replica_step * error_sign * signs[i]
-            self.samples[n] = saturate(moved, SAMPLE_BITS)
-
-        self.applied += 1
-        return word
-
-    def apply_report(self, report, cursor_ui, replica_step):
-        return self.refine(report.phase, report.position, report.error_sign, cursor_ui, replica_step)
+        for word in range(WORDS):
+            signs = refinement_signs(position, cursor_ui, word)
+            for i in range(4):
+                n = 4 * (4 * word + i) + report.phase
+                self.samples[n] = saturate(self.samples[n] + replica_step * direction * signs[i], SAMPLE_BITS)
+        return direction

@@ -60,10 +60,15 @@ def converge(count, residual, threshold, needed):
 
 
 def update_lane(lane, config):
-    lane.applied_at_start = lane.replica.applied % REGISTER_MODULUS
+    joined = lane.replica.begin()
+    lane.applied_at_start = lane.replica.applied_at_start % REGISTER_MODULUS
     evaluation = evaluate(
         lane.replica.samples, lane.taps, lane.cursor_ui, lane.phase, config.columns, config.cursor_target
     )
+
+    # the waiting report refines against this evaluation's pulse
+    if joined is not None:
+        lane.replica.refine(joined, evaluation.y, lane.cursor_ui, config.replica_step)
 
     # convergence first
     lane.converge_count, lane.converged = converge(
