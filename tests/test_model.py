@@ -501,13 +501,15 @@ def test_waiting_report_joins_the_next_evaluation():
         replica.take(report)
     assert replica.waiting == reports[0]
     assert replica.begin() == reports[0]
-    assert (replica.applied, replica.applied_at_start) == (3, 3)
     assert replica.begin() is None
 
+    # a report taken during the evaluation is dropped at the update
     replica.take(reports[2])
+    replica.end()
+    assert (replica.applied, replica.applied_at_update) == (4, 4)
+    assert replica.begin() is None
     replica.take(reports[1])
-    assert replica.begin() == reports[2]
-    assert (replica.applied, replica.applied_at_start) == (5, 5)
+    assert replica.begin() == reports[1]
 
     # the lane's update refines with the pulse of that evaluation
     lane = Lane(replica=Replica(cursor_lane(8, {0: [1000] * 4})), taps=[0, 0, 0, 300, 0, 0, 0, 0])
@@ -518,7 +520,7 @@ def test_waiting_report_joins_the_next_evaluation():
     lane.replica.take(decode_report(encode_report(0, 3, position, 1, False)))
     before = list(lane.replica.samples)
     update_lane(lane, Config(replica_step=3))
-    assert lane.applied_at_start == 1
+    assert lane.applied_at_update == 1
     assert lane.replica.samples[0::4] == before[0::4]
     assert all(
         lane.replica.samples[4 * u + 3] == before[4 * u + 3] + 3 * symbol_sign((position + 8 - u) % PERIOD)
@@ -673,6 +675,7 @@ def refine_against_channel(replica, cursor_ui, reports, seed):
         replica.take(decode_report(word))
         if replica.refine(replica.begin(), pulse, cursor_ui, 1):
             pulse = equalize(replica.samples, FAR_END_TAPS)
+        replica.end()
 
 
 def test_refinement_keeps_a_correct_replica():

@@ -125,7 +125,7 @@ class Replica:
             raise ValueError("a replica holds 512 signed 16-bit samples")
         self.waiting = None
         self.applied = 0
-        self.applied_at_start = 0
+        self.applied_at_update = 0
 
     def read_word(self, word):
         value = 0
@@ -148,8 +148,12 @@ class Replica:
     def begin(self):
         report = self.waiting
         self.waiting = None
-        self.applied_at_start = self.applied
         return report
+
+    # the lane's update drops what came in during its evaluation, measured with the old taps
+    def end(self):
+        self.waiting = None
+        self.applied_at_update = self.applied
 
     def refine(self, report, y, cursor_ui, replica_step):
         if not 0 <= replica_step <= REPLICA_STEP_MAX:

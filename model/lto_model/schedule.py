@@ -34,7 +34,7 @@ class Lane:
     converged: bool = False
     eye_height: int = 0
     eye_width: int = 0
-    applied_at_start: int = 0
+    applied_at_update: int = 0
     evaluations: int = 0
 
     def converge_state(self):
@@ -61,7 +61,6 @@ def converge(count, residual, threshold, needed):
 
 def update_lane(lane, config):
     joined = lane.replica.begin()
-    lane.applied_at_start = lane.replica.applied_at_start % REGISTER_MODULUS
     evaluation = evaluate(
         lane.replica.samples, lane.taps, lane.cursor_ui, lane.phase, config.columns, config.cursor_target
     )
@@ -88,6 +87,8 @@ def update_lane(lane, config):
     lane.eye_height = eye.height_register
     lane.eye_width = eye.width
     lane.evaluations = (lane.evaluations + 1) % REGISTER_MODULUS
+    lane.replica.end()
+    lane.applied_at_update = lane.replica.applied_at_update % REGISTER_MODULUS
     return Update(evaluation, eye, not lane.converged, rule, list(lane.taps))
 
 
