@@ -14,6 +14,7 @@
     "rtl/replica_port.sv",
     "rtl/mac_column.sv",
     "rtl/group_reduction.sv",
+    "rtl/error_predictor.sv",
     "rtl/convolution_array.sv",
     "rtl/eye_estimator.sv",
     "rtl/tap_update.sv",

@@ -23,7 +23,26 @@ module convolution_array #(
   output logic         eye_valid,
   output logic [2:0]   eye_lane,
   output logic [127:0] cursor,
-  output logic [159:0] isi
+  output logic [159:0] isi,
+  output logic         context_load,
+  output logic [2:0]   context_lane,
+  input  logic         slot_valid,
+  input  logic [1:0]   slot_phase,
+  input  logic [12:0]  slot_position,
+  input  logic [7:0]   slot_error,
+  output logic [7:0]   context_busy,
+  output logic         level_request,
+  output logic [12:0]  level_position,
+  output logic [6:0]   level_cursor,
+  output logic [7:0]   level_offset,
+  input  logic [9:0]   level_state,
+  output logic         finish,
+  output logic [2:0]   finish_lane,
+  output logic [1:0]   finish_phase,
+  output logic [12:0]  finish_position,
+  output logic [6:0]   finish_cursor,
+  output logic         finish_step,
+  output logic         finish_down
 );
 
   localparam int QUADS = COLUMNS / 4;
@@ -496,6 +515,43 @@ module convolution_array #(
     .cursor             (cursor),
     .isi                (isi)
   );
+
+  // prediction of each waiting report's error from the same outputs
+  error_predictor #(
+    .COLUMNS (COLUMNS)
+  ) u_predictor (
+    .clk                (clk_west),
+    .reset              (reset),
+    .group_active       (group_valid && !group_pseudo),
+    .step               (step),
+    .group_base         (group_base),
+    .group_first        (group_first),
+    .group_last         (group_last),
+    .lane_id            (lane_id),
+    .lane_cursor        (lane_cursor),
+    .capture            (final_product),
+    .column_accumulator (column_accumulator),
+    .slot_valid         (slot_valid),
+    .slot_phase         (slot_phase),
+    .slot_position      (slot_position),
+    .slot_error         (slot_error),
+    .level_state        (level_state),
+    .context_load       (context_load),
+    .context_busy       (context_busy),
+    .level_request      (level_request),
+    .level_position     (level_position),
+    .level_cursor       (level_cursor),
+    .level_offset       (level_offset),
+    .finish             (finish),
+    .finish_lane        (finish_lane),
+    .finish_phase       (finish_phase),
+    .finish_position    (finish_position),
+    .finish_cursor      (finish_cursor),
+    .finish_step        (finish_step),
+    .finish_down        (finish_down)
+  );
+
+  assign context_lane = lane_id;
 
   always_ff @(posedge clk_west) begin
     if (reset) begin

@@ -66,13 +66,7 @@ module lto #(
   logic [2:0]    refine_lane;
   logic [1:0]    refine_phase;
   logic [12:0]   refine_position;
-  logic          refine_error_sign;
-  logic [6:0]    refine_cursor;
-  logic          refine_to_hold;
-  logic          refine_parked;
-  logic [7:0]    refine_ready;
-  logic [7:0]    refine_hold;
-  logic [7:0]    refine_park;
+  logic [7:0]    refine_error;
 
   // replica
   logic          lane_idle;
@@ -88,8 +82,27 @@ module lto #(
   logic [19:0]   entry_next_word;
   logic [3:0]    entry_applied;
   logic [127:0]  applied;
-  logic [127:0]  applied_at_start;
+  logic [127:0]  applied_at_update;
   logic [3:0]    update_replica_request;
+  logic          context_load;
+  logic [2:0]    context_lane;
+  logic          slot_valid;
+  logic [1:0]    slot_phase;
+  logic [12:0]   slot_position;
+  logic [7:0]    slot_error;
+  logic [7:0]    context_busy;
+  logic          level_request;
+  logic [12:0]   level_position;
+  logic [6:0]    level_cursor;
+  logic [7:0]    level_offset;
+  logic [9:0]    level_state;
+  logic          finish;
+  logic [2:0]    finish_lane;
+  logic [1:0]    finish_phase;
+  logic [12:0]   finish_position;
+  logic [6:0]    finish_cursor;
+  logic          finish_step;
+  logic          finish_down;
   logic [1023:0] replica_capture;
   logic [3:0]    evaluation_read;
   logic [3:0]    replica_command_valid;
@@ -360,20 +373,13 @@ module lto #(
     .pop               (pop),
     .pop_lane          (pop_lane),
     .histogram_busy    (histogram_busy),
-    .refine_ready      (refine_ready),
-    .refine_hold       (refine_hold),
-    .refine_park       (refine_park),
-    .cursor_ui         (cursor_ui),
     .histogram_valid   (histogram_valid),
     .histogram_bin     (histogram_bin),
     .refine_valid      (refine_valid),
     .refine_lane       (refine_lane),
     .refine_phase      (refine_phase),
     .refine_position   (refine_position),
-    .refine_error_sign (refine_error_sign),
-    .refine_cursor     (refine_cursor),
-    .refine_to_hold    (refine_to_hold),
-    .refine_parked     (refine_parked),
+    .refine_error      (refine_error),
     .lane_request      (dispatch_lane_request)
   );
 
@@ -387,20 +393,34 @@ module lto #(
     .refine_lane       (refine_lane),
     .refine_phase      (refine_phase),
     .refine_position   (refine_position),
-    .refine_error_sign (refine_error_sign),
-    .refine_to_hold    (refine_to_hold),
-    .refine_parked     (refine_parked),
-    .refine_ready      (refine_ready),
-    .refine_hold       (refine_hold),
-    .refine_park       (refine_park),
-    .refine_cursor     (refine_cursor),
+    .refine_error      (refine_error),
     .replica_step      (replica_step),
-    .select_valid      (select_valid),
     .select_lane       (select_lane),
     .start             (start),
     .start_lane        (start_lane),
     .last_read         (last_read),
     .last_read_lane    (last_read_lane),
+    .context_load      (context_load),
+    .context_lane      (context_lane),
+    .slot_valid        (slot_valid),
+    .slot_phase        (slot_phase),
+    .slot_position     (slot_position),
+    .slot_error        (slot_error),
+    .context_busy      (context_busy),
+    .level_request     (level_request),
+    .level_position    (level_position),
+    .level_cursor      (level_cursor),
+    .level_offset      (level_offset),
+    .level_state       (level_state),
+    .finish            (finish),
+    .finish_lane       (finish_lane),
+    .finish_phase      (finish_phase),
+    .finish_position   (finish_position),
+    .finish_cursor     (finish_cursor),
+    .finish_step       (finish_step),
+    .finish_down       (finish_down),
+    .update_done       (update_done),
+    .update_lane       (update_lane),
     .lane_idle         (lane_idle),
     .lane_evaluating   (lane_evaluating),
     .entry_valid       (entry_valid),
@@ -414,7 +434,7 @@ module lto #(
     .entry_next_word   (entry_next_word),
     .entry_applied     (entry_applied),
     .applied           (applied),
-    .applied_at_start  (applied_at_start),
+    .applied_at_update (applied_at_update),
     .replica_request   (update_replica_request)
   );
 
@@ -773,7 +793,26 @@ module lto #(
     .eye_valid      (eye_valid),
     .eye_lane       (eye_lane),
     .cursor         (cursor),
-    .isi            (isi)
+    .isi            (isi),
+    .context_load   (context_load),
+    .context_lane   (context_lane),
+    .slot_valid     (slot_valid),
+    .slot_phase     (slot_phase),
+    .slot_position  (slot_position),
+    .slot_error     (slot_error),
+    .context_busy   (context_busy),
+    .level_request  (level_request),
+    .level_position (level_position),
+    .level_cursor   (level_cursor),
+    .level_offset   (level_offset),
+    .level_state    (level_state),
+    .finish         (finish),
+    .finish_lane    (finish_lane),
+    .finish_phase   (finish_phase),
+    .finish_position (finish_position),
+    .finish_cursor  (finish_cursor),
+    .finish_step    (finish_step),
+    .finish_down    (finish_down)
   );
 
   eye_estimator u_eye_estimator (
@@ -868,7 +907,7 @@ module lto #(
     .eye_width               (eye_width),
     .lane_phase              (lane_phase),
     .applied                 (applied),
-    .applied_at_start        (applied_at_start),
+    .applied_at_start        (applied_at_update),
     .taps                    (tap_coef),
     .update_done             (update_done),
     .update_lane             (update_lane),

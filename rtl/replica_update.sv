@@ -8,20 +8,34 @@ module replica_update (
   input  logic [2:0]   refine_lane,
   input  logic [1:0]   refine_phase,
   input  logic [12:0]  refine_position,
-  input  logic         refine_error_sign,
-  input  logic         refine_to_hold,
-  input  logic         refine_parked,
-  output logic [7:0]   refine_ready,
-  output logic [7:0]   refine_hold,
-  output logic [7:0]   refine_park,
-  input  logic [6:0]   refine_cursor,
+  input  logic [7:0]   refine_error,
   input  logic [3:0]   replica_step,
-  input  logic         select_valid,
   input  logic [2:0]   select_lane,
   input  logic         start,
   input  logic [2:0]   start_lane,
   input  logic         last_read,
   input  logic [2:0]   last_read_lane,
+  input  logic         context_load,
+  input  logic [2:0]   context_lane,
+  output logic         slot_valid,
+  output logic [1:0]   slot_phase,
+  output logic [12:0]  slot_position,
+  output logic [7:0]   slot_error,
+  input  logic [7:0]   context_busy,
+  input  logic         level_request,
+  input  logic [12:0]  level_position,
+  input  logic [6:0]   level_cursor,
+  input  logic [7:0]   level_offset,
+  output logic [9:0]   level_state,
+  input  logic         finish,
+  input  logic [2:0]   finish_lane,
+  input  logic [1:0]   finish_phase,
+  input  logic [12:0]  finish_position,
+  input  logic [6:0]   finish_cursor,
+  input  logic         finish_step,
+  input  logic         finish_down,
+  input  logic         update_done,
+  input  logic [2:0]   update_lane,
   output logic         lane_idle,
   output logic [7:0]   lane_evaluating,
   output logic [3:0]   entry_valid,
@@ -35,12 +49,11 @@ module replica_update (
   output logic [19:0]  entry_next_word,
   input  logic [3:0]   entry_applied,
   output logic [127:0] applied,
-  output logic [127:0] applied_at_start,
+  output logic [127:0] applied_at_update,
   output logic [3:0]   replica_request
 );
 
   localparam int STAGES = 5;
-  localparam int HOLD_DEPTH = 16;
   localparam int QUEUE_DEPTH = 8;
 
   // sums modulo 8191, in which 8191 stands for 0
@@ -57,16 +70,32 @@ module replica_update (
     pack_entry = {lane, word, phase, down, step_size};
   endfunction
 
-  // pipeline
+  // word job of the last evaluation's report
+  logic        job_valid;
+  logic [2:0]  job_lane;
+  logic [1:0]  job_phase;
+  logic [12:0] job_position;
+  logic [6:0]  job_cursor;
+  logic        job_down;
+  logic [3:0]  job_step;
+  logic [4:0]  job_word;
+  logic        job_start;
+  logic        job_room;
+  logic        job_issue;
+
+  // pipeline, shared by level and word entries
   logic        stage_valid [1:STAGES];
+  logic        stage_level [1:STAGES];
   logic [2:0]  stage_lane [1:STAGES];
   logic [1:0]  stage_phase [1:STAGES];
   logic [4:0]  stage_word [1:STAGES];
-  logic        stage_error_sign [1:STAGES];
-  logic        stage_hold [1:STAGES];
-  logic        stage_parked [1:STAGES];
+  logic        stage_down [1:STAGES];
   logic [3:0]  stage_step [1:STAGES];
+  logic [12:0] input_position;
+  logic [6:0]  input_cursor;
+  logic [7:0]  input_offset;
   logic [12:0] stage1_sum;
+  logic [7:0]  stage1_offset;
   logic [12:0] stage2_position;
   logic [12:0] stage3_state;
   logic [7:0]  stage3_position;
@@ -80,118 +109,99 @@ module replica_update (
   logic [3:0]  symbol_sign;
   logic [12:0] symbol;
 
-  // parking
-  logic [7:0]  park_register;
-  logic [7:0]  park_now;
-  logic [7:0]  last_read_hit;
-  logic [7:0]  park_end;
-  logic [7:0]  lane_busy;
-  logic [7:0]  lane_busy_now;
-
-  // hold queue, oldest entry first
-  logic        hold_valid [HOLD_DEPTH];
-  logic        hold_parked [HOLD_DEPTH];
-  logic [2:0]  hold_lane [HOLD_DEPTH];
-  logic [4:0]  hold_word [HOLD_DEPTH];
-  logic [1:0]  hold_phase [HOLD_DEPTH];
-  logic [3:0]  hold_down [HOLD_DEPTH];
-  logic [3:0]  hold_step [HOLD_DEPTH];
-  logic        kept_valid [HOLD_DEPTH];
-  logic        kept_parked [HOLD_DEPTH];
-  logic [2:0]  kept_lane [HOLD_DEPTH];
-  logic [4:0]  kept_word [HOLD_DEPTH];
-  logic [1:0]  kept_phase [HOLD_DEPTH];
-  logic [3:0]  kept_down [HOLD_DEPTH];
-  logic [3:0]  kept_step [HOLD_DEPTH];
-  logic [7:0]  hold_has_lane;
-  logic [3:0]  hold_releasable;
-  logic [3:0]  release_room;
-  logic        release_eligible [HOLD_DEPTH];
-  logic        release_first [HOLD_DEPTH];
-  logic        release_shift [HOLD_DEPTH];
-  (* keep *) logic [HOLD_DEPTH/4-1:0] release_group;
-  logic        release_lane;
-  logic [4:0]  release_word;
-  logic [1:0]  release_phase;
-  logic [3:0]  release_down;
-  logic [3:0]  release_step;
-  logic [3:0]  release_to;
-  logic        hold_insert;
-  logic        insert_here [HOLD_DEPTH];
-
-  // reservations
-  logic [7:0]  pipe_holds_lane;
-  logic [4:0]  hold_reserved;
+  // reservations and queue entries
   logic [3:0]  queue_reserved [4];
-  logic [3:0]  stage_enqueue;
-  logic [3:0]  stage_enqueue_next;
-  logic [7:0]  hold_route;
-  logic [7:0]  hold_route_next;
-  logic        hold_room;
-  logic        hold_room_next;
-  logic [3:0]  queue_room;
-  logic [3:0]  queue_room_next;
-  logic        pop_to_hold;
-  logic [3:0]  pop_to_queue;
+  logic [3:0]  issue_to_queue;
   logic [3:0]  enqueue;
-  logic [15:0] enqueue_entry [4];
+  logic [15:0] enqueue_entry;
 
   // per SRAM state, under its regional clock
   logic [3:0]  queue_count [4];
   logic [1:0]  queue_lane_busy [4];
-  logic [4:0]  word_count [8][4];
+  logic        waiting_valid [8];
+  logic [1:0]  waiting_phase [8];
+  logic [12:0] waiting_position [8];
+  logic [7:0]  waiting_error [8];
   logic [15:0] applied_count [8];
   logic [15:0] applied_snapshot [8];
-  logic        start_seen;
-  logic [2:0]  start_seen_lane;
+  logic [7:0]  lane_busy;
+  logic [7:0]  lane_busy_now;
 
-  // Parking runs from the selection to the lane's last read. A selection
-  // withdrawn before its start ends it too, and either end releases what was
-  // parked for the lane.
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      last_read_hit[l] = last_read && last_read_lane == 3'(l);
-      park_now[l] = ((select_valid && select_lane == 3'(l)) || (start && start_lane == 3'(l)) || lane_evaluating[l]) && !last_read_hit[l];
-      park_end[l] = park_register[l] && !park_now[l];
-    end
-  end
-
+  // ring writes wait for the lane's last read
   always_ff @(posedge clk) begin
     if (reset) begin
-      park_register <= 8'd0;
       lane_evaluating <= 8'd0;
     end else begin
-      park_register <= park_now;
       for (int l = 0; l < 8; l++) begin
         if (start && start_lane == 3'(l)) begin
           lane_evaluating[l] <= 1'b1;
-        end else if (last_read_hit[l]) begin
+        end else if (last_read && last_read_lane == 3'(l)) begin
           lane_evaluating[l] <= 1'b0;
         end
       end
     end
   end
 
-  assign refine_park = park_now;
+  // the waiting report of the lane that the array takes
+  assign slot_valid = waiting_valid[context_lane];
+  assign slot_phase = waiting_phase[context_lane];
+  assign slot_position = waiting_position[context_lane];
+  assign slot_error = waiting_error[context_lane];
 
-  // stage 1: word counter and cursor
+  // job: all 32 words of the report's phase, in order
+  assign job_start = finish && finish_step && replica_step != 4'd0;
+  assign job_room = queue_reserved[job_lane[2:1]] != 4'(QUEUE_DEPTH);
+  assign job_issue = job_valid && !level_request && job_room;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[1] <= 1'b0;
-    end else begin
-      stage_valid[1] <= refine_valid;
+      job_valid <= 1'b0;
+    end else if (job_start) begin
+      job_valid <= 1'b1;
+    end else if (job_issue && job_word == 5'd31) begin
+      job_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_lane[1] <= refine_lane;
-    stage_phase[1] <= refine_phase;
-    stage_word[1] <= word_count[refine_lane][refine_phase];
-    stage_error_sign[1] <= refine_error_sign;
-    stage_hold[1] <= refine_to_hold;
-    stage_parked[1] <= refine_parked && !park_end[refine_lane];
-    stage_step[1] <= replica_step;
-    stage1_sum <= add_mod8191(refine_position, {6'd0, refine_cursor});
+    if (job_start) begin
+      job_lane <= finish_lane;
+      job_phase <= finish_phase;
+      job_position <= finish_position;
+      job_cursor <= finish_cursor;
+      job_down <= finish_down;
+      job_step <= replica_step;
+      job_word <= 5'd0;
+    end else if (job_issue) begin
+      job_word <= job_word + 5'd1;
+    end
+  end
+
+  // a job lasts about 100 cycles, well inside the next lane's evaluation
+  assert property (@(posedge clk) reset || !(job_start && job_valid));
+
+  // stage 1: level requests of the array come first
+  assign input_position = level_request ? level_position : job_position;
+  assign input_cursor = level_request ? level_cursor : job_cursor;
+  assign input_offset = level_request ? level_offset : {1'b0, job_word, 2'b11};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid[1] <= 1'b0;
+    end else begin
+      stage_valid[1] <= level_request || job_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_level[1] <= level_request;
+    stage_lane[1] <= job_lane;
+    stage_phase[1] <= job_phase;
+    stage_word[1] <= job_word;
+    stage_down[1] <= job_down;
+    stage_step[1] <= job_step;
+    stage1_sum <= add_mod8191(input_position, {6'd0, input_cursor});
+    stage1_offset <= input_offset;
   end
 
   // stages 2 to 5 carry the entry along
@@ -209,20 +219,19 @@ module replica_update (
 
   always_ff @(posedge clk) begin
     for (int s = 2; s <= STAGES; s++) begin
+      stage_level[s] <= stage_level[s-1];
       stage_lane[s] <= stage_lane[s-1];
       stage_phase[s] <= stage_phase[s-1];
       stage_word[s] <= stage_word[s-1];
-      stage_hold[s] <= stage_hold[s-1];
-      stage_parked[s] <= stage_parked[s-1] && !park_end[stage_lane[s-1]];
+      stage_down[s] <= stage_down[s-1];
       stage_step[s] <= stage_step[s-1];
-    end
-    for (int s = 2; s <= STAGES; s++) begin
-      stage_error_sign[s] <= stage_error_sign[s-1];
     end
   end
 
-  // stage 2: the sign of UI 4w+3 is bit 2(m + u0 - 4w - 3) of the sequence, and doubling modulo 8191 is a rotation
-  assign symbol = add_mod8191(stage1_sum, ~{6'd0, stage_word[1], 2'b11});
+  // Stage 2: the oldest symbol of an entry is m + u0 less its offset, whose
+  // bit pair starts at twice that index, and doubling modulo 8191 is a
+  // rotation.
+  assign symbol = add_mod8191(stage1_sum, ~{5'd0, stage1_offset});
 
   always_ff @(posedge clk) begin
     stage2_position <= {symbol[11:0], symbol[12]};
@@ -266,9 +275,15 @@ module replica_update (
     .advanced (jump_third)
   );
 
-  // UI 4w+i takes b[j + 6 - 2i], and a sample steps down when the error sign
-  // and the symbol sign differ. The error sign is applied after the register,
-  // since the last jump fills its stage.
+  // A level entry leaves the bit pairs of up to five symbols, the oldest in
+  // bits 1:0. UI 4w+i of a word entry takes b[j + 6 - 2i], and its sample
+  // steps down when the step direction and the symbol sign differ.
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES-1] && stage_level[STAGES-1]) begin
+      level_state <= jump_third[9:0];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       symbol_sign[i] = jump_third[6 - 2*i];
@@ -279,270 +294,46 @@ module replica_update (
     stage5_sign <= symbol_sign;
   end
 
-  assign stage5_down = ~(stage5_sign ^ {4{stage_error_sign[STAGES]}});
+  assign stage5_down = stage5_sign ^ {4{!stage_down[STAGES]}};
 
-  // lanes with entries on their way to the hold queue
-  always_comb begin
-    pipe_holds_lane = 8'd0;
-    if (refine_valid && refine_to_hold) begin
-      pipe_holds_lane[refine_lane] = 1'b1;
-    end
-    for (int s = 1; s <= STAGES; s++) begin
-      if (stage_valid[s] && stage_hold[s]) begin
-        pipe_holds_lane[stage_lane[s]] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    hold_has_lane = 8'd0;
-    hold_releasable = 4'd0;
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (hold_valid[i]) begin
-        hold_has_lane[hold_lane[i]] = 1'b1;
-        if (!hold_parked[i]) begin
-          hold_releasable[hold_lane[i][2:1]] = 1'b1;
-        end
-      end
-    end
-  end
-
+  // Reserved entries count those queued and those on their way, from the
+  // issue to the write, so a job stops at a full queue.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      stage_enqueue[k] = stage_valid[STAGES] && !stage_hold[STAGES] && stage_lane[STAGES][2:1] == 2'(k);
-      stage_enqueue_next[k] = stage_valid[STAGES-1] && !stage_hold[STAGES-1] && stage_lane[STAGES-1][2:1] == 2'(k);
+      issue_to_queue[k] = job_issue && job_lane[2:1] == 2'(k);
+      enqueue[k] = stage_valid[STAGES] && !stage_level[STAGES] && stage_lane[STAGES][2:1] == 2'(k);
     end
   end
-
-  // A lane's refinements keep their order, so a lane with entries in the hold
-  // queue or on their way to it sends its new ones there too.
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      refine_hold[l] = hold_route[l] || park_now[l];
-      refine_ready[l] = refine_hold[l] ? hold_room : queue_room[l/2];
-    end
-  end
-
-  // Reserved entries count those queued and those on their way, from the pop
-  // to the write. Room and routing are registered from the counts of the
-  // cycle before and include that cycle's pop and release. A release in the
-  // hold queue and a write from an SRAM queue are seen one cycle late, and
-  // each SRAM queue keeps two entries spare for a pop and a release in the
-  // same cycle.
-  assign pop_to_hold = pop && refine_hold[pop_lane];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_reserved <= 5'd0;
       for (int k = 0; k < 4; k++) begin
         queue_reserved[k] <= 4'd0;
       end
     end else begin
-      hold_reserved <= hold_reserved + 5'(pop_to_hold) - 5'(release_to != 4'd0);
       for (int k = 0; k < 4; k++) begin
-        queue_reserved[k] <= queue_reserved[k] + 4'(pop_to_queue[k]) + 4'(release_to[k]) - 4'(entry_applied[k]);
+        queue_reserved[k] <= queue_reserved[k] + 4'(issue_to_queue[k]) - 4'(entry_applied[k]);
       end
     end
   end
 
-  // the reserved counts cover every queued entry and never pass the depths
+  // the reserved counts cover every queued entry and never pass the depth
   for (genvar k = 0; k < 4; k++) begin : reserved_check
     assert property (@(posedge clk) reset || (queue_count[k] <= queue_reserved[k] && queue_reserved[k] <= 4'(QUEUE_DEPTH)));
   end
 
-  assert property (@(posedge clk) reset || hold_reserved <= 5'(HOLD_DEPTH));
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      pop_to_queue[k] = pop && !refine_hold[pop_lane] && pop_lane[2:1] == 2'(k);
-      case ({pop_to_queue[k], release_to[k]})
-        2'b00: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 2);
-        2'b11: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 4);
-        default: queue_room_next[k] = queue_reserved[k] <= 4'(QUEUE_DEPTH - 3);
-      endcase
-    end
-    hold_room_next = pop_to_hold ? hold_reserved < 5'(HOLD_DEPTH - 1) : hold_reserved < 5'(HOLD_DEPTH);
-    for (int l = 0; l < 8; l++) begin
-      hold_route_next[l] = hold_has_lane[l] || pipe_holds_lane[l] || (pop_to_hold && pop_lane == 3'(l));
-    end
-  end
-
-  // a release takes the queue's write port only when the pipeline does not
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hold_route <= 8'd0;
-      hold_room <= 1'b1;
-      queue_room <= 4'hf;
-      release_room <= 4'hf;
-    end else begin
-      hold_route <= hold_route_next;
-      hold_room <= hold_room_next;
-      queue_room <= queue_room_next;
-      release_room <= queue_room_next & ~stage_enqueue_next;
-    end
-  end
-
-  // release the oldest entry that is no longer parked and whose queue has room
-  always_comb begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      release_eligible[i] = hold_valid[i] && !hold_parked[i] && release_room[hold_lane[i][2:1]];
-    end
-  end
-
-  // The eligible entries are combined in groups of four, which are kept so
-  // that synthesis builds a two-level prefix rather than a chain of sixteen.
-  always_comb begin
-    for (int g = 0; g < HOLD_DEPTH / 4; g++) begin
-      release_group[g] = release_eligible[4*g] || release_eligible[4*g+1] || release_eligible[4*g+2] || release_eligible[4*g+3];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      release_shift[i] = 1'b0;
-      for (int g = 0; g < i / 4; g++) begin
-        release_shift[i] = release_shift[i] || release_group[g];
-      end
-      for (int j = 4 * (i / 4); j <= i; j++) begin
-        release_shift[i] = release_shift[i] || release_eligible[j];
-      end
-    end
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      release_first[i] = release_eligible[i];
-      if (i > 0) begin
-        release_first[i] = release_eligible[i] && !release_shift[i-1];
-      end
-    end
-  end
-
-  always_comb begin
-    release_to = 4'd0;
-    release_lane = 1'b0;
-    release_word = 5'd0;
-    release_phase = 2'd0;
-    release_down = 4'd0;
-    release_step = 4'd0;
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (release_first[i]) begin
-        release_to = release_to | 4'd1 << hold_lane[i][2:1];
-        release_lane = release_lane | hold_lane[i][0];
-        release_word = release_word | hold_word[i];
-        release_phase = release_phase | hold_phase[i];
-        release_down = release_down | hold_down[i];
-        release_step = release_step | hold_step[i];
-      end
-    end
-  end
-
-  // hold queue: remove the released entry, close the gap, append at the tail
-  assign hold_insert = stage_valid[STAGES] && stage_hold[STAGES];
-
-  always_comb begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (release_shift[i]) begin
-        if (i < HOLD_DEPTH - 1) begin
-          kept_valid[i] = hold_valid[i+1];
-          kept_parked[i] = hold_parked[i+1];
-          kept_lane[i] = hold_lane[i+1];
-          kept_word[i] = hold_word[i+1];
-          kept_phase[i] = hold_phase[i+1];
-          kept_down[i] = hold_down[i+1];
-          kept_step[i] = hold_step[i+1];
-        end else begin
-          kept_valid[i] = 1'b0;
-          kept_parked[i] = 1'b0;
-          kept_lane[i] = 3'd0;
-          kept_word[i] = 5'd0;
-          kept_phase[i] = 2'd0;
-          kept_down[i] = 4'd0;
-          kept_step[i] = 4'd0;
-        end
-      end else begin
-        kept_valid[i] = hold_valid[i];
-        kept_parked[i] = hold_parked[i];
-        kept_lane[i] = hold_lane[i];
-        kept_word[i] = hold_word[i];
-        kept_phase[i] = hold_phase[i];
-        kept_down[i] = hold_down[i];
-        kept_step[i] = hold_step[i];
-      end
-    end
-  end
-
-  // valid entries are contiguous from the head, so the tail is the first free slot
-  always_comb begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      insert_here[i] = hold_insert && !kept_valid[i];
-      if (i > 0) begin
-        insert_here[i] = hold_insert && !kept_valid[i] && kept_valid[i-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (reset) begin
-        hold_valid[i] <= 1'b0;
-      end else if (insert_here[i]) begin
-        hold_valid[i] <= 1'b1;
-      end else begin
-        hold_valid[i] <= kept_valid[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HOLD_DEPTH; i++) begin
-      if (insert_here[i]) begin
-        hold_parked[i] <= stage_parked[STAGES] && !park_end[stage_lane[STAGES]];
-        hold_lane[i] <= stage_lane[STAGES];
-        hold_word[i] <= stage_word[STAGES];
-        hold_phase[i] <= stage_phase[STAGES];
-        hold_down[i] <= stage5_down;
-        hold_step[i] <= stage_step[STAGES];
-      end else begin
-        hold_parked[i] <= kept_parked[i] && !park_end[kept_lane[i]];
-        hold_lane[i] <= kept_lane[i];
-        hold_word[i] <= kept_word[i];
-        hold_phase[i] <= kept_phase[i];
-        hold_down[i] <= kept_down[i];
-        hold_step[i] <= kept_step[i];
-      end
-    end
-  end
-
-  // entries into the SRAM queues
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      enqueue[k] = stage_enqueue[k] || release_to[k];
-      if (stage_enqueue[k]) begin
-        enqueue_entry[k] = pack_entry(stage_lane[STAGES][0], stage_word[STAGES], stage_phase[STAGES], stage5_down, stage_step[STAGES]);
-      end else begin
-        enqueue_entry[k] = pack_entry(release_lane, release_word, release_phase, release_down, release_step);
-      end
-    end
-  end
-
-  // snapshot of the applied count, taken the cycle after the start
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      start_seen <= 1'b0;
-    end else begin
-      start_seen <= start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      start_seen_lane <= start_lane;
-    end
-  end
+  assign enqueue_entry = pack_entry(stage_lane[STAGES][0], stage_word[STAGES], stage_phase[STAGES], stage5_down, stage_step[STAGES]);
 
   for (genvar k = 0; k < 4; k++) begin : sram
     logic [15:0] entries [QUEUE_DEPTH];
     logic [3:0]  write_pointer;
     logic [3:0]  read_pointer;
-    logic [4:0]  words [2][4];
+    logic        valid [2];
+    logic [1:0]  phase [2];
+    logic [12:0] position [2];
+    logic [7:0]  error [2];
+    logic        emptied [2];
+    logic        filled [2];
     logic [15:0] count [2];
     logic [15:0] snapshot [2];
     logic [15:0] head;
@@ -568,7 +359,7 @@ module replica_update (
     // decision reaches only the pointer.
     always_ff @(posedge replica_clk[k]) begin
       if (queue_count[k] != 4'(QUEUE_DEPTH)) begin
-        entries[write_pointer[2:0]] <= enqueue_entry[k];
+        entries[write_pointer[2:0]] <= enqueue_entry;
       end
     end
 
@@ -595,30 +386,50 @@ module replica_update (
       end
     end
 
-    // word counters of the SRAM's two lanes
+    // A report waits when its lane's slot is free. The array empties the slot
+    // when it takes the report, and the lane's update empties it again, since
+    // a report taken during the evaluation was measured with the old taps. A
+    // report of the lane in the cycle of either one fills the empty slot.
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        emptied[l] = (context_load && context_lane == 3'(2*k + l)) || (update_done && update_lane == 3'(2*k + l));
+        filled[l] = refine_valid && refine_lane == 3'(2*k + l) && (!valid[l] || emptied[l]);
+      end
+    end
+
     always_ff @(posedge replica_clk[k]) begin
       for (int l = 0; l < 2; l++) begin
-        for (int p = 0; p < 4; p++) begin
-          if (reset) begin
-            words[l][p] <= 5'd0;
-          end else if (refine_valid && refine_lane == 3'(2*k + l) && refine_phase == 2'(p)) begin
-            words[l][p] <= words[l][p] + 5'd1;
-          end
+        if (reset) begin
+          valid[l] <= 1'b0;
+        end else if (filled[l]) begin
+          valid[l] <= 1'b1;
+        end else if (emptied[l]) begin
+          valid[l] <= 1'b0;
         end
       end
     end
 
-    // applied counts and their snapshot at the start
+    always_ff @(posedge replica_clk[k]) begin
+      for (int l = 0; l < 2; l++) begin
+        if (filled[l]) begin
+          phase[l] <= refine_phase;
+          position[l] <= refine_position;
+          error[l] <= refine_error;
+        end
+      end
+    end
+
+    // report counts and their value at the lane's update
     always_ff @(posedge replica_clk[k]) begin
       for (int l = 0; l < 2; l++) begin
         if (reset) begin
           count[l] <= 16'd0;
           snapshot[l] <= 16'd0;
         end else begin
-          if (entry_applied[k] && head[15] == 1'(l)) begin
+          if (refine_valid && refine_lane == 3'(2*k + l)) begin
             count[l] <= count[l] + 16'd1;
           end
-          if (start_seen && start_seen_lane == 3'(2*k + l)) begin
+          if (update_done && update_lane == 3'(2*k + l)) begin
             snapshot[l] <= count[l];
           end
         end
@@ -626,9 +437,10 @@ module replica_update (
     end
 
     for (genvar l = 0; l < 2; l++) begin : lane
-      for (genvar p = 0; p < 4; p++) begin : phase
-        assign word_count[2*k + l][p] = words[l][p];
-      end
+      assign waiting_valid[2*k + l] = valid[l];
+      assign waiting_phase[2*k + l] = phase[l];
+      assign waiting_position[2*k + l] = position[l];
+      assign waiting_error[2*k + l] = error[l];
       assign applied_count[2*k + l] = count[l];
       assign applied_snapshot[2*k + l] = snapshot[l];
     end
@@ -637,23 +449,18 @@ module replica_update (
   always_comb begin
     for (int l = 0; l < 8; l++) begin
       applied[16*l +: 16] = applied_count[l];
-      applied_at_start[16*l +: 16] = applied_snapshot[l];
+      applied_at_update[16*l +: 16] = applied_snapshot[l];
     end
   end
 
-  // A lane is idle when none of its refinements but the parked ones is on its
-  // way. The flags are registered, and take in the pop of this cycle so that
-  // a lane selected in the next cycle still counts it.
+  // A lane is busy from the array's taking of its report until the last word
+  // of the job is written. The flags are registered, and each step hands the
+  // lane to the next in the same cycle, so no gap opens between them.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      lane_busy_now[l] = (pop && pop_lane == 3'(l) && !park_now[l]) || (refine_valid && refine_lane == 3'(l) && !refine_parked) || queue_lane_busy[l/2][l%2];
+      lane_busy_now[l] = context_busy[l] || (job_valid && job_lane == 3'(l)) || queue_lane_busy[l/2][l%2];
       for (int s = 1; s <= STAGES; s++) begin
-        if (stage_valid[s] && stage_lane[s] == 3'(l) && !stage_parked[s]) begin
-          lane_busy_now[l] = 1'b1;
-        end
-      end
-      for (int i = 0; i < HOLD_DEPTH; i++) begin
-        if (hold_valid[i] && hold_lane[i] == 3'(l) && !hold_parked[i]) begin
+        if (stage_valid[s] && !stage_level[s] && stage_lane[s] == 3'(l)) begin
           lane_busy_now[l] = 1'b1;
         end
       end
@@ -671,13 +478,14 @@ module replica_update (
   assign lane_idle = !lane_busy[select_lane];
 
   // An SRAM's region is asked for two cycles before its registers change:
-  // word counters after a pop, queue writes from the pipeline's middle stages,
-  // releases when parking ends, the snapshot after a start.
+  // slots and counts after a pop, queue writes from the job and the
+  // pipeline. The sequencer opens it from a lane's start to its update, which
+  // covers the array's taking of the slot and the snapshot.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      replica_request[k] = (pop && pop_lane[2:1] == 2'(k)) || (refine_valid && refine_lane[2:1] == 2'(k)) || queue_count[k] != 4'd0 || hold_releasable[k] || (start && start_lane[2:1] == 2'(k)) || (start_seen && start_seen_lane[2:1] == 2'(k)) || park_end[2*k] || park_end[2*k+1] || (last_read && last_read_lane[2:1] == 2'(k));
+      replica_request[k] = (pop && pop_lane[2:1] == 2'(k)) || (refine_valid && refine_lane[2:1] == 2'(k)) || queue_count[k] != 4'd0 || (job_valid && job_lane[2:1] == 2'(k));
       for (int s = 1; s <= STAGES; s++) begin
-        if (stage_valid[s] && stage_lane[s][2:1] == 2'(k)) begin
+        if (stage_valid[s] && !stage_level[s] && stage_lane[s][2:1] == 2'(k)) begin
           replica_request[k] = 1'b1;
         end
       end

@@ -7,25 +7,18 @@ module report_dispatch (
   output logic        pop,
   output logic [2:0]  pop_lane,
   input  logic [7:0]  histogram_busy,
-  input  logic [7:0]  refine_ready,
-  input  logic [7:0]  refine_hold,
-  input  logic [7:0]  refine_park,
-  input  logic [55:0] cursor_ui,
   output logic [7:0]  histogram_valid,
   output logic [7:0]  histogram_bin,
   output logic        refine_valid,
   output logic [2:0]  refine_lane,
   output logic [1:0]  refine_phase,
   output logic [12:0] refine_position,
-  output logic        refine_error_sign,
-  output logic [6:0]  refine_cursor,
-  output logic        refine_to_hold,
-  output logic        refine_parked,
+  output logic [7:0]  refine_error,
   output logic [7:0]  lane_request
 );
 
   assign pop_lane = head_data[2:0];
-  assign pop = head_valid && (head_lane & ~histogram_busy & refine_ready) != 8'd0;
+  assign pop = head_valid && (head_lane & ~histogram_busy) != 8'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -45,10 +38,7 @@ module report_dispatch (
     refine_lane <= head_data[2:0];
     refine_phase <= head_data[4:3];
     refine_position <= head_data[17:5];
-    refine_error_sign <= head_data[26];
-    refine_cursor <= cursor_ui[7*pop_lane +: 7];
-    refine_to_hold <= refine_hold[pop_lane];
-    refine_parked <= refine_park[pop_lane];
+    refine_error <= head_data[25:18];
   end
 
   // the lane's histogram reads in the cycle after the pop and writes in the next

@@ -165,7 +165,7 @@ module sequencer (
       assign lane_open_next[l] = lane_request[l] || (update_active && update_target == 3'(l)) || (last_read && last_read_lane == 3'(l));
     end
     for (genvar k = 0; k < 4; k++) begin : replica_gate
-      assign replica_open_next[k] = replica_request[k] || reading[2*k] || reading[2*k+1] || read_tail[k] || (launch && select_lane[2:1] == 2'(k));
+      assign replica_open_next[k] = replica_request[k] || reading[2*k] || reading[2*k+1] || read_tail[k] || (update_active && update_target[2:1] == 2'(k)) || (launch && select_lane[2:1] == 2'(k));
     end
   endgenerate
 

@@ -123,34 +123,21 @@ package lto_reference;
     return report;
   endfunction
 
-  // one refinement of the four samples of a word at the report's phase
-  function automatic void refine(inout int replica [SAMPLES], input int word, input logic [63:0] report,
-                                 input int cursor_ui, input int replica_step);
-    int phase;
-    int position;
-    int error_sign;
-    int ui;
+  function automatic int symbol_level(int q);
     int index;
-    phase = report_phase(report);
-    position = report_position(report);
-    error_sign = report[26] ? -1 : 1;
-    for (int i = 0; i < 4; i++) begin
-      ui = 4 * word + i;
-      index = 4 * ui + phase;
-      replica[index] = saturate16(longint'(replica[index]) +
-                                  replica_step * error_sign * symbol_sign(modulo(position + cursor_ui - ui, PRBS_PERIOD)));
-    end
+    if (!prbs_built)
+      build_prbs();
+    index = (2 * q) % PRBS_PERIOD;
+    case ({prbs_bits[index], prbs_bits[(index + 1) % PRBS_PERIOD]})
+      2'b00: return -3;
+      2'b01: return -1;
+      2'b11: return 1;
+      default: return 3;
+    endcase
   endfunction
 
-  function automatic evaluation_t evaluate(input int replica [SAMPLES], input int taps [TAPS], input int cursor_ui,
-                                           input int phase, input settings_t settings);
-    evaluation_t result;
-    longint y [SAMPLES];
-    longint best;
-    longint bound;
+  function automatic void equalize(input int replica [SAMPLES], input int taps [TAPS], output longint y [SAMPLES]);
     int index;
-
-    // equalized pulse
     for (int n = 0; n < SAMPLES; n++) begin
       y[n] = 0;
       for (int k = -3; k <= 4; k++) begin
@@ -159,6 +146,60 @@ package lto_reference;
           y[n] += longint'(taps[k+3]) * longint'(replica[index]);
       end
     end
+  endfunction
+
+  // far-end slicer error of a symbol position: the ISI of every UI but the cursor's
+  function automatic longint predicted_error(input longint y [SAMPLES], input int phase, input int position,
+                                             input int cursor_ui);
+    longint total;
+    total = 0;
+    for (int u = 0; u < 128; u++)
+      if (u != cursor_ui)
+        total += y[4*u+phase] * symbol_level(modulo(position + cursor_ui - u, PRBS_PERIOD));
+    return total;
+  endfunction
+
+  function automatic int error_byte(longint error);
+    longint scaled;
+    scaled = error >>> 10;
+    if (scaled > 127)
+      return 127;
+    if (scaled < -128)
+      return -128;
+    return int'(scaled);
+  endfunction
+
+  function automatic int report_error(logic [63:0] report);
+    return int'($signed(report[25:18]));
+  endfunction
+
+  // a report refines the whole of its phase by the sign of its error less the predicted one
+  function automatic int refine(inout int replica [SAMPLES], input logic [63:0] report, input longint y [SAMPLES],
+                                input int cursor_ui, input int replica_step);
+    int phase;
+    int position;
+    int direction;
+    int index;
+    phase = report_phase(report);
+    position = report_position(report);
+    direction = sign_of(report_error(report) - error_byte(predicted_error(y, phase, position, cursor_ui)));
+    if (direction != 0)
+      for (int u = 0; u < 128; u++) begin
+        index = 4 * u + phase;
+        replica[index] = saturate16(longint'(replica[index]) +
+                                    replica_step * direction * symbol_sign(modulo(position + cursor_ui - u, PRBS_PERIOD)));
+      end
+    return direction;
+  endfunction
+
+  function automatic evaluation_t evaluate(input int replica [SAMPLES], input int taps [TAPS], input int cursor_ui,
+                                           input int phase, input settings_t settings);
+    evaluation_t result;
+    longint y [SAMPLES];
+    longint best;
+    longint bound;
+
+    equalize(replica, taps, y);
 
     // cursor, isi, residuals
     for (int p = 0; p < 4; p++) begin

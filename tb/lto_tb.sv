@@ -4,10 +4,11 @@ module lto_tb;
   // a flit driven after edge k is taken by the node at k + 1, leaves at k + 9 and is sampled back at k + 10
   localparam int RING_DELAY = 10;
 
-  // reads of one evaluation with its first group, and the reports taken but not yet written to one SRAM: the
-  // input register, the FIFO, its head and the eight reservations of the SRAM's queue
-  localparam int EVALUATION_READS = 37;
-  localparam int REPORTS_IN_FLIGHT = 26;
+  // reports on their way to the dispatcher: the input register, the FIFO and its head
+  localparam int REPORTS_IN_FLIGHT = 18;
+
+  // a refinement writes its 32 words within this many cycles after the evaluation ends
+  localparam int REFINEMENT_CYCLES = 300;
 
   localparam int STATUS_ACCEPTED = 1;
   localparam int STATUS_BUSY = 2;
@@ -34,7 +35,7 @@ module lto_tb;
   localparam int OFFSET_PHASE = 9;
   localparam int OFFSET_EYE_HEIGHT = 10;
   localparam int OFFSET_EYE_WIDTH = 11;
-  localparam int OFFSET_APPLIED_AT_START = 12;
+  localparam int OFFSET_APPLIED_AT_UPDATE = 12;
   localparam int OFFSET_APPLIED = 13;
   localparam int OFFSET_EVALUATIONS = 14;
   localparam int OFFSET_CONVERGE_STATE = 15;
@@ -62,9 +63,6 @@ module lto_tb;
     realtime taken;
     int lane;
     int bin;
-    int word;
-    int cursor_ui;
-    int replica_step;
     bit discarded;
   } report_t;
 
@@ -165,10 +163,11 @@ module lto_tb;
   int expected_write_strobes [LANES];
   lane_state_t model_state [LANES];
   int model_replica [LANES][SAMPLES];
-  int model_applied [LANES];
+  int model_cut [LANES];
   bit model_follows_reports [LANES];
   bit model_reads_eye [LANES];
   int rule_hits [6];
+  int model_steps = 0;
   int eye_checks = 0;
 
   // tap monitor
@@ -186,7 +185,6 @@ module lto_tb;
   logic [63:0] report_waiting [$];
   report_t reports_all [$];
   report_t lane_reports [LANES][$];
-  int word_counter [LANES][4];
   longint histogram_expected [LANES][256];
   int lane_taken [LANES];
   int lane_bins [LANES][$];
@@ -483,12 +481,8 @@ module lto_tb;
       report.taken = $realtime;
       report.lane = lane;
       report.bin = report_bin(data);
-      report.cursor_ui = lane_cursor[lane];
-      report.replica_step = settings_now.replica_step;
       report.discarded = !core_rst_n;
-      report.word = word_counter[lane][phase];
       if (!report.discarded) begin
-        word_counter[lane][phase] = (report.word + 1) % WORDS;
         lane_reports[lane].push_back(report);
         lane_taken[lane]++;
         if (histogram_expected[lane][report.bin] < 64'hffff_ffff)
@@ -1054,16 +1048,27 @@ module lto_tb;
                          reads[i].answer[2], expected[i]));
     endtask
 
-    function automatic void model_advance(int lane, int applied);
+    // The report that refines against an evaluation is the lane's first one after the previous update, if the
+    // array took it from the slot about 257 cycles before the strobe. A report on its way into the core near that
+    // moment cannot be placed.
+    function automatic void model_refine(int lane, strobe_t strobe, int cut, int taps [TAPS], int replica_step);
       int replica [SAMPLES];
-      report_t report;
-      replica = model_replica[lane];
-      while (model_applied[lane] < applied) begin
-        report = lane_reports[lane][model_applied[lane]];
-        refine(replica, report.word, report.data, report.cursor_ui, report.replica_step);
-        model_applied[lane]++;
+      longint y [SAMPLES];
+      realtime taken;
+      if (model_cut[lane] < lane_reports[lane].size()) begin
+        taken = lane_reports[lane][model_cut[lane]].taken;
+        if (taken < strobe.seen - 280.0 * core_period) begin
+          replica = model_replica[lane];
+          equalize(replica, taps, y);
+          if (refine(replica, lane_reports[lane][model_cut[lane]].data, y, lane_cursor[lane], replica_step) != 0)
+            model_steps++;
+          model_replica[lane] = replica;
+        end else if (taken < strobe.seen - 230.0 * core_period) begin
+          fail($sformatf("lane %0d: report %0d taken %0.1f ns before the strobe, too near the evaluation's start to place",
+                         lane, model_cut[lane], strobe.seen - taken));
+        end
       end
-      model_replica[lane] = replica;
+      model_cut[lane] = cut;
     endfunction
 
     function automatic void check_limits(int lane, int taps [TAPS], settings_t settings);
@@ -1088,33 +1093,36 @@ module lto_tb;
       bit matched;
       int value;
       int status;
-      int applied;
+      int cut;
       int attempts;
+      int taps_before [TAPS];
+      int replica_step;
       ring_packet packet;
 
       for (int i = 0; i < TAPS; i++)
         observed[i] = tap_value(strobe.taps, i);
 
-      // refinements seen by this evaluation
+      // the report count at this evaluation's update
+      cut = -1;
       if (model_follows_reports[lane]) begin
         attempts = 0;
         do begin
-          packet = post(0, lane_address(lane, OFFSET_APPLIED_AT_START), 0);
+          packet = post(0, lane_address(lane, OFFSET_APPLIED_AT_UPDATE), 0);
           wait_packet(packet);
           attempts++;
         end while (packet.status != STATUS_ACCEPTED && attempts < 20);
         value = packet.answer[2];
         if (packet.header_time - strobe.seen > 300.0 * core_period)
-          fail($sformatf("lane %0d: APPLIED_AT_START read %0.1f ns after the strobe, too late to belong to it", lane,
+          fail($sformatf("lane %0d: APPLIED_AT_UPDATE read %0.1f ns after the strobe, too late to belong to it", lane,
                          packet.header_time - strobe.seen));
-        applied = model_applied[lane] + ((value - model_applied[lane]) & 'hffff);
-        if (applied > lane_reports[lane].size()) begin
-          fail($sformatf("lane %0d: APPLIED_AT_START %0d but only %0d reports taken", lane, value,
+        cut = model_cut[lane] + ((value - model_cut[lane]) & 'hffff);
+        if (cut > lane_reports[lane].size()) begin
+          fail($sformatf("lane %0d: APPLIED_AT_UPDATE %0d but only %0d reports taken", lane, value,
                          lane_reports[lane].size()));
-          applied = lane_reports[lane].size();
+          cut = lane_reports[lane].size();
         end
-        model_advance(lane, applied);
       end
+      taps_before = model_state[lane].taps;
 
       candidates[0] = settings_now;
       candidate_count = 1;
@@ -1124,6 +1132,7 @@ module lto_tb;
       end
 
       matched = 0;
+      replica_step = settings_now.replica_step;
       for (int attempt = 0; attempt < 24 && !matched; attempt++) begin
         for (int c = 0; c < candidate_count && !matched; c++) begin
           trial = model_state[lane];
@@ -1132,6 +1141,7 @@ module lto_tb;
             model_state[lane] = trial;
             rule_hits[trial.rule]++;
             check_limits(lane, observed, candidates[c]);
+            replica_step = candidates[c].replica_step;
             matched = 1;
           end
         end
@@ -1140,7 +1150,7 @@ module lto_tb;
           step_lane(trial, model_replica[lane], lane_cursor[lane], candidates[0], strobed);
           if (strobed) begin
             fail($sformatf("lane %0d evaluation %0d (P %0d, N %0d): taps %s, expected %s (rule %0d, r/256 %0d %0d %0d %0d %0d %0d %0d %0d)",
-                           lane, trial.evaluations, model_state[lane].phase, model_applied[lane], taps_text(observed),
+                           lane, trial.evaluations, model_state[lane].phase, model_cut[lane], taps_text(observed),
                            taps_text(trial.taps), trial.rule, trial.result.residual[0] / 256,
                            trial.result.residual[1] / 256, trial.result.residual[2] / 256, trial.result.residual[3] / 256,
                            trial.result.residual[4] / 256, trial.result.residual[5] / 256,
@@ -1155,6 +1165,8 @@ module lto_tb;
       end
       if (!matched)
         fail($sformatf("lane %0d strobe %s after the reference converged", lane, taps_text(observed)));
+      if (cut >= 0)
+        model_refine(lane, strobe, cut, taps_before, replica_step);
       if (model_reads_eye[lane])
         check_eye(lane, strobe);
     endtask
@@ -1230,7 +1242,6 @@ module lto_tb;
 
     task automatic model_load(int lane, int replica [SAMPLES]);
       model_replica[lane] = replica;
-      model_applied[lane] = lane_reports[lane].size();
     endtask
 
     task automatic wait_evaluations_idle();
@@ -1332,9 +1343,14 @@ module lto_tb;
 
     task automatic start_lanes(int lanes [$], bit follows_reports);
       int mask;
+      int value;
       mask = 0;
       foreach (lanes[i]) begin
         model_attach(lanes[i], follows_reports);
+        if (follows_reports) begin
+          register_read(lane_address(lanes[i], OFFSET_APPLIED_AT_UPDATE), value);
+          model_cut[lanes[i]] = value;
+        end
         mask |= 1 << lanes[i];
       end
       register_write(ADDRESS_CONTROL, mask | 'h100);
@@ -1422,8 +1438,7 @@ module lto_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_reports[lane].delete();
       lane_taken[lane] = 0;
-      for (int phase = 0; phase < 4; phase++)
-        word_counter[lane][phase] = 0;
+      model_cut[lane] = 0;
     end
   end
 
@@ -1549,10 +1564,8 @@ module lto_tb;
       strobe_count[lane] = 0;
       checker_busy[lane] = 0;
       lane_taken[lane] = 0;
-      model_applied[lane] = 0;
+      model_cut[lane] = 0;
       taps_previous[lane] = '0;
-      for (int phase = 0; phase < 4; phase++)
-        word_counter[lane][phase] = 0;
       for (int bin = 0; bin < 256; bin++)
         histogram_expected[lane][bin] = 0;
     end

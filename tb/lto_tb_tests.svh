@@ -1159,60 +1159,88 @@
     note($sformatf("core_rst_n around a tap update: %0d before the strobe, %0d after", outcome[0], outcome[1]));
   endtask
 
-  // rpt_clk off its nominal rate, refinements on
+  // rpt_clk off its nominal rate, refinements on; lanes 4 and 5 share SRAM 2, so each one's refinement meets the
+  // other's evaluation reads
   task automatic test_ppm();
     int lanes [$];
     int stream [$];
     int all [$];
     int base;
-    lanes = '{1, 4, 6};
-    stream = '{1, 4, 6, 1, 4, 6, 2, 7};
+    int readback [SAMPLES];
+    int mismatches;
+    lanes = '{1, 4, 5};
+    stream = '{1, 4, 5, 1, 4, 5, 2, 7};
     for (int lane = 0; lane < LANES; lane++)
       all.push_back(lane);
 
     write_settings(1, 1, 0, 'h84);
     load_lane(1, 10, 1.0, 0.05, 700.0, 1.6, 350.0);
     load_lane(4, 40, 0.85, -0.1, 900.0, 1.3, 250.0);
-    load_lane(6, 90, 1.1, 0.2, 600.0, 2.0, 400.0);
+    load_lane(5, 90, 1.1, 0.2, 600.0, 2.0, 400.0);
     foreach (lanes[i])
       write_tap(lanes[i], MAIN, 180);
     model_reads_eye[4] = 1;
 
     stream_start(STREAM_RANDOM, stream);
     repeat (200) @(posedge core_clk);
-    base = strobe_count[6];
+    base = strobe_count[5];
     start_lanes(lanes, 1);
-    wait_strobes(6, base + 16, 50000);
+    wait_strobes(5, base + 16, 50000);
     stream_stop();
     stop_lanes();
     check_counters(all);
-    note($sformatf("%0d reports, rpt_ready high in %0d of %0d valid cycles, %0d eye checks", reports_all.size(),
-                   ready_cycles, valid_cycles, eye_checks));
+    note($sformatf("%0d reports, rpt_ready high in %0d of %0d valid cycles, %0d eye checks, %0d refinements that stepped",
+                   reports_all.size(), ready_cycles, valid_cycles, eye_checks, model_steps));
+
+    // each followed replica as the reference refined it
+    repeat (REFINEMENT_CYCLES) @(posedge core_clk);
+    foreach (lanes[i]) begin
+      read_replica(lanes[i], readback);
+      mismatches = 0;
+      for (int n = 0; n < SAMPLES; n++)
+        if (readback[n] != model_replica[lanes[i]][n]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("lane %0d sample %0d (UI %0d, phase %0d) reads %0d, expected %0d", lanes[i], n, n / 4,
+                           n % 4, readback[n], model_replica[lanes[i]][n]));
+        end
+      if (mismatches > 0)
+        fail($sformatf("%0d of 512 samples of lane %0d differ from the reference", mismatches, lanes[i]));
+    end
+    if (model_steps == 0)
+      fail("no refinement stepped");
   endtask
 
-  // a ring replica write of the word that a refinement is changing
+  // A ring replica write of the word that a refinement is changing. The lane's taps are zero, so its evaluation
+  // predicts no error and the waiting report steps the whole phase by the sign of its error.
+  localparam int COLLISION_WORD = 24;
+
   task automatic collision_trial(real delay, bit other_word, output int outcome);
     int phase;
     int word;
     int target;
+    int error;
+    int position;
+    int base;
+    int zero_taps [TAPS];
     int old_word [16];
     int new_word [16];
-    int stepped [SAMPLES];
+    int stepped [16];
     int samples [16];
-    int replica [SAMPLES];
     logic [63:0] report;
     ring_packet command;
-    realtime start;
-    int taken_before;
-    report_t taken;
+    realtime strobe_time;
     bit old_ok;
     bit new_ok;
     bit stepped_ok;
     int value;
 
     phase = $urandom_range(3);
-    word = word_counter[2][phase];
+    word = COLLISION_WORD;
     target = other_word ? word ^ 1 : word;
+    for (int i = 0; i < TAPS; i++)
+      zero_taps[i] = 0;
+    set_taps(2, zero_taps);
 
     // word holds old data, staging then holds new data
     lock_memory();
@@ -1235,30 +1263,22 @@
       end
     end
 
-    report = make_report(2, phase, $urandom_range(8191), $urandom_range(255) - 128, 1'($urandom_range(1)), '0);
-    taken_before = reports_all.size();
-    start = $realtime + 80.0;
-    fork
-      begin
-        wait_until(start);
-        command = post(1, ADDRESS_MEMORY_COMMAND, (OPERATION_REPLICA_WRITE << 14) | (2 << 11) | target);
-      end
-      begin
-        wait_until(start + delay);
-        report_waiting.push_back(report);
-      end
-    join
+    // the report waits in the lane's free slot, and one evaluation takes it
+    error = $urandom_range(1) ? $urandom_range(127, 1) : -$urandom_range(128, 1);
+    position = $urandom_range(8191);
+    report = make_report(2, phase, position, error, error < 0, '0);
+    send_reports('{report});
+    base = strobe_count[2];
+    register_write(ADDRESS_CONTROL, 'h104);
+    wait_strobes(2, base + 1, 3000);
+    strobe_time = $realtime;
+    wait_until(strobe_time + delay);
+    command = post(1, ADDRESS_MEMORY_COMMAND, (OPERATION_REPLICA_WRITE << 14) | (2 << 11) | target);
     wait_packet(command);
-    wait_report_taken(taken_before);
+    register_write(ADDRESS_CONTROL, 0);
+    wait_evaluations_idle();
+    repeat (REFINEMENT_CYCLES) @(posedge core_clk);
     wait_memory_idle();
-    for (int tries = 0; tries < 50; tries++) begin
-      register_read(lane_address(2, OFFSET_APPLIED), value);
-      if (value == (lane_taken[2] & 'hffff))
-        break;
-    end
-    taken = reports_all[taken_before];
-    if (taken.word != word)
-      fail("bench word counter disagrees with its own plan");
 
     // read back the refined word
     memory_command(OPERATION_REPLICA_READ, 2, word);
@@ -1270,18 +1290,20 @@
     end
     memory_locked = 0;
 
-    for (int i = 0; i < SAMPLES; i++)
-      stepped[i] = 0;
-    for (int j = 0; j < 16; j++)
-      stepped[16*word+j] = other_word ? old_word[j] : new_word[j];
-    refine(stepped, word, report, taken.cursor_ui, taken.replica_step);
+    for (int j = 0; j < 16; j++) begin
+      stepped[j] = other_word ? old_word[j] : new_word[j];
+      if (j % 4 == phase)
+        stepped[j] = saturate16(longint'(stepped[j]) + settings_now.replica_step * sign_of(error) *
+                                symbol_sign(modulo(report_position(report) + lane_cursor[2] - (4 * word + j / 4),
+                                                   PRBS_PERIOD)));
+    end
     old_ok = 1;
     new_ok = 1;
     stepped_ok = 1;
     for (int j = 0; j < 16; j++) begin
       if (samples[j] != new_word[j])
         new_ok = 0;
-      if (samples[j] != stepped[16*word+j])
+      if (samples[j] != stepped[j])
         stepped_ok = 0;
     end
     if (command.status != STATUS_ACCEPTED) begin
@@ -1299,8 +1321,8 @@
       outcome = 0;
     end else begin
       outcome = -1;
-      fail($sformatf("word %0d after a ring write and a refinement %0.2f ns apart holds neither the ring data nor the ring data with the step (sample %0d: %0d, ring %0d, old %0d)",
-                     word, taken.taken - command.header_time, phase, samples[phase], new_word[phase], old_word[phase]));
+      fail($sformatf("word %0d after a ring write %0.2f ns after the strobe holds neither the ring data nor the ring data with the step (sample %0d: %0d, ring %0d, old %0d)",
+                     word, delay, phase, samples[phase], new_word[phase], old_word[phase]));
     end
   endtask
 
@@ -1313,30 +1335,32 @@
     int value;
     outcomes = '{0, 0};
 
-    write_settings(1, 5, 'h40, 'h84);
+    // a threshold of 0 keeps the lane from converging, so every evaluation strobes
+    write_settings(1, 5, 0, 'h84);
     register_write(lane_address(2, OFFSET_CURSOR_UI), 20);
     for (int j = 0; j < 16; j++)
       register_write(ADDRESS_STAGING + j, ($urandom_range(8000) - 4000) & 'hffff);
+    lane_mode[2] = LANE_FREE;
 
     // find where the order flips, then step through every cycle around it
-    low = -60.0;
-    high = 60.0;
+    low = 0.0;
+    high = 160.0;
     collision_trial(low, 0, outcome);
-    if (outcome != 0)
-      note($sformatf("refinement 60 ns ahead of the ring write gave outcome %0d", outcome));
-    collision_trial(high, 0, outcome);
     if (outcome != 1)
-      note($sformatf("refinement 60 ns behind the ring write gave outcome %0d", outcome));
+      note($sformatf("ring write at the strobe gave outcome %0d", outcome));
+    collision_trial(high, 0, outcome);
+    if (outcome != 0)
+      note($sformatf("ring write 160 ns after the strobe gave outcome %0d", outcome));
     for (int i = 0; i < 7; i++) begin
       middle = (low + high) / 2.0;
       collision_trial(middle, 0, outcome);
       if (outcome == 1)
-        high = middle;
-      else
         low = middle;
+      else
+        high = middle;
     end
     middle = (low + high) / 2.0;
-    note($sformatf("ring write and refinement change order near %0.2f ns", middle));
+    note($sformatf("ring write and refinement change order near %0.2f ns after the strobe", middle));
     for (int i = 0; i < 24; i++) begin
       collision_trial(middle - 4.8 + 0.4 * i, 0, outcome);
       if (outcome >= 0)
@@ -1345,6 +1369,8 @@
         collision_trial(middle - 4.8 + 0.4 * i, 1, outcome);
     end
     note($sformatf("around the flip: %0d ring data, %0d ring data with the step", outcomes[0], outcomes[1]));
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("the ring write never fell on both sides of the refinement's write");
     register_read(lane_address(2, OFFSET_APPLIED), value);
     if (value != (lane_taken[2] & 'hffff))
       fail($sformatf("APPLIED[2] reads %0d after %0d reports", value, lane_taken[2]));
@@ -1438,7 +1464,7 @@
     check_counters('{lane});
   endtask
 
-  // the hold queue fills with parked refinements of the lane while its released ones drain
+  // every report goes to the lane under evaluation, which takes one of them into each evaluation
   task automatic test_hot_lane();
     write_settings(2, 0, 0, 'h84);
     hot_lane(3, 12, '{40, 90, 140, 230}, 8000);
@@ -1446,9 +1472,8 @@
     shared_port_rate(4, 10000);
   endtask
 
-  // Every report goes to the other lane of the evaluated lane's SRAM, so its queue never empties. A refinement
-  // holds the port for three cycles and each evaluation read delays it by one at most, which bounds the reports
-  // taken over the window from below.
+  // Every report goes to the other lane of the evaluated lane's SRAM. That lane is never evaluated, so its reports
+  // only wait and count, and the dispatcher takes one in every rpt_clk cycle beside the evaluation reads.
   task automatic shared_port_rate(int evaluated, int cycles);
     int other;
     int base;
@@ -1472,7 +1497,7 @@
     evaluations = strobe_count[evaluated] - strobes_first + 2;
     stream_stop();
     stop_lanes();
-    least = (cycles - evaluations * EVALUATION_READS) / 3 - 1 - REPORTS_IN_FLIGHT;
+    least = cycles / 2 - REPORTS_IN_FLIGHT;
     note($sformatf("lane %0d beside %0d evaluations of lane %0d: %0d reports in %0d cycles, at least %0d expected",
                    other, evaluations, evaluated, taken, cycles, least));
     if (taken < least)
@@ -1481,22 +1506,95 @@
     check_counters('{other});
   endtask
 
-  // one lane's reports with phases 0, 1, 2, 3, ... so every word and phase is refined
+  // The replica of a lane loaded exactly, its taps fixed by convergence, and reports that carry the slicer error of
+  // that channel and those taps. Every evaluation takes one of them, predicts that error exactly and leaves the
+  // samples where they were, UI u0 + 20 included.
+  task automatic fixed_channel(int lane, int reports_count);
+    int cursor_ui;
+    int replica [SAMPLES];
+    int readback [SAMPLES];
+    int taps [TAPS];
+    longint y [SAMPLES];
+    logic [63:0] reports [$];
+    int position;
+    int phase;
+    int error;
+    int evaluations_before;
+    int evaluations;
+    int moved;
+    cursor_ui = 67;
+    taps = '{0, 0, -40, 400, -100, 0, 0, 0};
+    for (int n = 0; n < SAMPLES; n++)
+      replica[n] = 0;
+    for (int p = 0; p < 4; p++) begin
+      replica[4*(cursor_ui-1)+p] = 150;
+      replica[4*cursor_ui+p] = 2000;
+      replica[4*(cursor_ui+1)+p] = 500;
+      replica[4*(cursor_ui+20)+p] = 100;
+    end
+    register_write(lane_address(lane, OFFSET_CURSOR_UI), cursor_ui);
+    load_replica(lane, replica);
+    model_load(lane, replica);
+    set_taps(lane, taps);
+    equalize(replica, taps, y);
+
+    // every evaluation is under threshold, so the taps never change, and the lane is revisited on every sweep
+    write_settings(1, 1, 'hffff, 'h11);
+    lane_mode[lane] = LANE_FREE;
+    register_read(lane_address(lane, OFFSET_EVALUATIONS), evaluations_before);
+    register_write(ADDRESS_CONTROL, (1 << lane) | 'h100);
+    for (int i = 0; i < reports_count; i++) begin
+      phase = i % 4;
+      position = $urandom_range(8190);
+      error = error_byte(predicted_error(y, phase, position, cursor_ui));
+      reports.push_back(make_report(lane, phase, position, error, error < 0, 37'({$urandom, $urandom})));
+    end
+    send_reports(reports);
+    register_write(ADDRESS_CONTROL, 0);
+    wait_evaluations_idle();
+    repeat (REFINEMENT_CYCLES) @(posedge core_clk);
+    register_read(lane_address(lane, OFFSET_EVALUATIONS), evaluations);
+    evaluations = (evaluations - evaluations_before) & 'hffff;
+    note($sformatf("fixed channel on lane %0d: %0d reports, %0d evaluations", lane, reports_count, evaluations));
+    if (evaluations < reports_count / 300)
+      fail($sformatf("lane %0d: only %0d evaluations under %0d reports", lane, evaluations, reports_count));
+
+    read_replica(lane, readback);
+    note($sformatf("lane %0d UI %0d reads %0d %0d %0d %0d", lane, cursor_ui + 20, readback[4*(cursor_ui+20)],
+                   readback[4*(cursor_ui+20)+1], readback[4*(cursor_ui+20)+2], readback[4*(cursor_ui+20)+3]));
+    moved = 0;
+    for (int n = 0; n < SAMPLES; n++)
+      if (readback[n] > replica[n] + 4 || readback[n] < replica[n] - 4) begin
+        moved++;
+        if (moved <= 8)
+          fail($sformatf("lane %0d sample %0d (UI %0d, phase %0d) of a fixed channel moved from %0d to %0d", lane, n,
+                         n / 4, n % 4, replica[n], readback[n]));
+      end
+    if (moved > 0)
+      fail($sformatf("%0d samples of lane %0d moved under a fixed channel", moved, lane));
+  endtask
+
+  // One report of lane 6 waits for each evaluation, against zero taps, so each one steps the whole of its phase by
+  // the sign of its error. The rounds cover every phase in both directions and step word 5 into saturation.
   task automatic test_phases();
     int replica [SAMPLES];
     int readback [SAMPLES];
     int blank [SAMPLES];
+    int zero_taps [TAPS];
+    longint y [SAMPLES];
     logic [63:0] reports [$];
+    logic [63:0] joined;
     int value;
-    int guard;
+    int base;
     int mismatches;
     int position;
     int phase;
-    bit negative;
+    int error;
     int neighbours [2];
     neighbours = '{0, 1};
+    fixed_channel(3, 8192);
 
-    write_settings(1, 9, 'h40, 'h84);
+    write_settings(1, 9, 0, 'h84);
     register_write(lane_address(6, OFFSET_CURSOR_UI), 50);
     make_pulse(replica, 50, 1.0, 0.0, 700.0, 1.6, 350.0);
     replica[16*3+1] = 32760;
@@ -1509,39 +1607,51 @@
     load_replica(6, replica);
     model_load(6, replica);
 
-    // lanes 0 and 1 share no SRAM with lane 6, so their word counters must ignore its reports
+    // lanes 0 and 1 share no SRAM with lane 6 and are never evaluated, so their reports refine nothing
     for (int n = 0; n < SAMPLES; n++)
       blank[n] = 0;
     foreach (neighbours[i]) begin
       load_replica(neighbours[i], blank);
       model_load(neighbours[i], blank);
     end
+    for (int i = 0; i < TAPS; i++)
+      zero_taps[i] = 0;
+    equalize(blank, zero_taps, y);
+    lane_mode[6] = LANE_FREE;
 
-    // both refinements of word 5 at each phase step its first UI up, into saturation
-    for (int i = 0; i < 256; i++) begin
-      position = i % 37 == 5 ? 8191 : i % 41 == 7 ? 0 : $urandom_range(8190);
-      negative = 1'($urandom_range(1));
-      if (i % 128 >= 20 && i % 128 < 24)
-        negative = symbol_sign(modulo(report_position(make_report(6, 0, position, 0, 0, '0)) + 50 - 20, PRBS_PERIOD)) < 0;
-      reports.push_back(make_report(6, i % 4, position, $urandom_range(255) - 128, negative, 37'({$urandom, $urandom})));
-      if (i % 5 == 2)
-        reports.push_back(random_report(7));
-      if (i % 4 == 1) begin
-        phase = $urandom_range(3);
-        reports.push_back(make_report(neighbours[(i / 4) % 2], phase, $urandom_range(8190), $urandom_range(255) - 128,
-                                      1'($urandom_range(1)), 37'({$urandom, $urandom})));
-      end
+    for (int round = 0; round < 8; round++) begin
+      phase = round % 4;
+      position = round == 1 ? 8191 : round == 2 ? 0 : $urandom_range(8190);
+      // UI 20 in word 5 steps up, into saturation, and the direction follows its symbol
+      error = $urandom_range(127, 1);
+      if (symbol_sign(modulo(report_position(make_report(6, phase, position, 0, 0, '0)) + 50 - 20, PRBS_PERIOD)) < 0)
+        error = -error;
+      joined = make_report(6, phase, position, error, error < 0, 37'({$urandom, $urandom}));
+
+      // the later reports of lane 6 find its slot taken
+      reports.delete();
+      reports.push_back(joined);
+      for (int i = 0; i < 3; i++)
+        reports.push_back(random_report(6));
+      reports.push_back(random_report(7));
+      reports.push_back(random_report(neighbours[round % 2]));
+      send_reports(reports);
+
+      set_taps(6, zero_taps);
+      base = strobe_count[6];
+      register_write(ADDRESS_CONTROL, 'h140);
+      wait_strobes(6, base + 1, 3000);
+      register_write(ADDRESS_CONTROL, 0);
+      wait_evaluations_idle();
+      repeat (REFINEMENT_CYCLES) @(posedge core_clk);
+      replica = model_replica[6];
+      void'(refine(replica, joined, y, 50, 9));
+      model_replica[6] = replica;
+      register_read(lane_address(6, OFFSET_APPLIED_AT_UPDATE), value);
+      if (value != (lane_taken[6] & 'hffff))
+        fail($sformatf("APPLIED_AT_UPDATE[6] reads %0d after %0d reports", value, lane_taken[6]));
     end
-    send_reports(reports);
 
-    guard = 0;
-    do begin
-      register_read(lane_address(6, OFFSET_APPLIED), value);
-      guard++;
-    end while (value != lane_taken[6] && guard < 100);
-    if (value != lane_taken[6])
-      fail($sformatf("APPLIED[6] reads %0d after %0d reports", value, lane_taken[6]));
-    model_advance(6, lane_taken[6]);
     for (int j = 0; j < 4; j++)
       if (model_replica[6][16*5+j] != 32767)
         fail($sformatf("reference did not saturate sample %0d of word 5", j));
@@ -1557,14 +1667,12 @@
     if (mismatches > 0)
       fail($sformatf("%0d of 512 replica samples differ", mismatches));
 
-    // the words that lanes 0 and 1 refined
     foreach (neighbours[i]) begin
-      model_advance(neighbours[i], lane_taken[neighbours[i]]);
       read_replica(neighbours[i], readback, 12);
       for (int n = 0; n < 16 * 12; n++)
         if (readback[n] != model_replica[neighbours[i]][n])
           fail($sformatf("lane %0d sample %0d (word %0d, phase %0d) reads %0d, expected %0d", neighbours[i], n, n / 16,
                          n % 4, readback[n], model_replica[neighbours[i]][n]));
     end
-    check_counters('{0, 1, 6, 7});
+    check_counters('{0, 1, 3, 6, 7});
   endtask

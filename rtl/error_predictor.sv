@@ -1,0 +1,169 @@
+module error_predictor #(
+  parameter int COLUMNS = 16
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  group_active,
+  input  logic [2:0]            step,
+  input  logic [6:0]            group_base,
+  input  logic                  group_first,
+  input  logic                  group_last,
+  input  logic [2:0]            lane_id,
+  input  logic [6:0]            lane_cursor,
+  input  logic                  capture,
+  input  logic [COLUMNS*32-1:0] column_accumulator,
+  input  logic                  slot_valid,
+  input  logic [1:0]            slot_phase,
+  input  logic [12:0]           slot_position,
+  input  logic [7:0]            slot_error,
+  input  logic [9:0]            level_state,
+  output logic                  context_load,
+  output logic [7:0]            context_busy,
+  output logic                  level_request,
+  output logic [12:0]           level_position,
+  output logic [6:0]            level_cursor,
+  output logic [7:0]            level_offset,
+  output logic                  finish,
+  output logic [2:0]            finish_lane,
+  output logic [1:0]            finish_phase,
+  output logic [12:0]           finish_position,
+  output logic [6:0]            finish_cursor,
+  output logic                  finish_step,
+  output logic                  finish_down
+);
+
+  localparam int QUADS = COLUMNS / 4;
+  localparam int PREDICTION_BITS = 37;
+
+  // report of the lane under evaluation
+  logic        context_valid;
+  logic [2:0]  context_lane;
+  logic [1:0]  context_phase;
+  logic [12:0] context_position;
+  logic [7:0]  context_error;
+  logic [6:0]  context_cursor;
+
+  // group plan and strobes
+  logic [QUADS-1:0] plan_mask;
+  logic             plan_last;
+  logic [7:0]       mask_ui [QUADS];
+  logic             settled;
+  logic             closing;
+
+  // prediction
+  logic [28:0]                pulse [QUADS];
+  logic                       level_high [QUADS];
+  logic                       level_low [QUADS];
+  logic [PREDICTION_BITS-1:0] double_term [QUADS];
+  logic [PREDICTION_BITS-1:0] single_term [QUADS];
+  logic [3:0]                 negations;
+  logic [PREDICTION_BITS-1:0] prediction;
+  logic [PREDICTION_BITS-1:0] prediction_next;
+  logic [26:0]                expected;
+  logic [26:0]                error_wide;
+
+  // The array's first group of a lane takes the lane's waiting report once
+  // the previous lane's last group has settled, and each group asks for its
+  // symbol levels in time for its own settling, eight cycles on.
+  assign context_load = group_active && group_first && step == 3'd4;
+  assign level_request = group_active && step == 3'd5 && context_valid;
+  assign level_position = context_position;
+  assign level_cursor = context_cursor;
+  assign level_offset = {1'b0, group_base} + 8'(QUADS - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_valid <= 1'b0;
+    end else if (context_load) begin
+      context_valid <= slot_valid;
+    end else if (closing) begin
+      context_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_load) begin
+      context_lane <= lane_id;
+      context_phase <= slot_phase;
+      context_position <= slot_position;
+      context_error <= slot_error;
+      context_cursor <= lane_cursor;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      context_busy[l] = context_valid && context_lane == 3'(l);
+    end
+  end
+
+  // plan of the group leaving the columns: the cursor UI and UIs past 127 are left out
+  always_comb begin
+    for (int q = 0; q < QUADS; q++) begin
+      mask_ui[q] = {1'b0, group_base} + 8'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_active && step == 3'd7) begin
+      plan_last <= group_last;
+      for (int q = 0; q < QUADS; q++) begin
+        plan_mask[q] <= mask_ui[q] != {1'b0, context_cursor} && !mask_ui[q][7];
+      end
+    end
+  end
+
+  // the accumulators hold a group's outputs for one cycle, three after its last tap
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settled <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      settled <= capture;
+      closing <= settled && plan_last;
+    end
+  end
+
+  // UI base + q takes the level of bit pair QUADS - 1 - q, which is
+  // 2 s_high + s_low with s_high from the high bit and s_low from the xor of
+  // the two. Each term is added as a ones' complement, and the missing ones
+  // are counted into one more term.
+  always_comb begin
+    negations = 4'd0;
+    for (int q = 0; q < QUADS; q++) begin
+      pulse[q] = column_accumulator[32*(4*q + int'(context_phase)) +: 29];
+      level_high[q] = level_state[2*(QUADS-1-q)];
+      level_low[q] = level_state[2*(QUADS-1-q) + 1];
+      double_term[q] = plan_mask[q] ? {{7{pulse[q][28]}}, pulse[q], 1'b0} ^ {PREDICTION_BITS{!level_high[q]}} : '0;
+      single_term[q] = plan_mask[q] ? {{8{pulse[q][28]}}, pulse[q]} ^ {PREDICTION_BITS{level_high[q] == level_low[q]}} : '0;
+      negations = negations + 4'(plan_mask[q] && !level_high[q]) + 4'(plan_mask[q] && level_high[q] == level_low[q]);
+    end
+  end
+
+  always_comb begin
+    prediction_next = prediction + {{(PREDICTION_BITS-4){1'b0}}, negations};
+    for (int q = 0; q < QUADS; q++) begin
+      prediction_next = prediction_next + double_term[q] + single_term[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_load) begin
+      prediction <= '0;
+    end else if (settled && context_valid) begin
+      prediction <= prediction_next;
+    end
+  end
+
+  // the prediction in error bytes, both sides clamped to the byte
+  assign expected = prediction[PREDICTION_BITS-1:10];
+  assign error_wide = {{19{context_error[7]}}, context_error};
+  assign finish = closing && context_valid;
+  assign finish_lane = context_lane;
+  assign finish_phase = context_phase;
+  assign finish_position = context_position;
+  assign finish_cursor = context_cursor;
+  assign finish_down = $signed(error_wide) < $signed(expected) && context_error != 8'h7f;
+  assign finish_step = finish_down || ($signed(error_wide) > $signed(expected) && context_error != 8'h80);
+
+endmodule
