@@ -33,12 +33,14 @@ module error_predictor #(
 );
 
   localparam int QUADS = COLUMNS / 4;
+  localparam int GROUP_BITS = 32;
   localparam int PREDICTION_BITS = 37;
 
   // report of the lane under evaluation
   logic        context_valid;
   logic [2:0]  context_lane;
   logic [1:0]  context_phase;
+  logic [3:0]  context_select;
   logic [12:0] context_position;
   logic [7:0]  context_error;
   logic [6:0]  context_cursor;
@@ -48,25 +50,27 @@ module error_predictor #(
   logic             plan_last;
   logic [7:0]       mask_ui [QUADS];
   logic             settled;
+  logic             summed;
   logic             closing;
 
   // prediction
   logic [28:0]                pulse [QUADS];
   logic                       level_high [QUADS];
   logic                       level_low [QUADS];
-  logic [PREDICTION_BITS-1:0] double_term [QUADS];
-  logic [PREDICTION_BITS-1:0] single_term [QUADS];
+  logic [GROUP_BITS-1:0]      double_term [QUADS];
+  logic [GROUP_BITS-1:0]      single_term [QUADS];
   logic [3:0]                 negations;
+  logic [GROUP_BITS-1:0]      group_sum_next;
+  logic [GROUP_BITS-1:0]      group_sum;
   logic [PREDICTION_BITS-1:0] prediction;
-  logic [PREDICTION_BITS-1:0] prediction_next;
   logic [26:0]                expected;
   logic [26:0]                error_wide;
 
   // The array's first group of a lane takes the lane's waiting report once
-  // the previous lane's last group has settled, and each group asks for its
-  // symbol levels in time for its own settling, eight cycles on.
-  assign context_load = group_active && group_first && step == 3'd4;
-  assign level_request = group_active && step == 3'd5 && context_valid;
+  // the previous lane has been compared, and each group asks for its symbol
+  // levels in time for its own settling, eight cycles on.
+  assign context_load = group_active && group_first && step == 3'd5;
+  assign level_request = group_active && step == 3'd6 && context_valid;
   assign level_position = context_position;
   assign level_cursor = context_cursor;
   assign level_offset = {1'b0, group_base} + 8'(QUADS - 1);
@@ -85,6 +89,7 @@ module error_predictor #(
     if (context_load) begin
       context_lane <= lane_id;
       context_phase <= slot_phase;
+      context_select <= 4'd1 << slot_phase;
       context_position <= slot_position;
       context_error <= slot_error;
       context_cursor <= lane_cursor;
@@ -113,14 +118,18 @@ module error_predictor #(
     end
   end
 
-  // the accumulators hold a group's outputs for one cycle, three after its last tap
+  // The accumulators hold a group's outputs for one cycle, three after its
+  // last tap. The group's sum is registered there and added to the
+  // prediction in the next cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       settled <= 1'b0;
+      summed <= 1'b0;
       closing <= 1'b0;
     end else begin
       settled <= capture;
-      closing <= settled && plan_last;
+      summed <= settled;
+      closing <= summed && plan_last;
     end
   end
 
@@ -131,27 +140,35 @@ module error_predictor #(
   always_comb begin
     negations = 4'd0;
     for (int q = 0; q < QUADS; q++) begin
-      pulse[q] = column_accumulator[32*(4*q + int'(context_phase)) +: 29];
+      pulse[q] = 29'd0;
+      for (int p = 0; p < 4; p++) begin
+        pulse[q] = pulse[q] | ({29{context_select[p]}} & column_accumulator[32*(4*q + p) +: 29]);
+      end
       level_high[q] = level_state[2*(QUADS-1-q)];
       level_low[q] = level_state[2*(QUADS-1-q) + 1];
-      double_term[q] = plan_mask[q] ? {{7{pulse[q][28]}}, pulse[q], 1'b0} ^ {PREDICTION_BITS{!level_high[q]}} : '0;
-      single_term[q] = plan_mask[q] ? {{8{pulse[q][28]}}, pulse[q]} ^ {PREDICTION_BITS{level_high[q] == level_low[q]}} : '0;
+      double_term[q] = plan_mask[q] ? {{2{pulse[q][28]}}, pulse[q], 1'b0} ^ {GROUP_BITS{!level_high[q]}} : '0;
+      single_term[q] = plan_mask[q] ? {{3{pulse[q][28]}}, pulse[q]} ^ {GROUP_BITS{level_high[q] == level_low[q]}} : '0;
       negations = negations + 4'(plan_mask[q] && !level_high[q]) + 4'(plan_mask[q] && level_high[q] == level_low[q]);
     end
   end
 
+  // A group adds at most C/4 x 3 x 2^27 in magnitude, within 32 bits up to 20 columns.
   always_comb begin
-    prediction_next = prediction + {{(PREDICTION_BITS-4){1'b0}}, negations};
+    group_sum_next = {{(GROUP_BITS-4){1'b0}}, negations};
     for (int q = 0; q < QUADS; q++) begin
-      prediction_next = prediction_next + double_term[q] + single_term[q];
+      group_sum_next = group_sum_next + double_term[q] + single_term[q];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_sum <= group_sum_next;
   end
 
   always_ff @(posedge clk) begin
     if (context_load) begin
       prediction <= '0;
-    end else if (settled && context_valid) begin
-      prediction <= prediction_next;
+    end else if (summed && context_valid) begin
+      prediction <= prediction + {{(PREDICTION_BITS-GROUP_BITS){group_sum[GROUP_BITS-1]}}, group_sum};
     end
   end
 

@@ -1049,7 +1049,7 @@ module lto_tb;
     endtask
 
     // The report that refines against an evaluation is the lane's first one after the previous update, if the
-    // array took it from the slot about 257 cycles before the strobe. A report on its way into the core near that
+    // array took it from the slot about 256 cycles before the strobe. A report on its way into the core near that
     // moment cannot be placed.
     function automatic void model_refine(int lane, strobe_t strobe, int cut, int taps [TAPS], int replica_step);
       int replica [SAMPLES];
