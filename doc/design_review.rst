@@ -6,7 +6,8 @@ through it: the data flow and pipeline, area against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, resets and
 crossings, and the design's own hazards. Findings R1 to R10 come from the first
 review and S1 to S6 from the second. The fixes are carried by the specification
-and the interface document.
+and the interface document, and S1, S3 and S4 now rest on the refinement
+against the predicted error (P1 to P5).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +48,9 @@ and the interface document.
        that lane's last read, about 230 cycles. A full-rate stream was accepted
        at 9 to 19%, and the histograms of idle lanes starved.
      - high
-     - The dispatcher passes each report to its histogram and parks only the
-       refinements of a selected or evaluated lane, in a hold queue of 16.
-       ``rpt_ready`` falls only when a queue or the FIFO is full.
+     - The dispatcher passes each report to its histogram and to its lane's
+       slot, which never holds it. ``rpt_ready`` falls only when the FIFO is
+       full.
      - ``workload`` (lanes in turn) and ``backpressure`` (random lanes) at the
        full ``rpt_clk`` rate, with accepted reports per sweep and ``rpt_ready``
        duty
@@ -59,13 +60,13 @@ and the interface document.
        after a ring write of the same word lost the ring data. Taps could not
        be predicted.
      - medium
-     - A lane starts only with none of its older refinements queued or in
-       flight, and the applied count is kept in ``APPLIED_AT_START``. A
+     - A lane starts only once its previous refinement is written, and the
+       report count at its update is kept in ``APPLIED_AT_UPDATE``. A
        refinement's read and write are atomic against ring writes, and a ring
        write to the lane under evaluation waits for its last read.
-     - ``ppm_fast`` and ``ppm_slow`` (taps checked exactly against the model
-       from the applied count), ``collision`` (a ring write of word ``w`` in
-       each cycle from ``t - 1`` to ``t + 3`` of a refinement of ``w``)
+     - ``ppm_fast`` and ``ppm_slow`` (taps and replicas checked exactly
+       against the model from the report count), ``collision`` (a ring write
+       of word ``w`` in each cycle around a refinement's write of ``w``)
    * - R5
      - At 24 columns a group needs four words and the sweep misses
        33,600 / 24. At a lane boundary a three-word window stalled, and words
@@ -128,11 +129,10 @@ and the interface document.
        beyond the taps' reach, such as +100 at UI ``u0 + 20`` on an unchanged
        channel, keeps moving with the uncancelled error until it saturates.
      - high
-     - None yet. A fix needs the error that the replica and current taps
-       predict for each report, which costs hardware or refinement rate. It is
-       stated as a known limitation of the specification.
-     - model test with an exact response and +100 at ``u0 + 20``, which fails
-       and is kept open
+     - The sign comes from the report's error less the error that the
+       replica and the current taps predict (P1 below).
+     - model test with an exact response and +100 at ``u0 + 20``, ``phases``
+       (fixed channel)
    * - S2
      - Refinement correlated UI ``u`` with symbol ``m - u``, which puts the main
        cursor at UI 0 while evaluation reads it at ``u0``. Post-cursor ISI was
@@ -146,16 +146,17 @@ and the interface document.
        queue before its start, so the lane was never idle and was not evaluated
        again.
      - high
-     - A lane's new refinements are parked from its selection, and only the
-       older ones drain before it starts.
+     - A lane's reports wait in its slot and refine only after its
+       evaluation, so only its own previous refinement drains before it
+       starts.
      - ``hot_lane`` (one lane at the full rate, evaluations continue)
    * - S4
      - With one word counter per lane and phases arriving in turn, each word was
        refined at one phase only, and 96 of the 128 pairs of word and phase
        were not refined.
      - medium
-     - One word counter for each lane and phase.
-     - ``phase_cycle``, model test of the word counters
+     - A refinement steps every word of its phase (P4 below).
+     - ``phases``, model test of the refinement
    * - S5
      - After a stall the dispatcher issued reports of one lane in consecutive
        cycles, and the histogram, which takes one update every two cycles, lost
@@ -176,6 +177,78 @@ and the interface document.
        with synchronizers on both edges of the peer reset.
      - ``resets`` (each reset at its minimum length, alone and together, in
        each cycle of a FIFO transfer and of a ring handshake)
+
+Refinement by error prediction
+------------------------------
+
+The refinement against the predicted error (specification, section Refinement)
+was worked through the pipeline with the cases below while it was designed, and
+findings P1 to P5 were recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Lane 3 with cursor UI 67, an exact response (150, 2000, 500 and 100 at
+       UIs 66, 67, 68 and 87) and taps ``[0 0 -40 400 -100 0 0 0]``, with
+       reports that carry the error of that channel. With the step sign from
+       the error alone, 8,192 reports moved UI 87 to 130, 134, 138 and 120 and
+       287 samples in all.
+     - high
+     - One report per lane waits for the lane's next evaluation, and the
+       error predictor sums ``y`` times the report's PAM4 levels as the groups
+       settle. The step takes the sign of the error less the prediction, and
+       an exact replica is never moved.
+     - ``phases`` (fixed channel, every sample read back), model tests of the
+       drift at cursor UI 8 and 67 and of a sample loaded 60 too high
+   * - P2
+     - Taking the waiting report as the lane's first group begins overwrote
+       the previous lane's report, whose last group settles in the
+       accumulators three cycles into the next lane.
+     - high
+     - The first group takes the report in its sixth cycle, after the
+       previous lane's last group has settled, been added and been compared.
+       Each group asks for its levels in its seventh cycle, and they arrive
+       one cycle before the group settles.
+     - ``ppm_fast`` and ``ppm_slow`` (three lanes back to back, every replica
+       read back against the model)
+   * - P3
+     - A report taken during an evaluation was measured with the taps from
+       before that evaluation's strobe, and the next evaluation predicts with
+       the new taps. One tap step on a cursor sample of 2,000 moves the
+       prediction by two to six error bytes, so the replica learned the tap
+       steps.
+     - medium
+     - The lane's update empties the slot, so the report that waits is the
+       first after the new taps reached the pins. ``APPLIED_AT_UPDATE``
+       records the report count there.
+     - model test of the slot, ``ppm_fast`` and ``ppm_slow`` (each refining
+       report placed from ``APPLIED_AT_UPDATE``)
+   * - P4
+     - With one waiting report per lane and one word from a counter per
+       report, a sample was stepped once in 128 evaluations of its lane, about
+       237 us at one evaluation per sweep.
+     - medium
+     - A refinement steps all 32 words of its phase, so a sample is stepped
+       about once in four evaluations of its lane. The job writes one word
+       every three cycles and ends within the next lane's evaluation.
+     - ``phases`` (every phase of lane 6, into saturation, read back),
+       assertion on the job register in every run
+   * - P5
+     - The error byte is ``floor(E / 1024)``. Compared with the unrounded
+       prediction, an exact replica gave a difference between -1023 and 0 and
+       a step on almost every report.
+     - medium
+     - Both sides are compared in error bytes, the prediction floored and
+       clamped to -128 to 127 like the error, and an equal pair does not step.
+     - model test of the comparison at the byte edges, ``phases`` (fixed
+       channel)
 
 Clock tree budget
 -----------------

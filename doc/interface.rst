@@ -178,11 +178,12 @@ act on it.
      - Outcome
    * - ``core_rst_n``
      - Every core register returns to its reset value: registers, taps (all
-       zero), lane state, histogram and refinement queues. SRAM contents are
-       kept. Reports in the FIFO and not yet dispatched are discarded. A ring
-       request in progress is answered *in reset*, and a write that it
-       carried is undone by the reset. A read whose data had already been
-       placed in its packet is answered accepted. ``tap_update`` stays low.
+       zero), lane state, histogram, waiting reports and refinements. SRAM
+       contents are kept. Reports in the FIFO and not yet dispatched are
+       discarded. A ring request in progress is answered *in reset*, and a
+       write that it carried is undone by the reset. A read whose data had
+       already been placed in its packet is answered accepted. ``tap_update``
+       stays low.
    * - ``rpt_rst_n``
      - ``rpt_ready`` falls at once. The FIFO is emptied on both sides.
        Reports already dispatched are completed. The core keeps running.
@@ -222,19 +223,20 @@ A report is one 64-bit word:
        is taken as 0
    * - 25:18
      - error
-     - slicer error, signed
+     - slicer error, signed, in units of 1024 of the equalized pulse ``y``
    * - 26
      - error sign
-     - 1 when the error is negative
+     - 1 when the error is negative; not used
    * - 63:27
      -
      - ignored
 
-Every report taken is counted in its lane's histogram and refines its lane's
-replica, in the order in which the reports were taken. ``rpt_ready`` falls only
-when the FIFO is full, and the FIFO fills only when the dispatcher waits on a
-full refinement queue, a full hold queue, or a histogram that is busy with the
-previous report of the same lane or with a ring access.
+Every report taken is counted in its lane's histogram and in its lane's
+``APPLIED`` register, and a report that waits for its lane's next evaluation
+refines the lane's replica (section Replica and refinement). ``rpt_ready``
+falls only when the FIFO is full, and the FIFO fills only when the dispatcher
+waits on a histogram that is busy with the previous report of the same lane or
+with a ring access.
 
 Histogram
 ---------
@@ -261,29 +263,44 @@ symbol ``q`` takes bits ``b[2q mod 8191]`` (most significant) and
 ``b[(2q + 1) mod 8191]``, Gray coded, so its sign ``s(q)`` is +1 when
 ``b[2q mod 8191]`` is 1 and -1 otherwise.
 
-Each report (lane ``L``, phase ``p``, position ``m``, error sign ``e``, with
-``e = -1`` when bit 26 is 1) refines one word. Each lane keeps one word counter
-for each phase. The report takes ``w``, the counter of its lane and phase, and
-advances that counter by one modulo 32. For each ``i`` from 0 to 3, with
-``u = 4w + i``, sample ``h[4u + p]`` moves by ``R * e * s((m + u0 - u) mod
-8191)``, where ``R`` is the replica step and ``u0`` the lane's cursor UI, and
-saturates to the 16-bit range. The write-back replaces the whole word.
+Each lane has one slot for a waiting report. A report taken while its lane's
+slot is empty waits there, and any other report of the lane refines nothing. The
+slot is emptied when an evaluation of the lane takes the waiting report, in the
+sixth cycle of the evaluation's first group, and again when that evaluation's
+update completes. The report that an evaluation takes is therefore the lane's
+first report after its previous update, provided it was taken before the
+evaluation's first group. ``APPLIED_AT_UPDATE`` gives that report's place among
+the lane's reports.
 
-A refinement counts as applied when it is written back. The refinements of one
-lane are applied in the order of their reports. A refinement's read and write
-are atomic against a ring write of that SRAM. A ring write (replica write
-command) and a refinement of the same word are ordered as they reach the port.
-The word then holds either the ring data, or the ring data with the
-refinement's step applied. The refined old word is never left.
+After the evaluation that took it, the report (phase ``p``, position ``m``,
+error byte ``e``) refines the replica against that evaluation's equalized pulse
+``y`` and the lane's cursor UI ``u0``. The predicted error is
 
-When the sequencer selects lane ``L`` for evaluation, every later refinement of
-``L`` is parked in a hold queue of 16 entries. The evaluation starts once no
-earlier refinement of ``L`` is queued or in flight. The number of refinements
-of ``L`` applied at that moment is stored in the lane's ``APPLIED_AT_START``
-register, and the evaluation therefore sees exactly refinements 1 to ``N`` of
-the lane since the last core reset. Parked refinements are released in order
-after the evaluation's last replica read. A ring replica write to the lane
-under evaluation waits for that read too.
+    ``P = sum over u from 0 to 127, u not u0, of y[4u + p] * a((m + u0 - u) mod
+    8191)``,
+
+where ``a(q)`` is the PAM4 level of symbol ``q``: -3, -1, +1 and +3 for the
+bit pairs 00, 01, 11 and 10. The step direction is the sign of
+``e - min(max(floor(P / 1024), -128), 127)``, and 0 leaves the replica
+unchanged. Otherwise every sample of the report's phase, ``h[4u + p]`` for ``u``
+from 0 to 127, moves by ``R * direction * s((m + u0 - u) mod 8191)`` and
+saturates to the 16-bit range, where ``R`` is the replica step when the
+evaluation ends. A replica step of 0 refines nothing.
+
+The 32 words of a refinement are written back in order from word 0, each as a
+whole word, within 300 cycles after the evaluation's last replica read. An
+evaluation sees every refinement of the lane's earlier evaluations and none of
+its own, because a lane starts only once its previous refinement is written. A
+refinement's read and write of a word are atomic against a ring write of that
+SRAM. A ring write (replica write command) and a refinement of the same word
+are ordered as they reach the port, and the word then holds either the ring
+data, or the ring data with the refinement's step applied. The refined old word
+is never left. A ring replica write to the lane under evaluation waits for the
+evaluation's last read.
+
+The error field is taken as the far end's slicer error measured with the taps
+of the lane's last update. A report's error and its prediction then agree when
+the replica is exact, and an exact replica is never moved.
 
 Evaluation and tap update
 -------------------------
@@ -343,7 +360,8 @@ order and evaluates each enabled lane that is not converged, and on every sweep
 whose index is a multiple of ``N`` (the revisit period, 0 for never) also each
 enabled converged lane. Sweeps are numbered from 0 after ``run`` is set. A lane
 is started only after its previous update (strobe, convergence decision and eye
-estimate) is complete. One lane takes ``8 * ceil(512 / C)`` cycles with ``C`` MAC columns, and lanes
+estimate) is complete and the refinement of its previous evaluation is
+written. One lane takes ``8 * ceil(512 / C)`` cycles with ``C`` MAC columns, and lanes
 follow each other with no idle cycle when their refinements have drained, so
 a sweep of eight lanes takes ``64 * ceil(512 / C)`` cycles (2,048 at
 ``C = 16``) plus the lane overhead derived in the specification.
@@ -506,14 +524,14 @@ it are ignored. An address that is not listed reads 0.
      - 2:0 eye width in phases
      - 0
    * - 0x004C + 16L
-     - ``APPLIED_AT_START[L]``
+     - ``APPLIED_AT_UPDATE[L]``
      - R
-     - refinements applied when the last evaluation started, modulo 65536
+     - ``APPLIED[L]`` when the lane's last update completed, modulo 65536
      - 0
    * - 0x004D + 16L
      - ``APPLIED[L]``
      - R
-     - refinements applied, modulo 65536
+     - reports of the lane taken, modulo 65536
      - 0
    * - 0x004E + 16L
      - ``EVALUATIONS[L]``

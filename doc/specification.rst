@@ -134,6 +134,12 @@ ring. That is a sixteenth of the 32-bit range.
    * - sum of tap magnitudes
      - at most ``8 x 512 = 4,096``
      - 13 bits unsigned
+   * - predicted error ``P``
+     - at most ``127 x 3 x 2^27 = 381 x 2^27 < 2^36``
+     - 37 bits signed
+   * - ``P`` in error bytes, ``floor(P / 1024)``
+     - below ``2^26`` in magnitude
+     - bits 36 to 10 of ``P``
    * - histogram bin
      - saturates at ``2^32 - 1``
      - 32 bits, which take ``2^33 x 903.5 ps = 7.8 s`` to saturate at one
@@ -158,12 +164,16 @@ through one of the regional gates listed under Clocks.
    * - ``report_dispatch``
      - ungated
      - decodes a report, sends it to its histogram and to ``replica_update``,
-       holds it while its lane's histogram is busy or its queue is full
+       holds it while its lane's histogram is busy
    * - ``replica_update``
-     - ungated (jump-ahead, word counters), replica ``k`` (queue ``k``,
-       ``APPLIED`` counters), array west (hold queue)
-     - PRBS13 jump-ahead, step signs, one word counter per lane and phase,
-       four refinement queues of 8 entries, hold queue of 16 entries
+     - ungated (jump-ahead, job), replica ``k`` (slots, queue ``k``,
+       ``APPLIED`` counters)
+     - one waiting report per lane, PRBS13 jump-ahead for symbol levels and
+       step signs, refinement job, four refinement queues of 8 entries
+   * - ``error_predictor``
+     - array west
+     - report of the lane under evaluation, its predicted error and the
+       direction of its refinement
    * - ``replica_port`` (4)
      - replica ``k``
      - wrapper of a 64x256 SRAM, port priority, capture register, write merge
@@ -208,15 +218,50 @@ the 64x256 macro, so the project models both macros, with a write that replaces
 the whole word.
 
 A report travels from the receiver's FIFO to the dispatcher, which sends it to
-its lane's histogram and to ``replica_update``. There it takes word ``w`` from
-the counter of its lane and phase and advances that counter. The jump-ahead then
-gives the four symbol signs ``s(q)`` for ``q = (m + u0 - 4w - i) mod 8191``,
-``i`` from 0 to 3. Their bits ``b[2q]`` lie within the 13 bits of PRBS13 state
-at index ``2(m + u0 - 4w - 3) mod 8191``. One jump therefore serves the whole
-word. The refinement then waits in its SRAM's queue, or in the hold queue while
-its lane is selected or under evaluation. With one counter per lane and phase,
-128 reports of a lane, 32 at each phase, visit each of its 32 words at each
-phase. That is about one sweep of reports at the full rate.
+its lane's histogram and to ``replica_update``. There it waits in its lane's
+slot if the slot is empty, and it is otherwise only counted. The slot is emptied
+at the lane's update, so the report that waits is the first one taken after the
+taps of the lane's next evaluation reached the pins. The array takes that report
+into the error predictor when it begins the lane, and the predictor adds up, as
+each group of outputs settles, the error that the outputs predict for the
+report's phase and position. At the lane's end the predictor compares the sum
+with the report's error. A difference starts a job that refines the 32 words of
+the report's phase, one word a cycle, through the jump-ahead pipeline and the
+SRAM's queue. Word ``w`` takes the four symbol signs ``s(q)`` for
+``q = (m + u0 - 4w - i) mod 8191``, ``i`` from 0 to 3, whose bits ``b[2q]`` lie
+within the 13 bits of PRBS13 state at index ``2(m + u0 - 4w - 3) mod 8191``, so
+one jump serves the whole word.
+
+Refinement
+----------
+
+The interface document gives the rule (section Replica and refinement). A
+report's sign comes from its error less the error that the replica and the
+current taps predict for its phase and position, which is a sum of 127 products
+of ``y`` with the PAM4 levels of the report's symbols. ``y`` exists only while
+the array evaluates the lane, one group at a time, so the prediction is made
+then, and the report waits for its lane's next evaluation. Holding ``y`` for a
+prediction at the report's arrival would take 512 x 32 bits for each lane, a
+memory the floorplan does not have, and a pass over the replica for each report
+would take 32 reads of the port for every report.
+
+One report waits for each lane, and the lane's other reports are only counted.
+A second slot for every lane would add 8 x 24 flip-flops and a second predictor
+of about 300 um2 (see Area by unit), together about 2.6% of the 14,080 um2 of
+logic, to double the rate at which a lane's samples are stepped. The refinement
+of a report steps the whole of its phase, 32 words, instead of one word from a
+counter. At one evaluation of each lane per sweep (1.85 us at ``C = 16``), a
+lane takes one report in 1.85 us, and a sample is stepped about once in four
+evaluations when the reports' phases are spread, against once in 128 with one
+word per report. The 32 writes share the port with the evaluation reads, which
+keep their priority.
+
+The evaluation reads, the group order and the sweep are unchanged, so a sweep
+still takes 2,048 cycles at ``C = 16`` (32,768 against the goal of 33,600), and
+a lane evaluated twice in a row waits about 100 more cycles when its report
+stepped. The predictor sits beside the group reduction and takes the outputs
+one cycle after the residuals, and neither the tap step nor its clamp waits for
+it, so the tap loop keeps its 10 edges.
 
 Pipeline and loops
 ------------------
@@ -305,7 +350,8 @@ further reports. A read-and-clear uses the same two edges and writes 0.
 Replica refinement
 ~~~~~~~~~~~~~~~~~~
 
-A refinement reads its word at edge 0 and captures it at edge 1. The capture
+A refinement writes each word of the report's phase in its own read, merge and
+write. It reads the word at edge 0 and captures it at edge 1. The capture
 register then feeds a merge that moves each of the four samples of the report's
 phase by plus or minus ``R``, as its step sign gives, with 16-bit saturation.
 The SRAM writes the merged word at edge 2, with 727 ps for the merge and wire.
@@ -315,20 +361,61 @@ access moves to the next cycle without an evaluation read. A write moved in this
 way keeps the merged word and is not preceded by a second read. No other access
 writes the word meanwhile, because a ring command waits for the refinement in
 progress. Each evaluation read thus delays a refinement by one cycle at most.
-The queue entry leaves the queue when its word is written, and the refinement
-counts as applied then. The next refinement of the same SRAM reads at the edge
-after the write at the earliest, so a port applies at most one refinement every
-three cycles. With refinements always waiting, it applies at least
-``(T - E) / 3 - 1`` in ``T`` cycles that hold ``E`` evaluation reads.
+The queue entry leaves the queue when its word is written. The next word of the
+same SRAM is read at the edge after the write at the earliest, so a port writes
+at most one refined word every three cycles. With words always waiting, it
+writes at least ``(T - E) / 3 - 1`` in ``T`` cycles that hold ``E`` evaluation
+reads.
 
-The port serves an evaluation read first, then the refinement in progress, then
-a waiting ring command, then the next refinement. A ring command thus cannot
-split a refinement and is not held back by a stream of them. It waits at most
-for the refinement in progress and, for a replica write to the lane under
+The port serves an evaluation read first, then the word in progress, then a
+waiting ring command, then the next word. A ring command thus cannot split a
+word's read and write and is not held back by a job. It waits at most for the
+word in progress and, for a replica write to the lane under
 evaluation, for that lane's last read, at most 276 cycles after the lane's start
 at ``C = 16``. That keeps a memory command within the 300 cycles of the
 interface document (section Registers). At ``C = 8`` and 12 the last read comes
 up to 532 and 364 cycles after the start, beyond that bound.
+
+Error prediction
+~~~~~~~~~~~~~~~~
+
+A group's outputs stand in the column accumulators for one cycle, the fourth of
+the next group (step 3), which is where the group reduction takes the cursor and
+the magnitudes. The predictor sums there, for ``q`` from 0 to ``C/4 - 1`` and
+UI ``u = base + q`` other than ``u0`` and below 128, the output ``y[4u + p]``
+of the report's phase times the PAM4 level of symbol ``m + u0 - u``. A level is
+``2 s_high + s_low``, with ``s_high`` from the symbol's first bit and ``s_low``
+from the exclusive or of its two bits, so each UI adds ``+-2y`` and ``+-y``.
+The terms enter as ones' complements, and their missing ones are counted into
+one more term, so the ``C/2 + 1`` terms make one carry-save tree and one
+32-bit adder. A group adds at most ``C/4 x 3 x 2^27``, below ``2^31`` up to 20
+columns, and ``y`` is taken as 29 bits since ``|y| <= 2^27``. The group's sum
+is registered and added to the 37-bit prediction in step 4, which splits the
+tree from the long carry as the group reduction does.
+
+The levels come from the jump-ahead pipeline. In step 6 of each group the
+predictor asks for the ``C/4`` symbols from ``m + u0 - base - C/4 + 1`` on,
+whose bit pairs are bits 0 to ``C/2 - 1`` of one jumped state. The fifth stage
+writes them into a 10-bit level register four edges later, in step 2 of the
+next group, one cycle before that group settles and before the following
+request overwrites it. A level request takes the pipeline's input, and the job
+waits for that cycle.
+
+The lane's first group takes the waiting report in step 5, after the previous
+lane's last group has settled in step 3 and been added in step 4. The previous
+lane is compared in the same step 5: ``floor(P / 1024)`` is bits 36 to 10 of
+``P``, a 27-bit compare against the error byte, and the job register takes the
+report's lane, phase, position, cursor UI and direction at that edge.
+
+A job issues one word a cycle while its SRAM's queue has fewer than eight
+entries reserved (from the issue to the write). The port writes one word every
+three cycles, and an evaluation read of the other lane of the SRAM delays it by
+one cycle at most, so the 32 writes take at most about
+``5 + 32 x 3 + 33 = 134`` cycles beside a lane at ``C = 16`` (about 34 reads),
+well within the next lane's 256 cycles. The job register is therefore free when
+the next lane is compared, which an assertion in ``replica_update`` checks in
+every testbench run. At ``C = 20`` a lane takes 208 cycles and the bound holds
+with ring commands on the port as well.
 
 Lane schedule
 -------------
@@ -346,9 +433,7 @@ words.
 
 The sequencer selects the next lane when the current lane has three groups left,
 24 cycles before it ends, or at once when the array is idle. A lane that is
-still under evaluation is selected again only after its last read. From the
-first cycle of its selection, each new refinement of the lane is parked in the
-hold queue.
+still under evaluation is selected again only after its last read.
 
 The sequencer starts the selected lane ``L`` in the first cycle in which all of
 these hold:
@@ -356,19 +441,18 @@ these hold:
 * ``run`` is set and ``L`` is enabled
 * the update of ``L``'s previous evaluation (strobe or no-strobe decision,
   convergence and eye estimate) is complete
-* no refinement of ``L`` from before its selection is queued, in the jump-ahead
-  pipeline or at the port
+* no refinement of ``L`` is in the error predictor, in the job, in the jump-ahead
+  pipeline, in its queue or at the port
 * the array can take a start
 
-At the start ``APPLIED_AT_START[L]`` takes the lane's applied count, and the
-array takes the lane's taps, cursor UI and decision phase. When ``run`` is
-cleared or the selected lane is disabled before its start, the selection is
-withdrawn and its parked refinements are released.
+At the start the array takes the lane's taps, cursor UI and decision phase.
+When ``run`` is cleared or the selected lane is disabled before its start, the
+selection is withdrawn.
 
 A lane evaluated back to back with itself waits for its own update, done at edge
-11 after its last read, and for the refinements released at that read to drain,
-up to 16 of them in at most 48 cycles. The array then spends one group reading
-the first group's words.
+11 after its last read, and for its own refinement, whose 32 writes take about
+100 cycles when the predicted error differed from the report's. The array then
+spends one group reading the first group's words.
 
 Sweep length
 ~~~~~~~~~~~~
@@ -418,42 +502,21 @@ Queue and FIFO margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``rpt_clk`` runs at half the rate of ``core_clk``. The full report rate is one
-report every two core cycles, or one every 16 cycles for each lane when the
-reports are spread evenly. An SRAM queue then receives one refinement every 8
-cycles and is served at up to one every 3. It seldom holds more than two. A
-selected lane has 14 cycles from its selection to the latest start that avoids
-an idle group, enough to drain four older refinements. A fuller queue costs one
-idle group of 8 cycles, and the 52 cycles to spare in a sweep at ``C = 16``
-allow six of them.
+report every two core cycles, which is also the rate at which one histogram
+takes updates. The dispatcher waits only for a histogram that is busy with the
+previous report of the same lane or with a ring access. The FIFO therefore fills
+only when one lane's reports come faster than one every two core cycles, or
+behind ring accesses to the histograms, and ``rpt_ready`` stays high at the
+full rate even with all reports on one lane. The ``workload``, ``histogram`` and
+``hot_lane`` runs report the ``rpt_ready`` duty.
 
-A queue entry is reserved from the report's pop to its write, or for the hold
-queue to its release, so the count also covers the six cycles that a refinement
-spends in the dispatch register and the jump-ahead stages. The dispatcher takes
-the room of each queue from a register. The register is loaded from the count
-with the cycle's arrivals added (a pop, and for an SRAM queue a release from the
-hold queue), and it sees an entry leave one cycle late. An SRAM queue shows room
-only while at most 6 of its 8 entries are reserved, which keeps two entries for
-a pop and a release in the next cycle. Its count reaches 8 only when both arrive
-in the same cycle. The hold queue shows room while at most 15 of its 16 entries
-are reserved. Neither count can pass its queue's depth, and assertions in
-``replica_update`` check both in every testbench run.
-
-A lane is parked from its selection, 24 cycles before its first tap cycle, to
-its last read about 252 cycles after that cycle, 276 cycles in all. That is
-about 17 refinements at the even full rate. The next lane is selected about 20
-cycles before that read and parks about one more. The 16 reservations of the
-hold queue, which include the refinements still in the jump-ahead stages, are
-therefore all taken for about 20 cycles near the end of each lane, and the
-dispatcher waits. About 10 reports arrive in the FIFO meanwhile. The write side
-sees the read pointer about five entries late (a two-stage synchronizer on each
-side), so 11 of the FIFO's 16 entries, 22 core cycles at the full rate, are
-available to the dispatcher's waits before ``rpt_ready`` falls. Estimates of
-this kind are checked by the ``workload`` run, which reports the accepted
-reports per sweep and the ``rpt_ready`` duty.
-
-With all reports on one lane, the hold queue and then the FIFO fill during each
-evaluation of that lane, and ``rpt_ready`` is low for most of it. Evaluations of
-the lane continue because only its older refinements must drain before a start.
+A lane refines once for each evaluation that takes a report, one phase at a
+time. In a sweep of eight lanes that is eight refinements of 32 words, 256 word
+writes shared by four ports, or about 192 of the 2,048 cycles of one port. A
+lane's other reports are only counted. The SRAM queue takes the words of one job,
+which reserves an entry from the issue to the write and stops at eight, so the
+queue cannot overflow, and an assertion in ``replica_update`` checks the count
+in every testbench run.
 
 Clocks
 ------
@@ -506,9 +569,8 @@ test enable of each gate is ``scan_mode``.
      - Open for
    * - ``u_gate_array_west``
      - columns 0 to ``C/2 - 1``, window, prefetch, array control, west half of
-       the group reduction, hold queue
-     - an evaluation from the selection of its lane to its last accumulate, and
-       the hold queue while it holds or takes an entry
+       the group reduction, error predictor
+     - an evaluation from the selection of its lane to its comparison
    * - ``u_gate_array_east``
      - columns ``C/2`` to ``C - 1``, east half of the group reduction
      - an evaluation from its start to its last accumulate
@@ -521,16 +583,17 @@ test enable of each gate is ``scan_mode``.
      - a report of lane ``L``, a tap load, a ``TAP`` write or a histogram
        command of the lane
    * - ``u_gate_replica_0`` to ``u_gate_replica_3``
-     - ``replica_port`` ``k``, refinement queue ``k``, ``APPLIED`` counters of
-       lanes ``2k`` and ``2k + 1``
-     - an evaluation read, refinement or ring command on SRAM ``k``, and while
-       queue ``k`` holds an entry
+     - ``replica_port`` ``k``, refinement queue ``k``, slots and ``APPLIED``
+       counters of lanes ``2k`` and ``2k + 1``
+     - an evaluation of either lane from its start to its update, a report,
+       refinement or ring command on SRAM ``k``, and while queue ``k`` holds an
+       entry
    * - ``u_gate_registers``
      - ``register_file``
      - a ring request, a memory command in progress, or an evaluation to count
 
 The sequencer, the dispatcher, the FIFO's read side, the jump-ahead pipeline
-with the word counters, the synchronizers and the gate enable registers stay
+with the refinement job, the synchronizers and the gate enable registers stay
 ungated. A unit that needs its region computes the request in cycle ``t - 1``.
 The sequencer registers the enable at edge ``t``, one flip-flop per gate, and
 the gate passes edge ``t + 1``. Each enable is OR-ed with the core reset, so all
@@ -576,8 +639,9 @@ Report FIFO
 ~~~~~~~~~~~
 
 The FIFO has 16 entries with 5-bit pointers, Gray coded across the crossing,
-each passed through a two-stage synchronizer. Only the 27 report bits that are
-used are stored, since bits 63:27 are ignored. ``rpt_ready`` is the only output
+each passed through a two-stage synchronizer. The RTL stores report bits 26:0,
+since bits 63:27 are ignored, and synthesis removes bit 26, the error sign,
+which nothing uses. ``rpt_ready`` is the only output
 that is not driven by a register, because it must fall at once when the report
 domain enters reset. It is the FIFO's registered full flag gated by the reset
 block of the crossing.
@@ -1024,7 +1088,7 @@ small but spread wide is split down to 8 sinks (278 gate instances on run 10's
 placement). The copies share the enable.
 
 The ungated leaves (the sequencer, the dispatcher, the FIFO's read side, the
-jump-ahead pipeline with the word counters and the synchronizers, 839 in run 5)
+jump-ahead pipeline and the synchronizers, 839 in run 5)
 are gathered by location into groups of the same size limits, and each group
 hangs from a trunk tap of its own through a buffer that stands where a gate
 would. Below every tap one level of leaf buffers serves clusters of at most 32
@@ -1138,7 +1202,7 @@ Sixteen scan chains are stitched by location after global placement. Fourteen
 balanced chains hold the ``core_clk`` flip-flops, one the ``rpt_clk`` flip-flops
 and one the ``ring_clk`` flip-flops, so no chain crosses a domain and no lockup
 latch is needed. From the counts under Area by unit, a core chain holds about
-667 flip-flops, the report chain about 481 and the ring chain about 200, and a
+675 flip-flops, the report chain about 464 and the ring chain about 200, and a
 load takes about 6.7 us of ``scan_clk``. ASAP7's scan flip-flop has only a QN
 output, so the chains invert. The six reset synchronizer flip-flops stay off the
 chains, and no chain ends on the first stage of a synchronizer.
@@ -1172,20 +1236,24 @@ run records.
      - capture 256 and control about 10, each
      - 1,064
    * - ``replica_update``
-     - word counters 8 x 4 x 5, jump-ahead about 4 x 40, refinement queues
-       4 x 8 x 13, hold queue 16 x 15, ``APPLIED`` and ``APPLIED_AT_START``
-       16 x 16
-     - 1,232
+     - slots 8 x 24, jump-ahead about 4 x 40 and levels 10, job 36,
+       refinement queues 4 x 8 x 16 with pointers and reservations 48,
+       ``APPLIED`` and ``APPLIED_AT_UPDATE`` 16 x 16, lane flags 16
+     - 1,230
+   * - ``error_predictor``
+     - report 34 and its phase select 4, group sum 32, prediction 37, group
+       plan and strobes 8
+     - 115
    * - ``report_dispatch``
      - report fields and state
-     - 38
+     - 36
    * - ``report_receiver``, ``rpt_clk`` side
-     - input 27, FIFO 16 x 27, pointers 10, synchronizers and reset handshake
+     - input 26, FIFO 16 x 26, pointers 10, synchronizers and reset handshake
        about 12
-     - 481
+     - 464
    * - ``report_receiver``, ``core_clk`` side
-     - output 27, pointers 10, synchronizers and reset handshake about 23
-     - 60
+     - output 26, pointers 10, synchronizers and reset handshake about 23
+     - 59
    * - ``sequencer``
      - sweep count 16, gate enables 16, lane state about 38
      - 70
@@ -1216,14 +1284,69 @@ run records.
      - two stages each
      - 6
 
-The total is about 10,020 flip-flops, of which 9,338 are on ``core_clk``, 483 on
-``rpt_clk`` and 202 on ``ring_clk``. That is about 4% above the 9,600 behind the
+The total is about 10,120 flip-flops, of which 9,446 are on ``core_clk``, 466 on
+``rpt_clk`` and 202 on ``ring_clk``. That is about 5% above the 9,600 behind the
 cell estimate, mostly for the clamp candidates that the tap update registers so
 that its clamp stage only selects. At 0.3645 um2 for ``SDFHx1`` the flip-flops
 take about 3,650 um2, close to half of the 7,800 um2. The ungated ``core_clk``
-flip-flops are the sequencer, the dispatcher, the FIFO's read side, the word
-counters, the jump-ahead pipeline and the synchronizers, about 500 in all. The
-12 SRAMs take 9,033.4 um2.
+flip-flops are the sequencer, the dispatcher, the FIFO's read side, the
+jump-ahead pipeline with the refinement job and the synchronizers, about 450 in
+all. The 12 SRAMs take 9,033.4 um2.
+
+Refinement by error prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at ``C = 16`` (``make synth``) before and after the refinement against
+the predicted error gives the units below; the other units moved by less than
+5 um2. The predictor takes 336.1 um2, of which 115 flip-flops, and the slots
+and the job take less than the hold queue, its parking and the word counters
+that they replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flip-flops before
+     - Flip-flops after
+     - Area before (um2)
+     - Area after (um2)
+   * - ``convolution_array`` with ``error_predictor``
+     - 35,111
+     - 37,792
+     - 4,775
+     - 4,890
+     - 4,839.8
+     - 5,138.2
+   * - ``replica_update``
+     - 8,761
+     - 6,169
+     - 1,504
+     - 1,229
+     - 1,188.1
+     - 875.2
+   * - ``report_dispatch``
+     - 183
+     - 115
+     - 45
+     - 36
+     - 25.4
+     - 15.7
+   * - ``report_receiver``
+     - 2,349
+     - 2,273
+     - 547
+     - 529
+     - 333.4
+     - 322.4
+   * - block
+     - 88,438
+     - 88,486
+     - 12,688
+     - 12,501
+     - 11,659.0
+     - 11,624.9
 
 Planned size
 ~~~~~~~~~~~~
@@ -1251,25 +1374,4 @@ in the final database. Three causes account for the difference.
 
 The array stays at 16 columns, which is the requirements' plan. At 8 columns a
 sweep takes about twice as long, the design projects about 86,000 cells, and
-refinements wait longer for their lanes, so the hold queue would need about 40
-entries instead of 16.
-
-Known limitations
------------------
-
-The replica can drift away from the channel. A refinement steps a sample by the
-error sign times the symbol sign, and neither factor depends on the stored
-value. A sample at a UI that the taps cannot reach (any UI outside ``u0 - 3`` to
-``u0 + 4``) leaves uncancelled ISI in the far-end slicer error, so its
-correlation keeps one sign and the sample moves in one direction until it
-saturates at the 16-bit limit, although the channel has not changed. For
-example, an exact response loaded over the ring with +100 at UI ``u0 + 20``
-rises past 100 instead of settling there. The predicted ISI, the eye height and
-the residuals of that lane drift with it, and the tap steps follow them.
-
-A model that follows the same rule agrees with the RTL, and only a test against
-a fixed channel shows the drift. That model test fails and is kept as an open
-item. A fix needs the error that the replica and the current taps predict for
-each report's position and phase, at the cost of hardware or of a lower
-refinement rate. Until then a replica step ``R`` of 0 keeps a replica loaded
-over the ring as it was loaded.
+each lane is refined half as often.
