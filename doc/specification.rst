@@ -644,11 +644,10 @@ Report FIFO
 ~~~~~~~~~~~
 
 The FIFO has 16 entries with 5-bit pointers, Gray coded across the crossing,
-each passed through a two-stage synchronizer. The RTL stores report bits 26:0,
-since bits 63:27 are ignored, and synthesis removes bit 26, the error sign,
-which nothing uses. ``rpt_ready`` is the only output
-that is not driven by a register, because it must fall at once when the report
-domain enters reset. It is the FIFO's registered full flag gated by the reset
+each passed through a two-stage synchronizer. It stores report bits 25:0,
+since bit 26, the error sign, repeats the sign of the error and bits 63:27 are
+ignored. ``rpt_ready`` is the only output that is not driven by a register,
+because it must fall at once when the report domain enters reset. It is the FIFO's registered full flag gated by the reset
 block of the crossing.
 
 Ring handshake

@@ -53,7 +53,7 @@ module lto #(
 
   // reports
   logic          head_valid;
-  logic [26:0]   head_data;
+  logic [25:0]   head_data;
   logic [7:0]    head_lane;
   logic          pop;
   logic [2:0]    pop_lane;
@@ -357,7 +357,7 @@ module lto #(
     .rpt_clk           (rpt_clock),
     .rpt_reset         (rpt_reset),
     .rpt_reset_clocked (rpt_reset_clocked),
-    .rpt_data          (rpt_data[26:0]),
+    .rpt_data          (rpt_data[25:0]),
     .rpt_valid         (rpt_valid),
     .rpt_ready         (rpt_ready),
     .clk               (core_clock),

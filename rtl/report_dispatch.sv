@@ -2,7 +2,7 @@ module report_dispatch (
   input  logic        clk,
   input  logic        reset,
   input  logic        head_valid,
-  input  logic [26:0] head_data,
+  input  logic [25:0] head_data,
   input  logic [7:0]  head_lane,
   output logic        pop,
   output logic [2:0]  pop_lane,

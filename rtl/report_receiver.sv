@@ -2,14 +2,14 @@ module report_receiver (
   input  logic        rpt_clk,
   input  logic        rpt_reset,
   input  logic        rpt_reset_clocked,
-  input  logic [26:0] rpt_data,
+  input  logic [25:0] rpt_data,
   input  logic        rpt_valid,
   output logic        rpt_ready,
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_clocked,
   output logic        head_valid,
-  output logic [26:0] head_data,
+  output logic [25:0] head_data,
   output logic [7:0]  head_lane,
   input  logic        pop
 );
@@ -19,9 +19,9 @@ module report_receiver (
   endfunction
 
   // report side
-  logic [26:0] entries [16];
+  logic [25:0] entries [16];
   logic        input_valid;
-  logic [26:0] input_data;
+  logic [25:0] input_data;
   logic [4:0]  write_pointer;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_seen;
