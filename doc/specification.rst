@@ -740,7 +740,8 @@ When side ``A`` of a crossing enters reset, the crossing is reset in this order.
    * - ``B`` sees both sides blocked and clears its pointer or handshake state
      - one period of ``B`` later
    * - ``A`` samples ``B``'s block through two stages and clears its side
-     - at most 3 periods of ``A`` after ``B`` blocks
+     - at most 3 periods of ``A`` after ``B`` blocks, or after ``A`` leaves
+       reset if that is later, since ``A``'s reset holds the synchronizer clear
 
 No pointer or handshake signal changes while the other side can still act on it.
 After both domains leave reset, each side unblocks once it sees the other side
@@ -752,9 +753,9 @@ core's block request rises at once and stops new accesses at the ring node, but
 the core's logic runs until its clocked reset acts and can still acknowledge the
 access in progress at the first two core edges. Two core edges after the last of
 them the core marks its block complete (``core_block_complete``), and the ring
-node clears its handshake and returns its acknowledge only on that mark. The acknowledge leaves 1.8 ns ahead
-of it and a crossing path takes at most 0.9 ns, so the ring node has always seen
-the acknowledge first. It answers accepted every access that the core
+node clears its handshake and returns its acknowledge only on that mark. The
+acknowledge leaves 1.8 ns ahead of it and a crossing path takes at most 0.9 ns,
+so the ring node has always seen the acknowledge first. It answers accepted every access that the core
 acknowledged and *in reset* every other. The core writes nothing without its
 acknowledge and holds a raised acknowledge through its reset until the request
 falls.
