@@ -390,17 +390,12 @@ do not rest on the SRAM view.
 Known limitations
 -----------------
 
-The replica can drift away from the channel. A sample at a UI that the taps
-cannot reach keeps moving in one direction under the refinement rule until it
-saturates, and the predicted ISI, the eye height and the tap steps of that
-lane drift with it (specification, section Known limitations). A replica step
-``R`` of 0 keeps a replica loaded over the ring as it was loaded.
-
 Run 15 gives SIGNOFF PASS, and every target of the project's own checks
-passes on its final database, utilization among them (56.0%). One item stays
-listed:
-
-* The replica drift above (``refinement_drift``).
+passes on its final database, utilization among them (56.0%). The layout
+figures in this manual are run 15's, on the RTL of release 1.1 (commit
+51f8bce). The RTL has since been repaired (resets, shift mode, ring answers,
+tap update, replica refinement), and the repaired RTL has not yet been laid out
+and signed off.
 
 Hold at FF has +6.9 ps of slack in func mode and +9.9 ps in shift mode in
 the block alone (run 15), at least the 6 ps that the specification keeps in
