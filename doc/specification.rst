@@ -512,7 +512,12 @@ previous report of the same lane or with a ring access. The FIFO therefore fills
 only when one lane's reports come faster than one every two core cycles, or
 behind ring accesses to the histograms, and ``rpt_ready`` stays high at the
 full rate even with all reports on one lane. The ``workload``, ``histogram`` and
-``hot_lane`` runs report the ``rpt_ready`` duty.
+``hot_lane`` runs report the ``rpt_ready`` duty. In the ``workload`` run, with
+reports offered at the full rate, spread evenly over the lanes, and every lane
+evaluated, ``rpt_ready`` is high at every ``rpt_clk`` edge with a report
+offered, at ``C = 16`` (7,387 edges) and at ``C = 8`` (14,684 edges, with ``C``
+set in a copy of the sources), and the sweeps keep their length of 2,048 and
+4,096 cycles.
 
 A lane refines once for each evaluation that takes a report, one phase at a
 time. In a sweep of eight lanes that is eight refinements of 32 words, 256 word
