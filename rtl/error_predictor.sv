@@ -17,6 +17,7 @@ module error_predictor #(
   input  logic [12:0]           slot_position,
   input  logic [7:0]            slot_error,
   input  logic [9:0]            level_state,
+  input  logic [7:0]            dead_band,
   output logic                  context_load,
   output logic [7:0]            context_busy,
   output logic                  level_request,
@@ -64,7 +65,9 @@ module error_predictor #(
   logic [GROUP_BITS-1:0]      group_sum;
   logic [PREDICTION_BITS-1:0] prediction;
   logic [26:0]                expected;
-  logic [26:0]                error_wide;
+  logic [7:0]                 expected_byte;
+  logic [8:0]                 difference;
+  logic [8:0]                 distance;
 
   // The array's first group of a lane takes the lane's waiting report once
   // the previous lane has been compared, and each group asks for its symbol
@@ -172,15 +175,26 @@ module error_predictor #(
     end
   end
 
-  // the prediction in error bytes, both sides clamped to the byte
+  // the prediction in error bytes, clamped to the byte like the error
   assign expected = prediction[PREDICTION_BITS-1:10];
-  assign error_wide = {{19{context_error[7]}}, context_error};
+
+  always_comb begin
+    expected_byte = expected[7:0];
+    if (expected[26:7] != {20{expected[26]}}) begin
+      expected_byte = expected[26] ? 8'h80 : 8'h7f;
+    end
+  end
+
+  // differences within the dead band do not step
+  assign difference = {context_error[7], context_error} - {expected_byte[7], expected_byte};
+  assign distance = difference[8] ? -difference : difference;
+
   assign finish = closing && context_valid;
   assign finish_lane = context_lane;
   assign finish_phase = context_phase;
   assign finish_position = context_position;
   assign finish_cursor = context_cursor;
-  assign finish_down = $signed(error_wide) < $signed(expected) && context_error != 8'h7f;
-  assign finish_step = finish_down || ($signed(error_wide) > $signed(expected) && context_error != 8'h80);
+  assign finish_down = difference[8];
+  assign finish_step = distance > {1'b0, dead_band};
 
 endmodule

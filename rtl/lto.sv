@@ -77,6 +77,7 @@ module lto #(
   logic [7:0]    entry_phase;
   logic [15:0]   entry_down;
   logic [15:0]   entry_step;
+  logic [15:0]   entry_hold;
   logic [3:0]    entry_next_valid;
   logic [3:0]    entry_next_lane;
   logic [19:0]   entry_next_word;
@@ -157,6 +158,8 @@ module lto #(
   logic [3:0]    converge_needed;
   logic [3:0]    tap_step;
   logic [3:0]    replica_step;
+  logic [7:0]    dead_band;
+  logic [3:0]    hold_off;
   logic [55:0]   cursor_ui;
   logic [7:0]    tap_write;
   logic [2:0]    tap_write_index;
@@ -400,6 +403,8 @@ module lto #(
     .refine_position   (refine_position),
     .refine_error      (refine_error),
     .replica_step      (replica_step),
+    .hold_off          (hold_off),
+    .tap_pulse         (tap_update),
     .select_lane       (select_lane),
     .start             (start),
     .start_lane        (start_lane),
@@ -424,8 +429,6 @@ module lto #(
     .finish_cursor     (finish_cursor),
     .finish_step       (finish_step),
     .finish_down       (finish_down),
-    .update_done       (update_done),
-    .update_lane       (update_lane),
     .lane_idle         (lane_idle),
     .lane_evaluating   (lane_evaluating),
     .entry_valid       (entry_valid),
@@ -434,6 +437,7 @@ module lto #(
     .entry_phase       (entry_phase),
     .entry_down        (entry_down),
     .entry_step        (entry_step),
+    .entry_hold        (entry_hold),
     .entry_next_valid  (entry_next_valid),
     .entry_next_lane   (entry_next_lane),
     .entry_next_word   (entry_next_word),
@@ -457,6 +461,7 @@ module lto #(
     .entry_phase     (entry_phase[1:0]),
     .entry_down      (entry_down[3:0]),
     .entry_step      (entry_step[3:0]),
+    .entry_hold      (entry_hold[3:0]),
     .entry_next_valid (entry_next_valid[0]),
     .entry_next_lane  (entry_next_lane[0]),
     .entry_next_word  (entry_next_word[4:0]),
@@ -482,6 +487,7 @@ module lto #(
     .entry_phase     (entry_phase[3:2]),
     .entry_down      (entry_down[7:4]),
     .entry_step      (entry_step[7:4]),
+    .entry_hold      (entry_hold[7:4]),
     .entry_next_valid (entry_next_valid[1]),
     .entry_next_lane  (entry_next_lane[1]),
     .entry_next_word  (entry_next_word[9:5]),
@@ -507,6 +513,7 @@ module lto #(
     .entry_phase     (entry_phase[5:4]),
     .entry_down      (entry_down[11:8]),
     .entry_step      (entry_step[11:8]),
+    .entry_hold      (entry_hold[11:8]),
     .entry_next_valid (entry_next_valid[2]),
     .entry_next_lane  (entry_next_lane[2]),
     .entry_next_word  (entry_next_word[14:10]),
@@ -532,6 +539,7 @@ module lto #(
     .entry_phase     (entry_phase[7:6]),
     .entry_down      (entry_down[15:12]),
     .entry_step      (entry_step[15:12]),
+    .entry_hold      (entry_hold[15:12]),
     .entry_next_valid (entry_next_valid[3]),
     .entry_next_lane  (entry_next_lane[3]),
     .entry_next_word  (entry_next_word[19:15]),
@@ -824,6 +832,7 @@ module lto #(
     .level_cursor   (level_cursor),
     .level_offset   (level_offset),
     .level_state    (level_state),
+    .dead_band      (dead_band),
     .finish         (finish),
     .finish_lane    (finish_lane),
     .finish_phase   (finish_phase),
@@ -927,6 +936,8 @@ module lto #(
     .converge_needed         (converge_needed),
     .tap_step                (tap_step),
     .replica_step            (replica_step),
+    .dead_band               (dead_band),
+    .hold_off                (hold_off),
     .cursor_ui               (cursor_ui),
     .lane_converged          (lane_converged),
     .converge_count          (converge_count),

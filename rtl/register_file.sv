@@ -25,6 +25,8 @@ module register_file (
   output logic [3:0]    converge_needed,
   output logic [3:0]    tap_step,
   output logic [3:0]    replica_step,
+  output logic [7:0]    dead_band,
+  output logic [3:0]    hold_off,
   output logic [55:0]   cursor_ui,
   input  logic [7:0]    lane_converged,
   input  logic [31:0]   converge_count,
@@ -289,8 +291,10 @@ module register_file (
       cursor_target <= 16'h1000;
       converge_threshold <= 16'h0040;
       converge_config <= 8'h84;
+      dead_band <= 8'd40;
       tap_step <= 4'd1;
       replica_step <= 4'd1;
+      hold_off <= 4'd1;
       memory_operation <= 2'd0;
       memory_lane <= 3'd0;
       memory_sram <= 4'd1;
@@ -323,10 +327,12 @@ module register_file (
         end
         if (global_select[ADDRESS_CONVERGE_CONFIG[3:0]]) begin
           converge_config <= request_data[7:0];
+          dead_band <= request_data[15:8];
         end
         if (global_select[ADDRESS_STEP[3:0]]) begin
           tap_step <= request_data[3:0];
           replica_step <= request_data[11:8];
+          hold_off <= request_data[15:12];
         end
         if (global_select[ADDRESS_MEMORY_COMMAND[3:0]] && !memory_busy) begin
           memory_operation <= request_data[15:14];
@@ -432,8 +438,8 @@ module register_file (
     global_value[ADDRESS_MAIN_FLOOR[3:0]] = {7'd0, main_floor};
     global_value[ADDRESS_CURSOR_TARGET[3:0]] = cursor_target;
     global_value[ADDRESS_CONVERGE_THRESHOLD[3:0]] = converge_threshold;
-    global_value[ADDRESS_CONVERGE_CONFIG[3:0]] = {8'd0, converge_config};
-    global_value[ADDRESS_STEP[3:0]] = {4'd0, replica_step, 4'd0, tap_step};
+    global_value[ADDRESS_CONVERGE_CONFIG[3:0]] = {dead_band, converge_config};
+    global_value[ADDRESS_STEP[3:0]] = {hold_off, replica_step, 4'd0, tap_step};
     global_value[ADDRESS_MEMORY_COMMAND[3:0]] = {memory_operation, memory_lane, 3'd0, memory_index};
     global_value[ADDRESS_HISTOGRAM_LOW[3:0]] = histogram_value[15:0];
     global_value[ADDRESS_HISTOGRAM_HIGH[3:0]] = histogram_value[31:16];

@@ -11,6 +11,7 @@ module replica_port (
   input  logic [1:0]   entry_phase,
   input  logic [3:0]   entry_down,
   input  logic [3:0]   entry_step,
+  input  logic [3:0]   entry_hold,
   input  logic         entry_next_valid,
   input  logic         entry_next_lane,
   input  logic [4:0]   entry_next_word,
@@ -173,12 +174,16 @@ module replica_port (
     end
   end
 
-  // the phase and the four signed steps are taken from the queue while the word is read
+  // the phase and the four signed steps are taken from the queue while the word is read, the cursor's step as 0
   always_ff @(posedge clk) begin
     if (state == REFINE_READ) begin
       merge_phase <= 4'd1 << entry_phase;
       for (int i = 0; i < 4; i++) begin
-        merge_delta[5*i +: 5] <= entry_down[i] ? -{1'b0, entry_step} : {1'b0, entry_step};
+        if (entry_hold[i]) begin
+          merge_delta[5*i +: 5] <= 5'd0;
+        end else begin
+          merge_delta[5*i +: 5] <= entry_down[i] ? -{1'b0, entry_step} : {1'b0, entry_step};
+        end
       end
     end
   end
@@ -227,6 +232,14 @@ module replica_port (
       end
     end
   end
+
+  // The merge takes the read data of the refinement's own read, and the
+  // merged word stays in the write register however often evaluation reads
+  // move the write.
+  assert property (@(posedge clk) reset || state != REFINE_CAPTURE ||
+                   $past(chip_enable && !write_enable && address == planned_address));
+  assert property (@(posedge clk) reset || state != REFINE_WRITE || $past(state) != REFINE_WRITE ||
+                   ($stable(planned_data) && $stable(planned_address)));
 
   // no access in reset or while the chains shift
   sram_64x256 u_sram (

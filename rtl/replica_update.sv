@@ -10,6 +10,8 @@ module replica_update (
   input  logic [12:0]  refine_position,
   input  logic [7:0]   refine_error,
   input  logic [3:0]   replica_step,
+  input  logic [3:0]   hold_off,
+  input  logic [7:0]   tap_pulse,
   input  logic [2:0]   select_lane,
   input  logic         start,
   input  logic [2:0]   start_lane,
@@ -34,8 +36,6 @@ module replica_update (
   input  logic [6:0]   finish_cursor,
   input  logic         finish_step,
   input  logic         finish_down,
-  input  logic         update_done,
-  input  logic [2:0]   update_lane,
   output logic         lane_idle,
   output logic [7:0]   lane_evaluating,
   output logic [3:0]   entry_valid,
@@ -44,6 +44,7 @@ module replica_update (
   output logic [7:0]   entry_phase,
   output logic [15:0]  entry_down,
   output logic [15:0]  entry_step,
+  output logic [15:0]  entry_hold,
   output logic [3:0]   entry_next_valid,
   output logic [3:0]   entry_next_lane,
   output logic [19:0]  entry_next_word,
@@ -63,11 +64,11 @@ module replica_update (
     add_mod8191 = sum[12:0] + 13'(sum[13]);
   endfunction
 
-  // queue entry: lane within the SRAM, word, phase, step directions, step size
-  function automatic logic [15:0] pack_entry(input logic lane, input logic [4:0] word,
-                                             input logic [1:0] phase, input logic [3:0] down,
-                                             input logic [3:0] step_size);
-    pack_entry = {lane, word, phase, down, step_size};
+  // queue entry: lane within the SRAM, word, phase, cursor sample, step directions, step size
+  function automatic logic [18:0] pack_entry(input logic lane, input logic [4:0] word,
+                                             input logic [1:0] phase, input logic [2:0] cursor,
+                                             input logic [3:0] down, input logic [3:0] step_size);
+    pack_entry = {lane, word, phase, cursor, down, step_size};
   endfunction
 
   // word job of the last evaluation's report
@@ -91,6 +92,7 @@ module replica_update (
   logic [4:0]  stage_word [1:STAGES];
   logic        stage_down [1:STAGES];
   logic [3:0]  stage_step [1:STAGES];
+  logic [2:0]  stage_cursor [1:STAGES];
   logic [12:0] input_position;
   logic [6:0]  input_cursor;
   logic [7:0]  input_offset;
@@ -113,12 +115,12 @@ module replica_update (
   logic [3:0]  queue_reserved [4];
   logic [3:0]  issue_to_queue;
   logic [3:0]  enqueue;
-  logic [15:0] enqueue_entry;
+  logic [18:0] enqueue_entry;
 
   // per SRAM state, under its regional clock
   logic [3:0]  queue_count [4];
   logic [1:0]  queue_lane_busy [4];
-  logic        waiting_valid [8];
+  logic [7:0]  waiting_valid;
   logic [1:0]  waiting_phase [8];
   logic [12:0] waiting_position [8];
   logic [7:0]  waiting_error [8];
@@ -126,6 +128,15 @@ module replica_update (
   logic [15:0] applied_snapshot [8];
   logic [7:0]  lane_busy;
   logic [7:0]  lane_busy_now;
+
+  // hold-off after each tap pulse, ungated
+  logic [10:0] hold_count [8];
+  logic [7:0]  holding;
+  logic [7:0]  hold_end;
+  logic [7:0]  hold_ending;
+  logic [7:0]  slot_taken;
+  logic [7:0]  slot_filled;
+  logic [7:0]  hold_request;
 
   // ring writes wait for the lane's last read
   always_ff @(posedge clk) begin
@@ -200,6 +211,7 @@ module replica_update (
     stage_word[1] <= job_word;
     stage_down[1] <= job_down;
     stage_step[1] <= job_step;
+    stage_cursor[1] <= {job_word == job_cursor[6:2], job_cursor[1:0]};
     stage1_sum <= add_mod8191(input_position, {6'd0, input_cursor});
     stage1_offset <= input_offset;
   end
@@ -225,6 +237,7 @@ module replica_update (
       stage_word[s] <= stage_word[s-1];
       stage_down[s] <= stage_down[s-1];
       stage_step[s] <= stage_step[s-1];
+      stage_cursor[s] <= stage_cursor[s-1];
     end
   end
 
@@ -322,21 +335,19 @@ module replica_update (
     assert property (@(posedge clk) reset || (queue_count[k] <= queue_reserved[k] && queue_reserved[k] <= 4'(QUEUE_DEPTH)));
   end
 
-  assign enqueue_entry = pack_entry(stage_lane[STAGES][0], stage_word[STAGES], stage_phase[STAGES], stage5_down, stage_step[STAGES]);
+  assign enqueue_entry = pack_entry(stage_lane[STAGES][0], stage_word[STAGES], stage_phase[STAGES], stage_cursor[STAGES],
+                                    stage5_down, stage_step[STAGES]);
 
   for (genvar k = 0; k < 4; k++) begin : sram
-    logic [15:0] entries [QUEUE_DEPTH];
+    logic [18:0] entries [QUEUE_DEPTH];
     logic [3:0]  write_pointer;
     logic [3:0]  read_pointer;
-    logic        valid [2];
     logic [1:0]  phase [2];
     logic [12:0] position [2];
     logic [7:0]  error [2];
-    logic        emptied [2];
-    logic        filled [2];
     logic [15:0] count [2];
     logic [15:0] snapshot [2];
-    logic [15:0] head;
+    logic [18:0] head;
     logic [5:0]  second;
     logic [2:0]  offset [QUEUE_DEPTH];
 
@@ -364,12 +375,13 @@ module replica_update (
     end
 
     assign head = entries[read_pointer[2:0]];
-    assign second = entries[read_pointer[2:0] + 3'd1][15:10];
+    assign second = entries[read_pointer[2:0] + 3'd1][18:13];
     assign queue_count[k] = write_pointer - read_pointer;
     assign entry_valid[k] = write_pointer != read_pointer;
-    assign entry_lane[k] = head[15];
-    assign entry_word[5*k +: 5] = head[14:10];
-    assign entry_phase[2*k +: 2] = head[9:8];
+    assign entry_lane[k] = head[18];
+    assign entry_word[5*k +: 5] = head[17:13];
+    assign entry_phase[2*k +: 2] = head[12:11];
+    assign entry_hold[4*k +: 4] = {3'd0, head[10]} << head[9:8];
     assign entry_down[4*k +: 4] = head[7:4];
     assign entry_step[4*k +: 4] = head[3:0];
     assign entry_next_valid[k] = queue_count[k] >= 4'd2;
@@ -381,37 +393,14 @@ module replica_update (
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         offset[i] = 3'(i) - read_pointer[2:0];
         if ({1'b0, offset[i]} < queue_count[k]) begin
-          queue_lane_busy[k][entries[i][15]] = 1'b1;
-        end
-      end
-    end
-
-    // A report waits when its lane's slot is free. The array empties the slot
-    // when it takes the report, and the lane's update empties it again, since
-    // a report taken during the evaluation was measured with the old taps. A
-    // report of the lane in the cycle of either one fills the empty slot.
-    always_comb begin
-      for (int l = 0; l < 2; l++) begin
-        emptied[l] = (context_load && context_lane == 3'(2*k + l)) || (update_done && update_lane == 3'(2*k + l));
-        filled[l] = refine_valid && refine_lane == 3'(2*k + l) && (!valid[l] || emptied[l]);
-      end
-    end
-
-    always_ff @(posedge replica_clk[k]) begin
-      for (int l = 0; l < 2; l++) begin
-        if (reset) begin
-          valid[l] <= 1'b0;
-        end else if (filled[l]) begin
-          valid[l] <= 1'b1;
-        end else if (emptied[l]) begin
-          valid[l] <= 1'b0;
+          queue_lane_busy[k][entries[i][18]] = 1'b1;
         end
       end
     end
 
     always_ff @(posedge replica_clk[k]) begin
       for (int l = 0; l < 2; l++) begin
-        if (filled[l]) begin
+        if (slot_filled[2*k + l]) begin
           phase[l] <= refine_phase;
           position[l] <= refine_position;
           error[l] <= refine_error;
@@ -429,7 +418,7 @@ module replica_update (
           if (refine_valid && refine_lane == 3'(2*k + l)) begin
             count[l] <= count[l] + 16'd1;
           end
-          if (update_done && update_lane == 3'(2*k + l)) begin
+          if (hold_end[2*k + l]) begin
             snapshot[l] <= count[l];
           end
         end
@@ -437,12 +426,64 @@ module replica_update (
     end
 
     for (genvar l = 0; l < 2; l++) begin : lane
-      assign waiting_valid[2*k + l] = valid[l];
       assign waiting_phase[2*k + l] = phase[l];
       assign waiting_position[2*k + l] = position[l];
       assign waiting_error[2*k + l] = error[l];
       assign applied_count[2*k + l] = count[l];
       assign applied_snapshot[2*k + l] = snapshot[l];
+    end
+  end
+
+  // Each tap pulse of a lane empties its slot and starts a hold-off of
+  // 128 (H + 1) cycles, the pulse's own included, in which the lane's reports
+  // are only counted. The report count is kept in the first cycle after it.
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      holding[l] = tap_pulse[l] || hold_count[l] != 11'd0;
+      hold_ending[l] = hold_count[l] == 11'd1;
+      hold_request[l] = (hold_count[l] != 11'd0 && hold_count[l] <= 11'd3) || hold_end[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (reset) begin
+        hold_count[l] <= 11'd0;
+      end else if (tap_pulse[l]) begin
+        hold_count[l] <= {hold_off, 7'h7f};
+      end else if (hold_count[l] != 11'd0) begin
+        hold_count[l] <= hold_count[l] - 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_end <= 8'd0;
+    end else begin
+      hold_end <= hold_ending & ~tap_pulse;
+    end
+  end
+
+  // A report waits when its lane's slot is free and no hold-off runs. The
+  // array empties the slot when it takes the report, and a report of the lane
+  // in that cycle fills it again.
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      slot_taken[l] = context_load && context_lane == 3'(l);
+      slot_filled[l] = refine_valid && refine_lane == 3'(l) && !holding[l] && (!waiting_valid[l] || slot_taken[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (reset) begin
+        waiting_valid[l] <= 1'b0;
+      end else if (slot_filled[l]) begin
+        waiting_valid[l] <= 1'b1;
+      end else if (slot_taken[l] || tap_pulse[l]) begin
+        waiting_valid[l] <= 1'b0;
+      end
     end
   end
 
@@ -478,12 +519,12 @@ module replica_update (
   assign lane_idle = !lane_busy[select_lane];
 
   // An SRAM's region is asked for two cycles before its registers change:
-  // slots and counts after a pop, queue writes from the job and the
-  // pipeline. The sequencer opens it from a lane's start to its update, which
-  // covers the array's taking of the slot and the snapshot.
+  // slot data and counts after a pop, queue writes from the job and the
+  // pipeline, and the count kept at the end of a hold-off.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      replica_request[k] = (pop && pop_lane[2:1] == 2'(k)) || (refine_valid && refine_lane[2:1] == 2'(k)) || queue_count[k] != 4'd0 || (job_valid && job_lane[2:1] == 2'(k));
+      replica_request[k] = (pop && pop_lane[2:1] == 2'(k)) || (refine_valid && refine_lane[2:1] == 2'(k)) || queue_count[k] != 4'd0 || (job_valid && job_lane[2:1] == 2'(k)) ||
+                           hold_request[2*k] || hold_request[2*k + 1];
       for (int s = 1; s <= STAGES; s++) begin
         if (stage_valid[s] && !stage_level[s] && stage_lane[s][2:1] == 2'(k)) begin
           replica_request[k] = 1'b1;

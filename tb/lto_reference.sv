@@ -16,6 +16,8 @@ package lto_reference;
     int revisit_period;
     int tap_step;
     int replica_step;
+    int dead_band;
+    int hold_off;
   } settings_t;
 
   typedef struct {
@@ -173,18 +175,23 @@ package lto_reference;
     return int'($signed(report[25:18]));
   endfunction
 
-  // a report refines the whole of its phase by the sign of its error less the predicted one
+  // A report refines its phase but the cursor by the sign of its error less the predicted one, unless the two are
+  // within the dead band.
   function automatic int refine(inout int replica [SAMPLES], input logic [63:0] report, input longint y [SAMPLES],
-                                input int cursor_ui, input int replica_step);
+                                input int cursor_ui, input int replica_step, input int dead_band);
     int phase;
     int position;
+    int difference;
     int direction;
     int index;
     phase = report_phase(report);
     position = report_position(report);
-    direction = sign_of(report_error(report) - error_byte(predicted_error(y, phase, position, cursor_ui)));
+    difference = report_error(report) - error_byte(predicted_error(y, phase, position, cursor_ui));
+    direction = difference > dead_band ? 1 : difference < -dead_band ? -1 : 0;
     if (direction != 0)
       for (int u = 0; u < 128; u++) begin
+        if (u == cursor_ui)
+          continue;
         index = 4 * u + phase;
         replica[index] = saturate16(longint'(replica[index]) +
                                     replica_step * direction * symbol_sign(modulo(position + cursor_ui - u, PRBS_PERIOD)));

@@ -328,6 +328,8 @@ module lto_tb;
       settings.revisit_period = 8;
       settings.tap_step = 1;
       settings.replica_step = 1;
+      settings.dead_band = 40;
+      settings.hold_off = 1;
       return settings;
     endfunction
 
@@ -342,8 +344,8 @@ module lto_tb;
         ADDRESS_MAIN_FLOOR: return 64;
         ADDRESS_CURSOR_TARGET: return 'h1000;
         ADDRESS_CONVERGE_THRESHOLD: return 'h40;
-        ADDRESS_CONVERGE_CONFIG: return 'h84;
-        ADDRESS_STEP: return 'h0101;
+        ADDRESS_CONVERGE_CONFIG: return 'h2884;
+        ADDRESS_STEP: return 'h1101;
         default: begin
           if (address >= ADDRESS_LANE && address < ADDRESS_LANE + 128 && (address & 15) == OFFSET_CURSOR_UI)
             return 8;
@@ -359,8 +361,8 @@ module lto_tb;
         ADDRESS_MAIN_FLOOR: return 'h1ff;
         ADDRESS_CURSOR_TARGET: return 'hffff;
         ADDRESS_CONVERGE_THRESHOLD: return 'hffff;
-        ADDRESS_CONVERGE_CONFIG: return 'hff;
-        ADDRESS_STEP: return 'h0f0f;
+        ADDRESS_CONVERGE_CONFIG: return 'hffff;
+        ADDRESS_STEP: return 'hff0f;
         ADDRESS_MEMORY_COMMAND: return 'hf8ff;
         default: begin
           if (address >= ADDRESS_STAGING && address < ADDRESS_STAGING + 16)
@@ -387,10 +389,12 @@ module lto_tb;
         ADDRESS_CONVERGE_CONFIG: begin
           settings.converge_needed = data & 'hf;
           settings.revisit_period = (data >> 4) & 'hf;
+          settings.dead_band = (data >> 8) & 'hff;
         end
         ADDRESS_STEP: begin
           settings.tap_step = data & 'hf;
           settings.replica_step = (data >> 8) & 'hf;
+          settings.hold_off = (data >> 12) & 'hf;
         end
         default: ;
       endcase
@@ -1151,10 +1155,11 @@ module lto_tb;
                          reads[i].answer[2], expected[i]));
     endtask
 
-    // The report that refines against an evaluation is the lane's first one after the previous update, if the
-    // array took it from the slot about 256 cycles before the strobe. A report on its way into the core near that
-    // moment cannot be placed.
-    function automatic void model_refine(int lane, strobe_t strobe, int cut, int taps [TAPS], int replica_step);
+    // The report that refines against an evaluation is the lane's first one after the hold-off of the previous
+    // update, if the array took it from the slot about 256 cycles before the strobe. A report on its way into the
+    // core near that moment cannot be placed.
+    function automatic void model_refine(int lane, strobe_t strobe, int cut, int taps [TAPS], int replica_step,
+                                         int dead_band);
       int replica [SAMPLES];
       longint y [SAMPLES];
       realtime taken;
@@ -1163,7 +1168,8 @@ module lto_tb;
         if (taken < strobe.seen - 280.0 * core_period) begin
           replica = model_replica[lane];
           equalize(replica, taps, y);
-          if (refine(replica, lane_reports[lane][model_cut[lane]].data, y, lane_cursor[lane], replica_step) != 0)
+          if (refine(replica, lane_reports[lane][model_cut[lane]].data, y, lane_cursor[lane], replica_step,
+                     dead_band) != 0)
             model_steps++;
           model_replica[lane] = replica;
         end else if (taken < strobe.seen - 230.0 * core_period) begin
@@ -1200,14 +1206,18 @@ module lto_tb;
       int attempts;
       int taps_before [TAPS];
       int replica_step;
+      int dead_band;
+      realtime hold_end;
       ring_packet packet;
 
       for (int i = 0; i < TAPS; i++)
         observed[i] = tap_value(strobe.taps, i);
 
-      // the report count at this evaluation's update
+      // the report count at the end of this update's hold-off
       cut = -1;
       if (model_follows_reports[lane]) begin
+        hold_end = strobe.seen + 128.0 * (settings_now.hold_off + 1) * core_period;
+        wait_until(hold_end + 4.0 * core_period);
         attempts = 0;
         do begin
           packet = post(0, lane_address(lane, OFFSET_APPLIED_AT_UPDATE), 0);
@@ -1215,9 +1225,9 @@ module lto_tb;
           attempts++;
         end while (packet.status != STATUS_ACCEPTED && attempts < 20);
         value = packet.answer[2];
-        if (packet.header_time - strobe.seen > 300.0 * core_period)
-          fail($sformatf("lane %0d: APPLIED_AT_UPDATE read %0.1f ns after the strobe, too late to belong to it", lane,
-                         packet.header_time - strobe.seen));
+        if (packet.header_time - hold_end > 300.0 * core_period)
+          fail($sformatf("lane %0d: APPLIED_AT_UPDATE read %0.1f ns after the hold-off, too late to belong to it", lane,
+                         packet.header_time - hold_end));
         cut = model_cut[lane] + ((value - model_cut[lane]) & 'hffff);
         if (cut > lane_reports[lane].size()) begin
           fail($sformatf("lane %0d: APPLIED_AT_UPDATE %0d but only %0d reports taken", lane, value,
@@ -1236,6 +1246,7 @@ module lto_tb;
 
       matched = 0;
       replica_step = settings_now.replica_step;
+      dead_band = settings_now.dead_band;
       for (int attempt = 0; attempt < 24 && !matched; attempt++) begin
         for (int c = 0; c < candidate_count && !matched; c++) begin
           trial = model_state[lane];
@@ -1245,6 +1256,7 @@ module lto_tb;
             rule_hits[trial.rule]++;
             check_limits(lane, observed, candidates[c]);
             replica_step = candidates[c].replica_step;
+            dead_band = candidates[c].dead_band;
             matched = 1;
           end
         end
@@ -1269,7 +1281,7 @@ module lto_tb;
       if (!matched)
         fail($sformatf("lane %0d strobe %s after the reference converged", lane, taps_text(observed)));
       if (cut >= 0)
-        model_refine(lane, strobe, cut, taps_before, replica_step);
+        model_refine(lane, strobe, cut, taps_before, replica_step, dead_band);
       if (model_reads_eye[lane])
         check_eye(lane, strobe);
     endtask

@@ -2228,10 +2228,64 @@
       fail($sformatf("%0d samples of lane %0d moved under a fixed channel", moved, lane));
   endtask
 
-  // One report of lane 6 waits for each evaluation, against zero taps, so each one steps the whole of its phase by
-  // the sign of its error. The rounds cover every phase in both directions and step word 5 into saturation.
+  // Reports measured with old taps refine nothing. One waits in lane 6's slot when a TAP write empties it, and one
+  // arrives in the hold-off after an update's strobe; neither lane 6 evaluation that follows may move the replica.
+  task automatic stale_report(int replica [SAMPLES], int taps [TAPS], output logic [63:0] report);
+    longint y [SAMPLES];
+    int phase;
+    int position;
+    int expected;
+    phase = $urandom_range(3);
+    position = $urandom_range(8190);
+    equalize(replica, taps, y);
+    expected = error_byte(predicted_error(y, phase, position, 50));
+    report = expected > 0 ? make_report(6, phase, position, -128, 1, '0) : make_report(6, phase, position, 127, 0, '0);
+  endtask
+
+  task automatic stale_reports(int zero_taps [TAPS]);
+    logic [63:0] report;
+    int later_taps [TAPS];
+    int base;
+    int value;
+
+    // waiting when TAP is written
+    stale_report(model_replica[6], zero_taps, report);
+    send_reports('{report});
+    repeat (20) @(posedge core_clk);
+    set_taps(6, zero_taps);
+    repeat (140) @(posedge core_clk);
+    base = strobe_count[6];
+    register_write(ADDRESS_CONTROL, 'h140);
+    wait_strobes(6, base + 1, 3000);
+
+    // taken in the hold-off of the update's strobe
+    for (int i = 0; i < TAPS; i++)
+      later_taps[i] = pin_tap(6, i);
+    stale_report(model_replica[6], later_taps, report);
+    send_reports('{report});
+    register_write(ADDRESS_CONTROL, 0);
+    wait_evaluations_idle();
+    repeat (REFINEMENT_CYCLES) @(posedge core_clk);
+    base = strobe_count[6];
+    register_write(ADDRESS_CONTROL, 'h140);
+    wait_strobes(6, base + 1, 3000);
+    register_write(ADDRESS_CONTROL, 0);
+    wait_evaluations_idle();
+    repeat (REFINEMENT_CYCLES) @(posedge core_clk);
+    register_read(lane_address(6, OFFSET_APPLIED_AT_UPDATE), value);
+    if (value != (lane_taken[6] & 'hffff))
+      fail($sformatf("APPLIED_AT_UPDATE[6] reads %0d after %0d reports, with one in the hold-off", value,
+                     lane_taken[6]));
+  endtask
+
+  // One report of lane 6 waits for each evaluation, against zero taps, so each one steps the whole of its phase but
+  // the cursor by the sign of its error, unless the error lies within the dead band. The rounds cover every phase in
+  // both directions, step word 5 into saturation and leave the disturbed cursor samples as loaded.
+  localparam int PHASES_DEAD_BAND = 24;
+
   task automatic test_phases();
     int replica [SAMPLES];
+    int loaded [SAMPLES];
     int readback [SAMPLES];
     int blank [SAMPLES];
     int zero_taps [TAPS];
@@ -2244,11 +2298,12 @@
     int position;
     int phase;
     int error;
+    bit in_band;
     int neighbours [2];
     neighbours = '{0, 1};
     fixed_channel(3, 8192);
 
-    write_settings(1, 9, 0, 'h84);
+    write_settings(1, 9, 0, (PHASES_DEAD_BAND << 8) | 'h84);
     register_write(lane_address(6, OFFSET_CURSOR_UI), 50);
     make_pulse(replica, 50, 1.0, 0.0, 700.0, 1.6, 350.0);
     replica[16*3+1] = 32760;
@@ -2258,8 +2313,11 @@
     replica[16*9+2] = 32766;
     for (int j = 0; j < 16; j++)
       replica[16*5+j] = 32760;
+    for (int p = 0; p < 4; p++)
+      replica[4*50+p] += 300 - 100 * p;
     load_replica(6, replica);
     model_load(6, replica);
+    loaded = replica;
 
     // lanes 0 and 1 share no SRAM with lane 6 and are never evaluated, so their reports refine nothing
     for (int n = 0; n < SAMPLES; n++)
@@ -2276,13 +2334,22 @@
     for (int round = 0; round < 8; round++) begin
       phase = round % 4;
       position = round == 1 ? 8191 : round == 2 ? 0 : $urandom_range(8190);
+
+      // four rounds within the dead band, one on its edge, and one round just outside it
+      in_band = round == 0 || round == 3 || round == 5 || round == 6;
+      if (in_band)
+        error = round == 3 ? PHASES_DEAD_BAND : $urandom_range(PHASES_DEAD_BAND);
+      else
+        error = round == 4 ? PHASES_DEAD_BAND + 1 : $urandom_range(127, PHASES_DEAD_BAND + 1);
+
       // UI 20 in word 5 steps up, into saturation, and the direction follows its symbol
-      error = $urandom_range(127, 1);
       if (symbol_sign(modulo(report_position(make_report(6, phase, position, 0, 0, '0)) + 50 - 20, PRBS_PERIOD)) < 0)
         error = -error;
       joined = make_report(6, phase, position, error, error < 0, 37'({$urandom, $urandom}));
 
-      // the later reports of lane 6 find its slot taken
+      // the TAP writes start a hold-off, after which the later reports of lane 6 find its slot taken
+      set_taps(6, zero_taps);
+      repeat (140) @(posedge core_clk);
       reports.delete();
       reports.push_back(joined);
       for (int i = 0; i < 3; i++)
@@ -2291,7 +2358,6 @@
       reports.push_back(random_report(neighbours[round % 2]));
       send_reports(reports);
 
-      set_taps(6, zero_taps);
       base = strobe_count[6];
       register_write(ADDRESS_CONTROL, 'h140);
       wait_strobes(6, base + 1, 3000);
@@ -2299,13 +2365,18 @@
       wait_evaluations_idle();
       repeat (REFINEMENT_CYCLES) @(posedge core_clk);
       replica = model_replica[6];
-      void'(refine(replica, joined, y, 50, 9));
+      if (refine(replica, joined, y, 50, 9, PHASES_DEAD_BAND) != 0 && in_band)
+        fail($sformatf("round %0d: reference stepped on error %0d within the dead band", round, error));
       model_replica[6] = replica;
       register_read(lane_address(6, OFFSET_APPLIED_AT_UPDATE), value);
       if (value != (lane_taken[6] & 'hffff))
         fail($sformatf("APPLIED_AT_UPDATE[6] reads %0d after %0d reports", value, lane_taken[6]));
     end
+    stale_reports(zero_taps);
 
+    for (int p = 0; p < 4; p++)
+      if (model_replica[6][4*50+p] != loaded[4*50+p])
+        fail($sformatf("reference moved the cursor sample of phase %0d", p));
     for (int j = 0; j < 4; j++)
       if (model_replica[6][16*5+j] != 32767)
         fail($sformatf("reference did not saturate sample %0d of word 5", j));
@@ -2320,6 +2391,9 @@
       end
     if (mismatches > 0)
       fail($sformatf("%0d of 512 replica samples differ", mismatches));
+    for (int p = 0; p < 4; p++)
+      if (readback[4*50+p] != loaded[4*50+p])
+        fail($sformatf("lane 6 cursor sample of phase %0d reads %0d, loaded %0d", p, readback[4*50+p], loaded[4*50+p]));
 
     foreach (neighbours[i]) begin
       read_replica(neighbours[i], readback, 12);

@@ -16,10 +16,12 @@ from lto_model import (
     decode_report,
     encode_report,
     equalize,
+    error_byte,
     error_direction,
     estimate_eye,
     evaluate,
     group_order,
+    hold_off_cycles,
     pack_tap_coef,
     pack_taps,
     plain_state,
@@ -468,9 +470,9 @@ def test_refinement_hand_case():
     replica = Replica(h)
     y = [0] * 512
 
-    # the prediction is 0 and the error 12, so every UI u at phase 1 moves by 2 s(8 - u)
+    # the prediction is 0 and the error 12, so every UI u at phase 1 but the cursor's moves by 2 s(8 - u)
     report = decode_report(encode_report(0, 1, 0, 12, False))
-    assert replica.refine(report, y, 8, 2) == 1
+    assert replica.refine(report, y, 8, 2, 0) == 1
 
     # u = 0..3, q = 8..5, bits b[16], b[14], b[12], b[10] = 0, 1, 1, 1
     assert [replica.samples[n] for n in (1, 5, 9, 13)] == [-32768, 2, 32767, 2]
@@ -478,20 +480,27 @@ def test_refinement_hand_case():
     # u = 4..7, q = 4..1, bits b[8], b[6], b[4], b[2] all 1
     assert [replica.samples[n] for n in (17, 21, 25, 29)] == [2, 2, 2, 2]
     for u in range(3, 128):
-        assert replica.samples[4 * u + 1] == 2 * symbol_sign((8 - u) % PERIOD)
+        assert replica.samples[4 * u + 1] == (0 if u == 8 else 2 * symbol_sign((8 - u) % PERIOD))
     assert all(value == 0 for n, value in enumerate(replica.samples) if n % 4 != 1)
 
     # an error equal to the prediction leaves the replica alone
     before = list(replica.samples)
-    assert replica.refine(decode_report(encode_report(0, 2, 8191, 0, False)), y, 8, 2) == 0
+    assert replica.refine(decode_report(encode_report(0, 2, 8191, 0, False)), y, 8, 2, 0) == 0
     assert replica.samples == before
 
     # a negative difference at phase 2, position 8191 taken as 0
     report = decode_report(encode_report(0, 2, 8191, -40, True))
     assert report.position == 0
-    assert replica.refine(report, y, 8, 2) == -1
+    assert replica.refine(report, y, 8, 2, 0) == -1
     assert [replica.samples[n] for n in (2, 6, 10, 14)] == [2, -2, -2, -2]
     assert replica.samples[1::4] == before[1::4]
+    assert replica.samples[4 * 8 + 2] == 0
+
+    # a difference of 40 steps under a dead band of 39 and not under one of 40
+    report = decode_report(encode_report(0, 3, 77, -40, True))
+    assert replica.refine(report, y, 8, 2, 40) == 0
+    assert replica.samples[3::4] == before[3::4]
+    assert replica.refine(report, y, 8, 2, 39) == -1
 
 
 def test_waiting_report_joins_the_next_evaluation():
@@ -519,12 +528,14 @@ def test_waiting_report_joins_the_next_evaluation():
     assert expected == 0
     lane.replica.take(decode_report(encode_report(0, 3, position, 1, False)))
     before = list(lane.replica.samples)
-    update_lane(lane, Config(replica_step=3))
+    update_lane(lane, Config(replica_step=3, dead_band=0))
     assert lane.applied_at_update == 1
     assert lane.replica.samples[0::4] == before[0::4]
+    assert lane.replica.samples[4 * 8 + 3] == before[4 * 8 + 3]
     assert all(
         lane.replica.samples[4 * u + 3] == before[4 * u + 3] + 3 * symbol_sign((position + 8 - u) % PERIOD)
         for u in range(128)
+        if u != 8
     )
 
 
@@ -673,7 +684,7 @@ def refine_against_channel(replica, cursor_ui, reports, seed):
         )
         word = encode_report(0, phase, position, max(-128, min(127, error >> 10)), error < 0)
         replica.take(decode_report(word))
-        if replica.refine(replica.begin(), pulse, cursor_ui, 1):
+        if replica.refine(replica.begin(), pulse, cursor_ui, 1, 0):
             pulse = equalize(replica.samples, FAR_END_TAPS)
         replica.end()
 
@@ -710,3 +721,148 @@ def test_refinement_moves_a_wrong_sample_back():
     far = [replica.samples[4 * 87 + phase] for phase in range(4)]
     assert all(value < 140 for value in far)
     assert sum(far) / 4 < 130
+
+
+# cursor, dead band and hold-off
+
+CLEAN_TAPS = [0, 2, -30, 400, -100, 25, -6, 1]
+CLEAN_CURSOR_UI = 67
+THRESHOLD = 256 * Config().converge_threshold
+
+
+def clean_channel():
+    return cursor_lane(CLEAN_CURSOR_UI, {-1: [150] * 4, 0: [2000] * 4, 1: [500] * 4, 20: [30] * 4})
+
+
+def residual_noise(replica, channel, taps, cursor_ui):
+    y = equalize(replica.samples, taps)
+    true = equalize(channel, taps)
+    return max(
+        abs(y[4 * (cursor_ui + k) + p] - true[4 * (cursor_ui + k) + p])
+        for k in range(-3, 5)
+        if k
+        for p in range(4)
+    )
+
+
+def rms_error(replica, channel):
+    return (sum((a - b) ** 2 for a, b in zip(replica.samples, channel)) / len(channel)) ** 0.5
+
+
+# Reports carry the far end's error for the channel and the taps, with a slicer reference that tracks the cursor.
+# Each one waits for an evaluation of the replica with the same taps. Returns the reports that stepped.
+def refine_clean(replica, channel, taps, cursor_ui, reports, seed, replica_step, dead_band, watch=None):
+    levels = [symbol_level(q) for q in range(PERIOD)]
+    true = equalize(channel, taps)
+    pulse = equalize(replica.samples, taps)
+    rng = random.Random(seed)
+    steps = 0
+    for count in range(reports):
+        phase = count % 4
+        position = rng.randrange(PERIOD)
+        error = sum(
+            true[4 * ui + phase] * levels[(position + cursor_ui - ui) % PERIOD] for ui in range(128) if ui != cursor_ui
+        )
+        replica.take(decode_report(encode_report(0, phase, position, error_byte(error), error < 0)))
+        if replica.refine(replica.begin(), pulse, cursor_ui, replica_step, dead_band):
+            steps += 1
+            pulse = equalize(replica.samples, taps)
+        if watch is not None and count % 64 == 63:
+            watch(replica)
+    return steps
+
+
+def test_cursor_sample_keeps_its_load():
+    # a main tap alone: the cursor reaches no prediction, so nothing steps and the cursor stays 500 low
+    channel = cursor_lane(CLEAN_CURSOR_UI, {0: [2000] * 4, 20: [30] * 4})
+    replica = Replica(channel)
+    for p in range(4):
+        replica.samples[4 * CLEAN_CURSOR_UI + p] = 1500
+    taps = [0, 0, 0, 400, 0, 0, 0, 0]
+    assert refine_clean(replica, channel, taps, CLEAN_CURSOR_UI, 256, 21, 1, 0) == 0
+    assert [replica.samples[4 * CLEAN_CURSOR_UI + p] for p in range(4)] == [1500] * 4
+
+    # with pre- and post-taps the disturbed cursor makes the other samples step, and the cursor stays as loaded
+    channel = clean_channel()
+    replica = Replica(channel)
+    loaded = [1500, 1700, 1900, 2100]
+    for p in range(4):
+        replica.samples[4 * CLEAN_CURSOR_UI + p] = loaded[p]
+    assert refine_clean(replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI, 512, 22, 4, 0) > 100
+    assert [replica.samples[4 * CLEAN_CURSOR_UI + p] for p in range(4)] == loaded
+
+
+@pytest.mark.parametrize("replica_step", (1, 4))
+def test_dead_band_keeps_a_near_replica(replica_step):
+    dead_band = 40 * replica_step
+    channel = clean_channel()
+
+    # exact, and 1 LSB off at UI 100
+    for offset in (0, 1):
+        replica = Replica(channel)
+        replica.samples[4 * 100] += offset
+        assert refine_clean(replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI, 2048, 31, replica_step, dead_band) == 0
+        assert rms_error(replica, channel) <= 1
+        assert residual_noise(replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI) < THRESHOLD
+
+    # one whole-phase step away on every phase, which the dead band holds
+    replica = Replica(channel)
+    rng = random.Random(32)
+    for n in range(512):
+        if n // 4 != CLEAN_CURSOR_UI:
+            replica.samples[n] += replica_step * rng.choice((-1, 1))
+    before = list(replica.samples)
+    assert refine_clean(replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI, 2048, 33, replica_step, dead_band) == 0
+    assert replica.samples == before
+    assert residual_noise(replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI) < THRESHOLD
+
+
+def test_dead_band_lets_a_far_sample_back():
+    channel = clean_channel()
+    replica = Replica(channel)
+    for p in range(4):
+        replica.samples[4 * (CLEAN_CURSOR_UI + 20) + p] += 100
+    worst = []
+    refine_clean(
+        replica, channel, CLEAN_TAPS, CLEAN_CURSOR_UI, 2048, 41, 1, 40,
+        watch=lambda r: worst.append(residual_noise(r, channel, CLEAN_TAPS, CLEAN_CURSOR_UI)),
+    )
+    far = [replica.samples[4 * (CLEAN_CURSOR_UI + 20) + p] - 30 for p in range(4)]
+    assert all(abs(value) <= 25 for value in far)
+    assert rms_error(replica, channel) < 8
+    assert max(worst) < THRESHOLD
+
+
+def test_hold_off_keeps_old_tap_reports_out():
+    assert hold_off_cycles(0) == 128
+    assert hold_off_cycles(1) == 256
+    assert hold_off_cycles(15) == 2048
+    with pytest.raises(ValueError):
+        hold_off_cycles(16)
+
+    replica = Replica()
+    reports = [decode_report(encode_report(0, n % 4, 200 + n, n, False)) for n in range(4)]
+
+    # a report waiting at a TAP write is dropped, and reports in the hold-off are only counted
+    replica.take(reports[0])
+    replica.pulse()
+    assert replica.waiting is None
+    replica.take(reports[1])
+    assert replica.waiting is None
+    replica.release()
+    assert (replica.applied, replica.applied_at_update) == (2, 2)
+    replica.take(reports[2])
+    replica.take(reports[3])
+    assert replica.begin() == reports[2]
+
+    # a converged lane's update does not pulse, so it starts no hold-off and keeps the count
+    lane = Lane(replica=Replica(cursor_lane(8, {0: [1000] * 4})), taps=[0, 0, 0, 300, 0, 0, 0, 0])
+    lane.converge_count = 15
+    config = Config(converge_threshold=0xFFFF, evaluations_needed=1)
+    lane.replica.take(reports[0])
+    update_lane(lane, config)
+    assert lane.converged
+    assert not lane.replica.holding
+    assert (lane.replica.applied, lane.applied_at_update) == (1, 0)
+    lane.replica.take(reports[1])
+    assert lane.replica.waiting == reports[1]

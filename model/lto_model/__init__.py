@@ -4,7 +4,9 @@ from .eye import Eye, estimate_eye
 from .histogram import Histogram, bin_of
 from .replica import (
     Replica,
+    error_byte,
     error_direction,
+    hold_off_cycles,
     plain_state,
     prbs13,
     predicted_error,

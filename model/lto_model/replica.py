@@ -5,6 +5,9 @@ STATE_BITS = 13
 INITIAL_STATE = (1 << STATE_BITS) - 1
 FEEDBACK_TAPS = (1, 2, 12, 13)
 REPLICA_STEP_MAX = 15
+DEAD_BAND_MAX = 255
+HOLD_OFF_MAX = 15
+HOLD_OFF_UNIT = 128
 
 # the error byte counts in units of 2^10 of the equalized pulse
 ERROR_SHIFT = 10
@@ -112,10 +115,21 @@ def predicted_error(y, phase, position, cursor_ui):
     return total
 
 
-# sign of the reported error less the predicted one, both as error bytes
-def error_direction(error, predicted):
-    expected = min(max(predicted >> ERROR_SHIFT, ERROR_MIN), ERROR_MAX)
-    return (error > expected) - (error < expected)
+def error_byte(value):
+    return min(max(value >> ERROR_SHIFT, ERROR_MIN), ERROR_MAX)
+
+
+# sign of the reported error less the predicted one, both as error bytes, 0 within the dead band
+def error_direction(error, predicted, dead_band=0):
+    difference = error - error_byte(predicted)
+    return (difference > dead_band) - (difference < -dead_band)
+
+
+# cycles from a tap pulse, the pulse's own included, in which a lane's reports are only counted
+def hold_off_cycles(hold_off):
+    if not 0 <= hold_off <= HOLD_OFF_MAX:
+        raise ValueError(f"hold-off {hold_off} outside 0 to 15")
+    return HOLD_OFF_UNIT * (hold_off + 1)
 
 
 class Replica:
@@ -124,6 +138,7 @@ class Replica:
         if len(self.samples) != SAMPLES or not all(fits(value, SAMPLE_BITS) for value in self.samples):
             raise ValueError("a replica holds 512 signed 16-bit samples")
         self.waiting = None
+        self.holding = False
         self.applied = 0
         self.applied_at_update = 0
 
@@ -138,10 +153,10 @@ class Replica:
             sample = (value >> (16 * j)) & 0xFFFF
             self.samples[WORD_SAMPLES * word + j] = sample - 0x10000 if sample & 0x8000 else sample
 
-    # a report waits in the lane's slot when the slot is free
+    # a report waits in the lane's slot when the slot is free and no hold-off runs
     def take(self, report):
         self.applied += 1
-        if self.waiting is None:
+        if self.waiting is None and not self.holding:
             self.waiting = report
 
     # an evaluation takes the waiting report, and the slot is free again
@@ -150,22 +165,36 @@ class Replica:
         self.waiting = None
         return report
 
-    # the lane's update drops what came in during its evaluation, measured with the old taps
-    def end(self):
+    # a tap pulse drops the waiting report, measured with the old taps, and starts the hold-off
+    def pulse(self):
         self.waiting = None
+        self.holding = True
+
+    # the count at the end of the hold-off places the next waiting report
+    def release(self):
+        self.holding = False
         self.applied_at_update = self.applied
 
-    def refine(self, report, y, cursor_ui, replica_step):
+    def end(self):
+        self.pulse()
+        self.release()
+
+    # the cursor sample keeps its loaded value, since the far end's slicer reference tracks the cursor
+    def refine(self, report, y, cursor_ui, replica_step, dead_band):
         if not 0 <= replica_step <= REPLICA_STEP_MAX:
             raise ValueError(f"replica step {replica_step} outside 0 to 15")
+        if not 0 <= dead_band <= DEAD_BAND_MAX:
+            raise ValueError(f"dead band {dead_band} outside 0 to 255")
         position = report.position % PERIOD
-        direction = error_direction(report.error, predicted_error(y, report.phase, position, cursor_ui))
+        direction = error_direction(report.error, predicted_error(y, report.phase, position, cursor_ui), dead_band)
         if direction == 0:
             return 0
 
         for word in range(WORDS):
             signs = refinement_signs(position, cursor_ui, word)
             for i in range(4):
+                if 4 * word + i == cursor_ui:
+                    continue
                 n = 4 * (4 * word + i) + report.phase
                 self.samples[n] = saturate(self.samples[n] + replica_step * direction * signs[i], SAMPLE_BITS)
         return direction

@@ -20,6 +20,8 @@ class Config:
     revisit_period: int = 8
     tap_step: int = 1
     replica_step: int = 1
+    dead_band: int = 40
+    hold_off: int = 1
     columns: int = 16
 
 
@@ -67,7 +69,7 @@ def update_lane(lane, config):
 
     # the waiting report refines against this evaluation's pulse
     if joined is not None:
-        lane.replica.refine(joined, evaluation.y, lane.cursor_ui, config.replica_step)
+        lane.replica.refine(joined, evaluation.y, lane.cursor_ui, config.replica_step, config.dead_band)
 
     # convergence first
     lane.converge_count, lane.converged = converge(
@@ -87,7 +89,8 @@ def update_lane(lane, config):
     lane.eye_height = eye.height_register
     lane.eye_width = eye.width
     lane.evaluations = (lane.evaluations + 1) % REGISTER_MODULUS
-    lane.replica.end()
+    if not lane.converged:
+        lane.replica.end()
     lane.applied_at_update = lane.replica.applied_at_update % REGISTER_MODULUS
     return Update(evaluation, eye, not lane.converged, rule, list(lane.taps))
 
