@@ -249,7 +249,8 @@ A report is one 64-bit word:
        is taken as 0
    * - 25:18
      - error
-     - slicer error, signed, in units of 1024 of the equalized pulse ``y``
+     - slicer error ``E`` of the far end as ``floor(E / 1024)``, saturated to
+       -128 to 127, in units of the equalized pulse ``y``
    * - 26
      - error sign
      - 1 when the error is negative; not used
@@ -291,12 +292,25 @@ symbol ``q`` takes bits ``b[2q mod 8191]`` (most significant) and
 
 Each lane has one slot for a waiting report. A report taken while its lane's
 slot is empty waits there, and any other report of the lane refines nothing. The
-slot is emptied when an evaluation of the lane takes the waiting report, in the
-sixth cycle of the evaluation's first group, and again when that evaluation's
-update completes. The report that an evaluation takes is therefore the lane's
-first report after its previous update, provided it was taken before the
-evaluation's first group. ``APPLIED_AT_UPDATE`` gives that report's place among
-the lane's reports.
+array takes the waiting report in the sixth cycle of an evaluation's first
+group, and the slot is then empty again.
+
+Every ``tap_update`` pulse of a lane, from an update or from a ``TAP`` write,
+empties the lane's slot and starts a hold-off of ``128 (H + 1)`` cycles of
+``core_clk``, counted from the cycle of the pulse, with ``H`` the hold-off
+field as it stands at the pulse. A report of the lane dispatched in the
+hold-off, including one in the cycle of the pulse, is counted and does not
+wait. A pulse within a hold-off starts it again. ``APPLIED_AT_UPDATE`` takes
+``APPLIED`` in the cycle after the hold-off, before any report of that cycle
+is counted. The report that waits is therefore the one whose place among the
+lane's reports is ``APPLIED_AT_UPDATE`` (counting from 0), and it refines at
+the lane's next evaluation if it was taken before that evaluation's first
+group. An update that does not strobe (a converged lane) changes neither the
+slot nor ``APPLIED_AT_UPDATE``. The hold-off must cover the far end's report
+latency, from the taps' arrival at the pins to the report's arrival at
+``rpt_data``, so that the report that waits was measured with the lane's
+current taps. A hold-off longer than the time between a lane's evaluations
+leaves that lane unrefined while its taps are being stepped.
 
 After the evaluation that took it, the report (phase ``p``, position ``m``,
 error byte ``e``) refines the replica against that evaluation's equalized pulse
@@ -306,27 +320,57 @@ error byte ``e``) refines the replica against that evaluation's equalized pulse
     8191)``,
 
 where ``a(q)`` is the PAM4 level of symbol ``q``: -3, -1, +1 and +3 for the
-bit pairs 00, 01, 11 and 10. The step direction is the sign of
-``e - min(max(floor(P / 1024), -128), 127)``, and 0 leaves the replica
-unchanged. Otherwise every sample of the report's phase, ``h[4u + p]`` for ``u``
-from 0 to 127, moves by ``R * direction * s((m + u0 - u) mod 8191)`` and
-saturates to the 16-bit range, where ``R`` is the replica step when the
-evaluation ends. A replica step of 0 refines nothing.
+bit pairs 00, 01, 11 and 10. With the difference
+``d = e - min(max(floor(P / 1024), -128), 127)``, a report with ``|d| <= D``
+leaves the replica unchanged, where ``D`` is the dead band. Otherwise every
+sample of the report's phase but the cursor's, ``h[4u + p]`` for ``u`` from 0
+to 127 other than ``u0``, moves by ``R * sign(d) * s((m + u0 - u) mod 8191)``
+and saturates to the 16-bit range, where ``R`` is the replica step. ``R`` and
+``D`` are the values that the registers hold in the cycle before the 10th
+``core_clk`` edge after the evaluation's last replica read takes its address,
+the edge at which the new taps are loaded. A replica step of 0 refines
+nothing.
+
+The far end's slicer reference tracks the cursor, so its error holds no term of
+the cursor UI, and the refinement never moves ``h[4u0 + p]``. The cursor
+samples keep the values written over the ring, and ``A(p)`` is taken from them.
+
+A step moves 127 samples by ``R`` with the signs of the report's symbols, which
+changes the error that later reports predict by about
+``R * sqrt(635 * Q) / 1024`` error bytes rms, where ``Q`` is the sum of the
+squared taps. That is about ``10 R`` at a main tap of 400. A replica settles
+only when ``D`` is at least four times that figure, about ``40 R`` at a main
+tap of 400, and below it each step sets off more steps. ``D`` is at most 255,
+so ``R`` above 6 settles only with a smaller sum of squared taps. A sample off
+by ``x`` comes back until ``3 c[0] |x| / 1024`` falls within ``D``. The error
+byte must be floored like the prediction. A far end that rounds to nearest
+differs by one byte on about half of its reports, which only a ``D`` of at
+least 1 absorbs.
+
+The prediction covers ``y`` at UIs 0 to 127 only. The far end also sees ``y``
+at UIs -3 to -1 (pre-taps acting on UIs 0 to 2) and 128 to 131 (post-taps
+acting on UIs 124 to 127), and the response beyond the replica's 128 UIs
+reaches neither side. An exact replica is left unchanged only when three times
+the sum of ``|y[4u + p]|`` over those seven UIs, together with the far end's
+error from any response outside UIs 0 to 127, stays within ``1024 D``. The
+cursor UI must therefore be placed so that the response is negligible at UIs 0
+to 2 and 124 to 127 and beyond. For example, ``u0 = 123`` with ``h`` of 2000,
+500, 150, 60 and 20 at UIs 123 to 127 and post-taps -100, -30, -20 and -10
+gives ``y`` of -11,800, -3,300, -1,000 and -200 at UIs 128 to 131, up to
+48 error bytes, and such a placement steps an exact replica on about half of
+its reports unless ``D`` is at least 48.
 
 The 32 words of a refinement are written back in order from word 0, each as a
-whole word, within 300 cycles after the evaluation's last replica read. An
-evaluation sees every refinement of the lane's earlier evaluations and none of
-its own, because a lane starts only once its previous refinement is written. A
-refinement's read and write of a word are atomic against a ring write of that
-SRAM. A ring write (replica write command) and a refinement of the same word
-are ordered as they reach the port, and the word then holds either the ring
-data, or the ring data with the refinement's step applied. The refined old word
-is never left. A ring replica write to the lane under evaluation waits for the
-evaluation's last read.
-
-The error field is taken as the far end's slicer error measured with the taps
-of the lane's last update. A report's error and its prediction then agree when
-the replica is exact, and an exact replica is never moved.
+whole word, within 300 cycles after the evaluation's last replica read. A core
+reset that cuts a refinement leaves the words written before it stepped and the
+others unchanged. An evaluation sees every refinement of the lane's earlier
+evaluations and none of its own, because a lane starts only once its previous
+refinement is written. A refinement's read and write of a word are atomic
+against a ring write of that SRAM. A ring write (replica write command) and a
+refinement of the same word are ordered as they reach the port, and the word
+then holds either the ring data, or the ring data with the refinement's step
+applied. The refined old word is never left. A ring replica write to the lane
+under evaluation waits for the evaluation's last read.
 
 Evaluation and tap update
 -------------------------
@@ -509,13 +553,14 @@ register or to an unlisted address is accepted and has no effect.
    * - 0x0007
      - ``CONVERGE_CONFIG``
      - RW
-     - 3:0 evaluations needed ``E``, 7:4 revisit period ``N``
-     - 0x0084
+     - 3:0 evaluations needed ``E``, 7:4 revisit period ``N``, 15:8 dead band
+       ``D`` in error bytes
+     - 0x2884
    * - 0x0008
      - ``STEP``
      - RW
-     - 3:0 tap step ``S``, 11:8 replica step ``R``
-     - 0x0101
+     - 3:0 tap step ``S``, 11:8 replica step ``R``, 15:12 hold-off ``H``
+     - 0x1101
    * - 0x0009
      - ``MEMORY_COMMAND``
      - RW
@@ -570,7 +615,7 @@ register or to an unlisted address is accepted and has no effect.
    * - 0x004C + 16L
      - ``APPLIED_AT_UPDATE[L]``
      - R
-     - ``APPLIED[L]`` when the lane's last update completed, modulo 65536
+     - ``APPLIED[L]`` at the end of the lane's last hold-off, modulo 65536
      - 0
    * - 0x004D + 16L
      - ``APPLIED[L]``

@@ -166,17 +166,19 @@ through one of the regional gates listed under Clocks.
      - decodes a report, sends it to its histogram and to ``replica_update``,
        holds it while its lane's histogram is busy
    * - ``replica_update``
-     - ungated (jump-ahead, job), replica ``k`` (slots, queue ``k``,
-       ``APPLIED`` counters)
-     - one waiting report per lane, PRBS13 jump-ahead for symbol levels and
-       step signs, refinement job, four refinement queues of 8 entries
+     - ungated (jump-ahead, job, slot flags, hold-off counters), replica ``k``
+       (slot contents, queue ``k``, ``APPLIED`` counters)
+     - one waiting report per lane, hold-off after each tap pulse, PRBS13
+       jump-ahead for symbol levels and step signs, refinement job, four
+       refinement queues of 8 entries
    * - ``error_predictor``
      - array west
-     - report of the lane under evaluation, its predicted error and the
-       direction of its refinement
+     - report of the lane under evaluation, its predicted error, the dead band
+       and the direction of its refinement
    * - ``replica_port`` (4)
      - replica ``k``
      - wrapper of a 64x256 SRAM, port priority, capture register, write merge
+       and write register
    * - ``convolution_array``
      - array west (columns 0 to ``C/2 - 1``, window, prefetch, control), array
        east (columns ``C/2`` to ``C - 1``)
@@ -219,15 +221,17 @@ the whole word.
 
 A report travels from the receiver's FIFO to the dispatcher, which sends it to
 its lane's histogram and to ``replica_update``. There it waits in its lane's
-slot if the slot is empty, and it is otherwise only counted. The slot is emptied
-at the lane's update, so the report that waits is the first one taken after the
-taps of the lane's next evaluation reached the pins. The array takes that report
+slot if the slot is empty and no hold-off runs, and it is otherwise only
+counted. Each tap pulse of the lane empties the slot and starts the hold-off, so
+the report that waits is the first one taken once the far end has measured with
+the taps of the lane's next evaluation. The array takes that report
 into the error predictor when it begins the lane, and the predictor adds up, as
 each group of outputs settles, the error that the outputs predict for the
 report's phase and position. At the lane's end the predictor compares the sum
 with the report's error. A difference starts a job that refines the 32 words of
 the report's phase, one word a cycle, through the jump-ahead pipeline and the
-SRAM's queue. Word ``w`` takes the four symbol signs ``s(q)`` for
+SRAM's queue, and the word that holds the cursor UI keeps its cursor sample.
+Word ``w`` takes the four symbol signs ``s(q)`` for
 ``q = (m + u0 - 4w - i) mod 8191``, ``i`` from 0 to 3, whose bits ``b[2q]`` lie
 within the 13 bits of PRBS13 state at index ``2(m + u0 - 4w - 3) mod 8191``, so
 one jump serves the whole word.
@@ -262,6 +266,99 @@ a lane evaluated twice in a row waits about 100 more cycles when its report
 stepped. The predictor sits beside the group reduction and takes the outputs
 one cycle after the residuals, and neither the tap step nor its clamp waits for
 it, so the tap loop keeps its 10 edges.
+
+Cursor
+~~~~~~
+
+The far end decides against a slicer reference that follows the cursor, so its
+error holds no term of the cursor UI, and ``P`` leaves that UI out. The cursor
+sample reaches ``P`` only through the other taps at the neighbouring UIs, with
+the levels of other symbols, so its own error has no restoring term, and with
+a main tap alone it does not reach ``P`` at all. Stepped with the rest of its
+phase it would drift without limit, and ``A(p)`` with it. The refinement
+therefore never steps ``h[4u0 + p]``, which keeps the value written over the
+ring. The job marks the cursor's position in the queue entry of the word that
+holds it (three bits an entry), and the port merges a step of 0 there.
+
+Dead band
+~~~~~~~~~
+
+A step moves 127 samples of the phase by ``+-R``, including the samples that
+were right. The prediction of a later report then moves by the sum of the
+stepped samples, weighted by the taps and the report's levels, whose rms is
+``R sqrt(E[a^2] x 127 x Q)`` with ``E[a^2] = 5`` and ``Q`` the sum of the
+squared taps. With the taps 0, 2, -30, 400, -100, 25, -6 and 1 (``Q`` =
+171,566) that is ``10,400 R``, or ``10.2 R`` error bytes, against a resolution
+of one byte. Without a dead band a difference of 0 is almost never seen again,
+and the replica settles at about ``8 R`` LSB rms, which at ``R = 4`` lets
+``r[k]`` wander by more than ``256 x CONVERGE_THRESHOLD``.
+
+A report steps only when ``|d|`` exceeds the dead band ``D``. At four times the
+rms of one step (``D = 40 R`` at these taps) the noise of a step sets off no
+further step, so a replica that came within one step of the channel stays
+there. At three times the rms, steps still set each other off now and then and
+the replica drifts back to the noisy state. The reset value is ``D = 40`` for
+the reset ``R = 1``. ``D`` is 8 bits, so ``R`` up to 6 has a dead band that
+holds at a main tap of 400. The price is resolution: a lone sample off by
+``x`` is corrected while ``3 c[0] |x| / 1024 > D``, that is down to about
+34 LSB at ``c[0] = 400`` and ``D = 40``, and further only by the noise of other
+steps. On the channel above at ``R = 1`` and ``D = 40`` a sample 100 off comes
+back to within 15 in about 250 reports, and the replica then keeps about
+4.5 LSB rms with ``r[k]`` within 8,000 of the channel's, below the 16,384 of
+the reset threshold.
+
+The comparison takes the clamped prediction's byte, a 9-bit difference with the
+error byte, its magnitude and an 8-bit compare against ``D``, all from
+registers in one cycle.
+
+Hold-off
+~~~~~~~~
+
+A report measured with the taps before a strobe and compared against ``y`` of
+the taps after it steps the replica in a fixed wrong direction. One tap step
+at a cursor sample of 2,000 moves the error by 2 to 6 bytes. The far end's
+report latency (its measurement, training frame and return path, then the
+report FIFO and the dispatcher here) is far longer than the 16 cycles or so
+between reports of one lane, so the first report after a strobe is almost always
+an old-tap report. Every ``tap_update`` pulse, whether from an update or from a
+``TAP`` write, therefore empties the lane's slot and starts a hold-off of
+``128 (H + 1)`` cycles, in which the lane's reports are only counted.
+
+``H`` is 4 bits, so the hold-off runs from 128 cycles (116 ns) to 2,048 cycles
+(1.85 us). The far end's report latency must fit in it. The upper end equals
+one sweep of eight lanes at ``C = 16``, the longest time between evaluations of
+a lane that still steps its taps. A hold-off longer than a lane's evaluation
+period leaves no report to wait when the lane's next evaluation starts, so the
+lane is not refined while its taps are being stepped, and only updates that do
+not strobe (a converged lane on its revisits) let it refine. A lane evaluated
+alone back to back has a period of about 370 cycles, which allows ``H`` up to
+1. The reset value ``H = 1`` (256 cycles, 231 ns) covers a far-end report
+latency of up to about 220 ns, since the report FIFO and the dispatcher add
+about 10 cycles.
+
+``APPLIED_AT_UPDATE`` takes the report count in the first cycle after the
+hold-off, so it places the report that waits exactly, and a report dispatched
+in the cycle of the pulse belongs to the hold-off and to that count. An update
+that does not strobe leaves the slot and the count alone, because the taps the
+far end measures with have not changed. Each lane has an 11-bit down-counter on
+the ungated clock, and the slot flags moved to the ungated clock, so that a
+pulse from a ``TAP`` write empties a slot while the replica regions are shut.
+The region of the lane's SRAM is requested from three cycles before the end of
+the hold-off, for the count.
+
+Compare without a following lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last group of a lane starts a fixed chain of strobes in the array (final
+select, sample and product), and the predictor's settle, sum and close follow it
+whether or not another lane starts. The compare and the job's start come at the
+10th edge after the lane's last read, the edge at which the new taps are
+loaded, for a single lane and for the last lane after ``run`` is cleared as
+well. The
+array's regional gates stay open for them, because the group reduction's drain
+(settle, sum, residual and eye results) keeps the array busy past that edge.
+The job register takes ``R`` at that edge, and the compare uses ``D`` from the
+same cycle.
 
 Pipeline and loops
 ------------------
@@ -361,10 +458,17 @@ phase by plus or minus ``R``, as its step sign gives, with 16-bit saturation.
 The SRAM writes the merged word at edge 2, with 727 ps for the merge and wire.
 The port is free at edge 1, where an evaluation read may take it. An evaluation
 read that falls on the refinement's read or write edge takes the port, and that
-access moves to the next cycle without an evaluation read. A write moved in this
-way keeps the merged word and is not preceded by a second read. No other access
-writes the word meanwhile, because a ring command waits for the refinement in
-progress. Each evaluation read thus delays a refinement by one cycle at most.
+access moves to the next cycle without an evaluation read. The merge uses the
+read data only in the cycle after the refinement's own read, and the merged word
+is held in the port's write register (256 bits, beside the capture register)
+until it is written. Evaluation reads that follow each other, in any number,
+move the write but can neither change the held word nor make the merge use
+their data, so no minimum read spacing is needed. Two assertions in
+``replica_port`` check in every testbench run that the merge follows the
+refinement's own read of its word and that the held word and address do not
+change while a write is moved. No other access writes the word meanwhile,
+because a ring command waits for the refinement in progress. Each evaluation
+read thus delays a refinement by one cycle at most.
 The queue entry leaves the queue when its word is written. The next word of the
 same SRAM is read at the edge after the write at the earliest, so a port writes
 at most one refined word every three cycles. With words always waiting, it
@@ -408,8 +512,9 @@ waits for that cycle.
 The lane's first group takes the waiting report in step 5, after the previous
 lane's last group has settled in step 3 and been added in step 4. The previous
 lane is compared in the same step 5: ``floor(P / 1024)`` is bits 36 to 10 of
-``P``, a 27-bit compare against the error byte, and the job register takes the
-report's lane, phase, position, cursor UI and direction at that edge.
+``P``, clamped to the error byte and compared within the dead band, and the job
+register takes the report's lane, phase, position, cursor UI, direction and
+``R`` at that edge.
 
 A job issues one word a cycle while its SRAM's queue has fewer than eight
 entries reserved (from the issue to the write). The port writes one word every
@@ -1241,8 +1346,8 @@ Sixteen scan chains are stitched by location after global placement. Fourteen
 balanced chains hold the ``core_clk`` flip-flops, one the ``rpt_clk`` flip-flops
 and one the ``ring_clk`` flip-flops, so no chain crosses a domain and no lockup
 latch is needed. From the counts under Area by unit, a core chain holds about
-675 flip-flops, the report chain about 464 and the ring chain about 200, and a
-load takes about 6.7 us of ``scan_clk``. ASAP7's scan flip-flop has only a QN
+770 flip-flops, the report chain about 464 and the ring chain about 200, and a
+load takes about 7.7 us of ``scan_clk``. ASAP7's scan flip-flop has only a QN
 output, so the chains invert. The six reset synchronizer flip-flops stay off the
 chains, and no chain ends on the first stage of a synchronizer.
 
@@ -1272,13 +1377,15 @@ run records.
        capture plan about 48
      - 732
    * - ``replica_port`` (4)
-     - capture 256 and control about 10, each
-     - 1,064
+     - capture 256, write word 256, merge phase and steps 24, control about 16,
+       each
+     - 2,208
    * - ``replica_update``
      - slots 8 x 24, jump-ahead about 4 x 40 and levels 10, job 36,
-       refinement queues 4 x 8 x 16 with pointers and reservations 48,
-       ``APPLIED`` and ``APPLIED_AT_UPDATE`` 16 x 16, lane flags 16
-     - 1,230
+       refinement queues 4 x 8 x 19 with pointers and reservations 48,
+       ``APPLIED`` and ``APPLIED_AT_UPDATE`` 16 x 16, hold-off counters
+       8 x 11 and their ends 8, lane flags 16
+     - 1,430
    * - ``error_predictor``
      - report 34 and its phase select 4, group sum 32, prediction 37, group
        plan and strobes 8
@@ -1323,14 +1430,16 @@ run records.
      - two stages each
      - 6
 
-The total is about 10,120 flip-flops, of which 9,446 are on ``core_clk``, 466 on
-``rpt_clk`` and 202 on ``ring_clk``. That is about 5% above the 9,600 behind the
-cell estimate, mostly for the clamp candidates that the tap update registers so
-that its clamp stage only selects. At 0.3645 um2 for ``SDFHx1`` the flip-flops
-take about 3,650 um2, close to half of the 7,800 um2. The ungated ``core_clk``
+The total is about 11,460 flip-flops, of which 10,790 are on ``core_clk``, 466
+on ``rpt_clk`` and 202 on ``ring_clk``. That is about 19% above the 9,600
+behind the cell estimate, mostly for the write registers of the replica ports
+and for the clamp candidates that the tap update registers so that its clamp
+stage only selects. At 0.3645 um2 for ``SDFHx1`` the flip-flops take about
+4,180 um2, more than half of the 7,800 um2. The ungated ``core_clk``
 flip-flops are the sequencer, the dispatcher, the FIFO's read side, the
-jump-ahead pipeline with the refinement job, the synchronizers and the flag
-that starts the tap update, about 450 in all. The 12 SRAMs take 9,033.4 um2.
+jump-ahead pipeline with the refinement job, the slot flags and hold-off
+counters, the synchronizers and the flag that starts the tap update, about 550
+in all. The 12 SRAMs take 9,033.4 um2.
 
 Refinement by error prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
