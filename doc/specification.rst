@@ -1496,6 +1496,54 @@ that they replace.
      - 11,659.0
      - 11,624.9
 
+Cursor, dead band and hold-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at ``C = 16`` (``make synth``) before and after the cursor mark, the
+dead band and the hold-off gives the units below; the other units moved by less
+than 5 um2. Of the 207 flip-flops added to ``replica_update``, 96 hold the
+cursor mark in the queue entries, 96 the hold-off counters and their ends, and
+15 the mark in the jump-ahead stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flip-flops before
+     - Flip-flops after
+     - Area before (um2)
+     - Area after (um2)
+   * - ``replica_update``
+     - 6,170
+     - 7,014
+     - 1,229
+     - 1,436
+     - 873.7
+     - 1,003.7
+   * - ``register_file``
+     - 5,049
+     - 5,205
+     - 689
+     - 701
+     - 665.8
+     - 681.0
+   * - ``convolution_array`` with ``error_predictor``
+     - 37,852
+     - 37,933
+     - 4,890
+     - 4,890
+     - 5,139.2
+     - 5,145.9
+   * - block
+     - 87,982
+     - 89,080
+     - 12,506
+     - 12,737
+     - 11,565.2
+     - 11,720.0
+
 Planned size
 ~~~~~~~~~~~~
 
