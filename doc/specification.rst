@@ -390,12 +390,14 @@ UI ``u = base + q`` other than ``u0`` and below 128, the output ``y[4u + p]``
 of the report's phase times the PAM4 level of symbol ``m + u0 - u``. A level is
 ``2 s_high + s_low``, with ``s_high`` from the symbol's first bit and ``s_low``
 from the exclusive or of its two bits, so each UI adds ``+-2y`` and ``+-y``.
-The terms enter as ones' complements, and their missing ones are counted into
-one more term, so the ``C/2 + 1`` terms make one carry-save tree and one
-32-bit adder. A group adds at most ``C/4 x 3 x 2^27``, below ``2^31`` up to 20
-columns, and ``y`` is taken as 29 bits since ``|y| <= 2^27``. The group's sum
-is registered and added to the 37-bit prediction in step 4, which splits the
-tree from the long carry as the group reduction does.
+The terms are sign-extended to the prediction's 37 bits and enter as ones'
+complements, and each missing one takes a free low bit of a carry vector or
+the carry-in, as in the group reduction. The ``+-2y`` terms and the ``+-y``
+terms each pass a carry-save chain, and two compressors join the chains, so
+the group leaves step 3 in carry-save form after ``C/4`` compressor levels. In
+step 4 one compressor and a 37-bit prefix adder add it to the prediction, so
+no carry runs through a whole word in step 3. ``y`` is taken as 29 bits since
+``|y| <= 2^27``, and a lane's prediction stays within 37 bits.
 
 The levels come from the jump-ahead pipeline. In step 6 of each group the
 predictor asks for the ``C/4`` symbols from ``m + u0 - base - C/4 + 1`` on,

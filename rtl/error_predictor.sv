@@ -33,7 +33,6 @@ module error_predictor #(
 );
 
   localparam int QUADS = COLUMNS / 4;
-  localparam int GROUP_BITS = 32;
   localparam int PREDICTION_BITS = 37;
 
   // report of the lane under evaluation
@@ -57,12 +56,27 @@ module error_predictor #(
   logic [28:0]                pulse [QUADS];
   logic                       level_high [QUADS];
   logic                       level_low [QUADS];
-  logic [GROUP_BITS-1:0]      double_term [QUADS];
-  logic [GROUP_BITS-1:0]      single_term [QUADS];
-  logic [3:0]                 negations;
-  logic [GROUP_BITS-1:0]      group_sum_next;
-  logic [GROUP_BITS-1:0]      group_sum;
+  logic [PREDICTION_BITS-1:0] double_term [QUADS];
+  logic [PREDICTION_BITS-1:0] single_term [QUADS];
+  logic [QUADS-1:0]           double_negative;
+  logic [QUADS-1:0]           single_negative;
+  logic [PREDICTION_BITS-1:0] group_sum;
+  logic [PREDICTION_BITS-1:0] group_carry;
+  logic [1:0]                 negative_late;
   logic [PREDICTION_BITS-1:0] prediction;
+
+  // The keep attribute holds the compressor and prefix nets, as in the group
+  // reduction, so that synthesis does not fold them into ripple chains.
+  (* keep *) logic [PREDICTION_BITS-1:0] double_sum [1:QUADS-1];
+  (* keep *) logic [PREDICTION_BITS-1:0] double_carry [1:QUADS-1];
+  (* keep *) logic [PREDICTION_BITS-1:0] single_sum [1:QUADS-1];
+  (* keep *) logic [PREDICTION_BITS-1:0] single_carry [1:QUADS-1];
+  (* keep *) logic [PREDICTION_BITS-1:0] join_sum [2];
+  (* keep *) logic [PREDICTION_BITS-1:0] join_carry [2];
+  (* keep *) logic [PREDICTION_BITS-1:0] merge_sum;
+  (* keep *) logic [PREDICTION_BITS-1:0] merge_carry;
+  (* keep *) logic [PREDICTION_BITS-1:0] generate_bits [7];
+  (* keep *) logic [PREDICTION_BITS-1:0] propagate_bits [6];
   logic [26:0]                expected;
   logic [26:0]                error_wide;
 
@@ -135,10 +149,9 @@ module error_predictor #(
 
   // UI base + q takes the level of bit pair QUADS - 1 - q, which is
   // 2 s_high + s_low with s_high from the high bit and s_low from the xor of
-  // the two. Each term is added as a ones' complement, and the missing ones
-  // are counted into one more term.
+  // the two. A negative term is added as a ones' complement, and its missing
+  // one goes into a free low bit of a carry vector or the carry-in.
   always_comb begin
-    negations = 4'd0;
     for (int q = 0; q < QUADS; q++) begin
       pulse[q] = 29'd0;
       for (int p = 0; p < 4; p++) begin
@@ -146,29 +159,71 @@ module error_predictor #(
       end
       level_high[q] = level_state[2*(QUADS-1-q)];
       level_low[q] = level_state[2*(QUADS-1-q) + 1];
-      double_term[q] = plan_mask[q] ? {{2{pulse[q][28]}}, pulse[q], 1'b0} ^ {GROUP_BITS{!level_high[q]}} : '0;
-      single_term[q] = plan_mask[q] ? {{3{pulse[q][28]}}, pulse[q]} ^ {GROUP_BITS{level_high[q] == level_low[q]}} : '0;
-      negations = negations + 4'(plan_mask[q] && !level_high[q]) + 4'(plan_mask[q] && level_high[q] == level_low[q]);
+      double_negative[q] = plan_mask[q] && !level_high[q];
+      single_negative[q] = plan_mask[q] && level_high[q] == level_low[q];
+      double_term[q] = plan_mask[q] ? {{7{pulse[q][28]}}, pulse[q], 1'b0} ^ {PREDICTION_BITS{double_negative[q]}} : '0;
+      single_term[q] = plan_mask[q] ? {{8{pulse[q][28]}}, pulse[q]} ^ {PREDICTION_BITS{single_negative[q]}} : '0;
     end
   end
 
-  // A group adds at most C/4 x 3 x 2^27 in magnitude, within 32 bits up to 20 columns.
+  // group sum in carry-save form: one chain for the double terms, one for
+  // the single terms, and two compressors that join them
   always_comb begin
-    group_sum_next = {{(GROUP_BITS-4){1'b0}}, negations};
-    for (int q = 0; q < QUADS; q++) begin
-      group_sum_next = group_sum_next + double_term[q] + single_term[q];
+    logic [PREDICTION_BITS-2:0] majority;
+    double_sum[1] = double_term[0];
+    double_carry[1] = double_term[1];
+    single_sum[1] = single_term[0];
+    single_carry[1] = single_term[1];
+    for (int q = 2; q < QUADS; q++) begin
+      double_sum[q] = double_sum[q-1] ^ double_carry[q-1] ^ double_term[q];
+      majority = (double_sum[q-1][PREDICTION_BITS-2:0] & double_carry[q-1][PREDICTION_BITS-2:0]) | (double_sum[q-1][PREDICTION_BITS-2:0] & double_term[q][PREDICTION_BITS-2:0]) | (double_carry[q-1][PREDICTION_BITS-2:0] & double_term[q][PREDICTION_BITS-2:0]);
+      double_carry[q] = {majority, double_negative[q-2]};
+      single_sum[q] = single_sum[q-1] ^ single_carry[q-1] ^ single_term[q];
+      majority = (single_sum[q-1][PREDICTION_BITS-2:0] & single_carry[q-1][PREDICTION_BITS-2:0]) | (single_sum[q-1][PREDICTION_BITS-2:0] & single_term[q][PREDICTION_BITS-2:0]) | (single_carry[q-1][PREDICTION_BITS-2:0] & single_term[q][PREDICTION_BITS-2:0]);
+      single_carry[q] = {majority, single_negative[q-2]};
     end
+    join_sum[0] = double_sum[QUADS-1] ^ double_carry[QUADS-1] ^ single_sum[QUADS-1];
+    majority = (double_sum[QUADS-1][PREDICTION_BITS-2:0] & double_carry[QUADS-1][PREDICTION_BITS-2:0]) | (double_sum[QUADS-1][PREDICTION_BITS-2:0] & single_sum[QUADS-1][PREDICTION_BITS-2:0]) | (double_carry[QUADS-1][PREDICTION_BITS-2:0] & single_sum[QUADS-1][PREDICTION_BITS-2:0]);
+    join_carry[0] = {majority, double_negative[QUADS-2]};
+    join_sum[1] = join_sum[0] ^ join_carry[0] ^ single_carry[QUADS-1];
+    majority = (join_sum[0][PREDICTION_BITS-2:0] & join_carry[0][PREDICTION_BITS-2:0]) | (join_sum[0][PREDICTION_BITS-2:0] & single_carry[QUADS-1][PREDICTION_BITS-2:0]) | (join_carry[0][PREDICTION_BITS-2:0] & single_carry[QUADS-1][PREDICTION_BITS-2:0]);
+    join_carry[1] = {majority, double_negative[QUADS-1]};
   end
 
   always_ff @(posedge clk) begin
-    group_sum <= group_sum_next;
+    group_sum <= join_sum[1];
+    group_carry <= join_carry[1];
+    negative_late <= single_negative[QUADS-2 +: 2];
+  end
+
+  // prediction plus the group, in 37 bits, by a prefix adder
+  always_comb begin
+    logic [PREDICTION_BITS-2:0] majority;
+    merge_sum = prediction ^ group_sum ^ group_carry;
+    majority = (prediction[PREDICTION_BITS-2:0] & group_sum[PREDICTION_BITS-2:0]) | (prediction[PREDICTION_BITS-2:0] & group_carry[PREDICTION_BITS-2:0]) | (group_sum[PREDICTION_BITS-2:0] & group_carry[PREDICTION_BITS-2:0]);
+    merge_carry = {majority, negative_late[0]};
+    generate_bits[0] = merge_sum & merge_carry;
+    propagate_bits[0] = merge_sum ^ merge_carry;
+    generate_bits[0][0] = generate_bits[0][0] | (propagate_bits[0][0] & negative_late[1]);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < PREDICTION_BITS; i++) begin
+        if (i >= (1 << level)) begin
+          generate_bits[level+1][i] = generate_bits[level][i] | (propagate_bits[level][i] & generate_bits[level][i-(1<<level)]);
+        end else begin
+          generate_bits[level+1][i] = generate_bits[level][i];
+        end
+        if (level < 5) begin
+          propagate_bits[level+1][i] = i >= (2 << level) ? propagate_bits[level][i] & propagate_bits[level][i-(1<<level)] : 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (context_load) begin
       prediction <= '0;
     end else if (summed && context_valid) begin
-      prediction <= prediction + {{(PREDICTION_BITS-GROUP_BITS){group_sum[GROUP_BITS-1]}}, group_sum};
+      prediction <= propagate_bits[0] ^ {generate_bits[6][PREDICTION_BITS-2:0], negative_late[1]};
     end
   end
 
