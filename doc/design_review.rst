@@ -204,7 +204,7 @@ findings P1 to P5 were recorded.
      - One report per lane waits for the lane's next evaluation, and the
        error predictor sums ``y`` times the report's PAM4 levels as the groups
        settle. The step takes the sign of the error less the prediction, and
-       an exact replica is never moved.
+       a difference within the dead band does not step (V2 below).
      - ``phases`` (fixed channel, every sample read back), model tests of the
        drift at cursor UI 8 and 67 and of a sample loaded 60 too high
    * - P2
@@ -225,9 +225,9 @@ findings P1 to P5 were recorded.
        prediction by two to six error bytes, so the replica learned the tap
        steps.
      - medium
-     - The lane's update empties the slot, so the report that waits is the
-       first after the new taps reached the pins. ``APPLIED_AT_UPDATE``
-       records the report count there.
+     - Every ``tap_update`` pulse of the lane empties its slot and starts a
+       hold-off in which reports are only counted (V4 below), and
+       ``APPLIED_AT_UPDATE`` records the report count at its end.
      - model test of the slot, ``ppm_fast`` and ``ppm_slow`` (each refining
        report placed from ``APPLIED_AT_UPDATE``)
    * - P4
