@@ -214,7 +214,10 @@ before it clears the handshake.
        ``ring_rst_n`` falls, and the flits then inside the node are discarded.
        A request that the core acknowledged is carried out there, and its
        answer is lost with the packet unless its status flit had left. A lost
-       answer therefore does not show whether the access was done.
+       answer therefore does not show whether the access was done. After the
+       release the node drops flits until ``ring_in_valid`` has been low, as
+       given in Register ring, so packets that run on through the release
+       without a gap are neither answered nor forwarded.
 
 ``rpt_ready`` is low while the report domain is in reset, and falls within
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those
@@ -417,8 +420,15 @@ Register ring
 The ring carries packets of four consecutive valid flits. The node counts
 valid flits modulo 4, and a cycle without ``ring_in_valid`` restarts the count.
 Every flit leaves on ``ring_out_data`` exactly 8 ``ring_clk`` edges after it was
-taken from ``ring_in_data``, and ``ring_out_valid`` follows ``ring_in_valid``
-with the same delay.
+taken from ``ring_in_data``, with ``ring_out_valid`` high.
+
+Out of reset the node starts at a packet boundary. It takes no flit until it
+has sampled ``ring_in_valid`` low at a rising edge of ``ring_clk``, the second
+edge after ``ring_rst_n`` rises being the earliest that counts, and it takes
+the flits from the next edge on. A flit that arrives before that is dropped,
+so it is neither answered nor forwarded, and ``ring_out_valid`` stays low 8
+edges later. When the ring is idle across the release, the first flit is
+taken at the third edge after ``ring_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

@@ -783,7 +783,10 @@ completes the reports that it has already taken, and the core keeps running.
 A ring reset alone discards the flits in the node's pipeline at the third ring
 edge, when the clocked reset acts. A request that the core has acknowledged is
 carried out there once, and both halves of its handshake return to 0 in the
-reset handshake.
+reset handshake. After the release the node keeps dropping flits until it
+samples ``ring_in_valid`` low, the last edge of its reset included, so that it
+takes its first flit at a packet boundary. One register holds that state, and
+the input valid bit takes the flit only while it is set.
 
 With several resets asserted together, both sides of a crossing block at once,
 and each clears when it sees the other blocked, within three periods of its

@@ -41,6 +41,7 @@ module ring_node (
   data_mark_t  stage_answer_data [1:LAST-1];
   status_t     stage_answer_status [1:LAST-1];
   logic [1:0]  input_index;
+  logic        framed;
   logic [15:0] header;
   logic        header_taken;
   logic        for_this_node;
@@ -103,6 +104,12 @@ module ring_node (
   // the core sees a ring reset from its first edge
   assign ring_block_request = reset || ring_block_register;
 
+  // Out of reset the node takes no flit until it has seen ring_in_valid low,
+  // so that it starts on a header. The last edge of the reset counts.
+  always_ff @(posedge clk) begin
+    framed <= !ring_in_valid || (framed && !reset_clocked);
+  end
+
   // flit pipeline
   always_ff @(posedge clk) begin
     if (reset_clocked) begin
@@ -111,7 +118,7 @@ module ring_node (
       end
       input_index <= 2'd0;
     end else begin
-      stage_valid[0] <= ring_in_valid;
+      stage_valid[0] <= ring_in_valid && framed;
       for (int s = 1; s <= LAST; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end

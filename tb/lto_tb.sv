@@ -80,6 +80,7 @@ module lto_tb;
     realtime header_time;
     bit done;
     bit lost;
+    int dropped;
     int status;
     realtime done_time;
   endclass
@@ -232,6 +233,10 @@ module lto_tb;
   int ring_tag = 0;
   bit random_status_bits = 0;
   int ring_busy_answers = 0;
+
+  // the driver keeps sending through ring_rst_n, and the node's framing as the bench expects it
+  bit ring_through_reset = 0;
+  bit ring_framed = 0;
 
   // memory commands
   bit memory_locked = 0;
@@ -588,6 +593,9 @@ module lto_tb;
         void'(ring_flight.pop_front());
       packet.done = 1;
       packet.done_time = $realtime;
+      if (packet.dropped > 0)
+        fail($sformatf("packet sent at %0.3f ns left in part, %0d of its flits not taken", packet.header_time,
+                       packet.dropped));
       if (packet.length < 4 || !header[15]) begin
         for (int i = 0; i < packet.length; i++)
           if (packet.answer[i] !== packet.flit[i])
@@ -684,8 +692,44 @@ module lto_tb;
       ring_sending = null;
     endfunction
 
+    // A flit that the node does not take must not come out, and a packet whose last flit was not taken never
+    // completes.
+    function automatic void ring_drop();
+      ring_packet packet;
+      int index;
+      if (due_edge.size() == 0 || due_edge[due_edge.size() - 1] != ring_edge + RING_DELAY - 1) begin
+        fail("ring bookkeeping lost a flit");
+        return;
+      end
+      packet = due_packet.pop_back();
+      index = due_flit.pop_back();
+      void'(due_edge.pop_back());
+      packet.dropped++;
+      if (index == packet.length - 1) begin
+        packet.done = 1;
+        packet.lost = 1;
+        packet.status = STATUS_LOST;
+        packet.done_time = $realtime;
+        foreach (ring_flight[i])
+          if (ring_flight[i] == packet) begin
+            ring_flight.delete(i);
+            break;
+          end
+      end
+    endfunction
+
+    // Out of reset the node takes flits only once it has seen ring_in_valid low at an edge, the last edge of its
+    // reset included.
+    function automatic void ring_take();
+      bit in_reset;
+      in_reset = ring_rst_n ? ring_release_edges <= 2 : ring_assert_edges >= 3;
+      if (ring_in_valid && (in_reset || !ring_framed))
+        ring_drop();
+      ring_framed = !ring_in_valid || ring_framed && !in_reset;
+    endfunction
+
     function automatic void ring_send();
-      if (!ring_rst_n || ring_release_edges < 2 || !ring_armed) begin
+      if (!ring_armed || !ring_through_reset && (!ring_rst_n || ring_release_edges < 2)) begin
         ring_next_valid = 1'b0;
         ring_next_data = 16'($urandom);
         ring_idle++;
@@ -1660,8 +1704,10 @@ module lto_tb;
       if (ring_release_edges < 1000000)
         ring_release_edges++;
     end
-    if (ring_armed)
+    if (ring_armed) begin
       bench.ring_receive();
+      bench.ring_take();
+    end
 
     // the node's clocked reset empties it at the third edge
     if (ring_assert_edges == 3)

@@ -1348,7 +1348,128 @@
       reset_scenario($sformatf("random resets core %0d rpt %0d ring %0d", core, rpt, ring), core, rpt, ring, 0,
                      100.0 + $urandom_range(400), stagger);
     end
+    ring_reset_in_traffic();
     stop_lanes();
+  endtask
+
+  // gap-free packets for the ring, each body flit shaped like a request for this node
+  bit ring_feed_on = 0;
+  ring_packet ring_stream [$];
+
+  function automatic ring_packet stream_packet(int index);
+    ring_packet packet;
+    int address;
+    if (index % 3 == 2) begin
+      address = ADDRESS_STAGING + 13 + index % 9 / 3;
+      packet = index % 2 ? make_request(1, address, $urandom & 'hffff, 0) : make_request(0, ADDRESS_ID, 0, 0);
+    end else begin
+      packet = new;
+      if (index % 3 == 0)
+        packet.flit[0] = {1'b1, 1'($urandom), 6'($urandom_range(63, 1)), 8'($urandom)};
+      else
+        packet.flit[0] = {1'b0, 15'($urandom)};
+      for (int i = 1; i < 4; i++)
+        packet.flit[i] = {1'b1, 1'($urandom), 6'd0, 8'($urandom)};
+      packet.gap = 0;
+    end
+    return packet;
+  endfunction
+
+  task automatic ring_feed();
+    int index;
+    index = 0;
+    while (ring_feed_on) begin
+      while (ring_waiting.size() < 3) begin
+        ring_stream.push_back(stream_packet(index));
+        ring_waiting.push_back(ring_stream[ring_stream.size() - 1]);
+        index++;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // ring_rst_n alone, released at each flit of gap-free traffic. The node takes nothing until a gap, and then
+  // the packet after it.
+  task automatic ring_reset_in_traffic();
+    longint header_edge;
+    longint free_edge;
+    int wait_edges;
+    int address;
+    int taken [4];
+    int dropped [4];
+    ring_packet after_gap;
+    ring_packet packet;
+    for (int target = 0; target < 4; target++) begin
+      taken[target] = 0;
+      dropped[target] = 0;
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      repeat (14) @(posedge ring_clk);
+      ring_stream.delete();
+      ring_through_reset = 1;
+      ring_feed_on = 1;
+      fork
+        ring_feed();
+      join_none
+      repeat (12 + trial) @(posedge ring_clk);
+      set_resets(0, 0, 1, 1'b0);
+      #(64.0);
+
+      // the third edge after the rise is the node's first out of reset, here on flit trial % 4 of a packet
+      @(posedge ring_clk);
+      #(ring_period / 2.0);
+      header_edge = 0;
+      foreach (ring_stream[i])
+        if (ring_stream[i].header_edge > header_edge)
+          header_edge = ring_stream[i].header_edge;
+      wait_edges = (trial % 4 - (ring_edge + 3 - header_edge) % 4 + 4) % 4;
+      #(wait_edges * ring_period);
+      set_resets(0, 0, 1, 1'b1);
+      free_edge = ring_edge + 3;
+
+      repeat (24) @(posedge ring_clk);
+      ring_feed_on = 0;
+      address = ADDRESS_STAGING + 12;
+      after_gap = post(1, address, $urandom & 'hffff, 1);
+      wait_packet(after_gap);
+      foreach (ring_stream[i])
+        wait_packet(ring_stream[i]);
+      ring_through_reset = 0;
+
+      if (after_gap.status == STATUS_ACCEPTED) begin
+        after_write(address, after_gap.flit[2]);
+        register_known[address] = 1;
+      end else
+        fail($sformatf("first request after the gap answered with status %0d, ring_rst_n released on flit %0d",
+                       after_gap.status, trial % 4));
+      foreach (ring_stream[i]) begin
+        packet = ring_stream[i];
+        if (packet.header_edge >= free_edge) begin
+          if (packet.dropped > 0)
+            dropped[trial % 4]++;
+          else
+            taken[trial % 4]++;
+        end
+        if (packet.dropped > 0 || !packet.flit[0][15] || packet.flit[0][13:8] != 0)
+          continue;
+        if (!packet.flit[0][14]) begin
+          if (packet.status == STATUS_ACCEPTED && packet.answer[2] != 'h4c54)
+            fail($sformatf("ID read in gap-free traffic returned %h", packet.answer[2]));
+        end else if (packet.lost) begin
+          register_known[packet.flit[1]] = 0;
+        end else if (packet.status == STATUS_ACCEPTED) begin
+          after_write(packet.flit[1], packet.flit[2]);
+          register_known[packet.flit[1]] = 1;
+        end
+      end
+      for (int j = 12; j < 16; j++)
+        if (register_known[ADDRESS_STAGING + j])
+          expect_register(ADDRESS_STAGING + j, register_shadow[ADDRESS_STAGING + j],
+                          $sformatf("STAGING[%0d] after ring_rst_n in gap-free traffic", j));
+    end
+    for (int target = 0; target < 4; target++)
+      note($sformatf("ring_rst_n released on flit %0d of gap-free traffic: %0d packets taken before the gap, %0d not",
+                     target, taken[target], dropped[target]));
   endtask
 
   // resets in each cycle of a transfer between clocks
