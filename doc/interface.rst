@@ -184,9 +184,13 @@ act on it.
 
 In the ring handshake the block of the core stops new accesses at once, but
 the core can still acknowledge the access in progress at the first two
-``core_clk`` edges after ``core_rst_n`` falls. Its side counts as blocked only
-after that, so the ring node has seen every acknowledge that the core gave
-before it clears the handshake.
+``core_clk`` edges after ``core_rst_n`` falls. The core marks its side blocked
+two edges after the last of them. The ring node sees the acknowledge no later
+than that mark, and in some phases of the clocks at the same ``ring_clk``
+edge. In both cases it answers the access accepted and takes the read data
+before it clears the handshake. The core holds a raised acknowledge and its
+read data through its reset until the ring node has taken them, so an
+accepted read returns the value that the register held before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +199,15 @@ before it clears the handshake.
      - Outcome
    * - ``core_rst_n``
      - Every core register returns to its reset value: registers, taps (all
-       zero), lane state, histogram, waiting reports and refinements. SRAM
-       contents are kept. Reports in the FIFO and not yet dispatched are
-       discarded. A ring request in progress is answered accepted if the core
-       acknowledged it, and *in reset* otherwise, in which case nothing was
-       done. The reset undoes an accepted write to a register, and abandons a
-       memory command that has not finished, so its SRAM access is done in
-       full or not at all. A read whose data had already been placed in its
-       packet is answered accepted. ``tap_coef`` and ``tap_update`` keep to
+       zero), lane state, the histograms' increments and commands in progress,
+       waiting reports and refinements. SRAM contents are kept, the histogram
+       bins and the replica words among them. The acknowledge and read data of
+       a ring access are held as given above. Reports in the FIFO and not yet
+       dispatched are discarded. A ring request in progress is answered
+       accepted if the core acknowledged it, and *in reset* otherwise, in which
+       case nothing was done. The reset undoes an accepted write to a register,
+       and abandons a memory command that has not finished, so its SRAM access
+       is done in full or not at all. ``tap_coef`` and ``tap_update`` keep to
        their normal rules up to the second rising edge of ``core_clk`` after
        the fall. From the third edge ``tap_coef`` reads zero and ``tap_update``
        stays low.
@@ -464,7 +469,10 @@ its status flit leaves. An access crosses to the core through a four-phase
 request and acknowledge, both idle at 0; its address and data stay stable while
 the request is high, and the read data while the acknowledge is high. A request
 arriving before the previous handshake has returned to idle is answered busy.
-Requests two packets apart or more are never busy.
+Requests two packets apart or more are never busy. *In reset* takes
+precedence over busy. While the node answers in reset (section Resets), no
+request is answered busy, also while the handshake of an earlier access waits
+for the reset handshake to clear it.
 
 Registers
 ---------

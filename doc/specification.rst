@@ -705,8 +705,10 @@ Each domain has its own active-low reset (``core_rst_n``, ``rpt_rst_n``,
 ``ring_rst_n``), sampled by a two-stage reset synchronizer in the domain. The
 synchronizer has two outputs. The clocked reset rises at the second rising edge
 of its clock after the pin falls and falls at the second rising edge after the
-pin rises. Every register of the domain resets synchronously from it, and so do
-the chip enables of the SRAM wrappers and the regional gate enables, so that
+pin rises. Every register of the domain resets synchronously from it, apart
+from the handshake registers of the crossings and the read data of a ring
+access, which follow the reset handshake below. The chip enables of the SRAM
+wrappers and the regional gate enables take the clocked reset too, so that
 none of them changes between clock edges. An asynchronous assertion could cut
 an SRAM write inside the macro's 50 ps setup window, or leave a runt pulse on a
 gated clock.
@@ -754,11 +756,17 @@ the core's logic runs until its clocked reset acts and can still acknowledge the
 access in progress at the first two core edges. Two core edges after the last of
 them the core marks its block complete (``core_block_complete``), and the ring
 node clears its handshake and returns its acknowledge only on that mark. The
-acknowledge leaves 1.8 ns ahead of it and a crossing path takes at most 0.9 ns,
-so the ring node has always seen the acknowledge first. It answers accepted every access that the core
+acknowledge leaves 1.8 ns ahead of the mark and a crossing path takes at most
+0.9 ns, so the ring node's synchronizer passes the acknowledge no later than
+the mark, and at the same ring edge in some phases of the two clocks. The
+request is still high in the cycle after that edge, so the node takes the read
+data and marks the answer accepted there, and the mark clears the handshake at
+the next edge. The node answers accepted every access that the core
 acknowledged and *in reset* every other. The core writes nothing without its
-acknowledge and holds a raised acknowledge through its reset until the request
-falls.
+acknowledge. Its acknowledge and read data registers take no reset, and a
+raised acknowledge stays with its read data through the core's reset until the
+request falls or the handshake is cleared. An accepted read therefore returns
+the register's value from before the reset.
 
 With the ring as side ``A``, the ring node can still launch an access at the
 first two ring edges after ``ring_rst_n`` falls. The core sees the ring's block

@@ -150,7 +150,8 @@ module register_file (
 
   // The last acknowledge can rise at the edge before the clocked reset acts.
   // The block is marked complete two edges later, so that the ring node,
-  // which clears its handshake on that mark, has always seen the acknowledge.
+  // which clears its handshake on that mark, sees the acknowledge at the same
+  // ring edge or earlier.
   always_ff @(posedge clk) begin
     core_block_register <= reset_clocked || (core_block_register && !ring_acknowledge_seen);
     core_block_complete <= core_block_register;
@@ -238,6 +239,7 @@ module register_file (
     end
   end
 
+  // no reset, so the read data stays with a raised acknowledge through a core reset
   always_ff @(posedge clk) begin
     if (access_pending && !core_blocked) begin
       access_read_data <= read_value;

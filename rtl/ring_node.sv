@@ -92,7 +92,9 @@ module ring_node (
   // The core's block request stops new accesses at once, but the core can
   // still acknowledge for two of its edges. The handshake is cleared only when
   // the core marks its block complete, which it does after its last
-  // acknowledge, so the mark is never seen ahead of it.
+  // acknowledge, so the mark is never seen ahead of it. Both can be seen at
+  // the same edge, and the acknowledge is then still taken, since the clear
+  // acts one edge later.
   assign ring_clear = core_complete_seen || (ring_block_register && core_acknowledge_seen);
   assign ring_blocked = reset_clocked || ring_block_register || core_request_seen || core_complete_seen;
 
