@@ -674,16 +674,25 @@ ring edges from the one that takes a packet's header (edge 0):
    * - drop through two core stages, acknowledge dropped
      - at most 3 core cycles (2.7 ns), before edge 8
    * - acknowledge drop through two ring stages, handshake idle
-     - after edge 8 or 9
+     - after edge 8, 9 or 10
+
+Each crossing path adds up to 0.9 ns (section Constraints). The handshake can
+stay busy until edge 10 only when the request drops at edge 7 and the paths of
+the drop and of the acknowledge's return together take more than about 1.2 ns,
+so that the acknowledge's drop reaches the ring node after edge 8. In
+simulation of the RTL, without wire delay, it is idle after edge 8 or 9.
 
 A write lands in the gated registers at the core edge after the acknowledge.
 Flit 2 leaves at edge 10, three or four edges after its read data is taken, and
 the status flit leaves at edge 11. A later request is decided in the cycle after
-its data flit is taken, and it is answered busy while the handshake is not idle.
-A request whose header follows the previous header by 7 edges or more (three
-idle flits after a packet of four) is therefore never busy. At 4 or 5 edges (no
-idle flit or one) it is always busy, and at 6 edges the answer depends on the
-phase of ``core_clk`` against ``ring_clk``.
+its data flit is taken, and it is answered busy while the handshake is not idle,
+unless the node answers it *in reset*, which takes precedence. A request whose
+header follows the previous header by 8 edges or more (a packet between them)
+is therefore never busy, with the acknowledge's drop reaching the node about
+3.4 ns ahead of the edge that would make it busy. At 4 or 5 edges (no idle flit
+or one) it is always busy, and at 6 edges the answer depends on the phase of
+``core_clk`` against ``ring_clk``. At 7 edges it can be busy only through the
+crossing delays above, so simulation of the RTL never shows it.
 
 Constraints
 ~~~~~~~~~~~
