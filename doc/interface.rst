@@ -184,9 +184,13 @@ act on it.
 
 In the ring handshake the block of the core stops new accesses at once, but
 the core can still acknowledge the access in progress at the first two
-``core_clk`` edges after ``core_rst_n`` falls. Its side counts as blocked only
-after that, so the ring node has seen every acknowledge that the core gave
-before it clears the handshake.
+``core_clk`` edges after ``core_rst_n`` falls. The core marks its side blocked
+two edges after the last of them. The ring node sees the acknowledge no later
+than that mark, and in some phases of the clocks at the same ``ring_clk``
+edge. In both cases it answers the access accepted and takes the read data
+before it clears the handshake. The core holds a raised acknowledge and its
+read data through its reset until the ring node has taken them, so an
+accepted read returns the value that the register held before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +199,15 @@ before it clears the handshake.
      - Outcome
    * - ``core_rst_n``
      - Every core register returns to its reset value: registers, taps (all
-       zero), lane state, histogram, waiting reports and refinements. SRAM
-       contents are kept. Reports in the FIFO and not yet dispatched are
-       discarded. A ring request in progress is answered accepted if the core
-       acknowledged it, and *in reset* otherwise, in which case nothing was
-       done. The reset undoes an accepted write to a register, and abandons a
-       memory command that has not finished, so its SRAM access is done in
-       full or not at all. A read whose data had already been placed in its
-       packet is answered accepted. ``tap_coef`` and ``tap_update`` keep to
+       zero), lane state, the histograms' increments and commands in progress,
+       waiting reports and refinements. SRAM contents are kept, the histogram
+       bins and the replica words among them. The acknowledge and read data of
+       a ring access are held as given above. Reports in the FIFO and not yet
+       dispatched are discarded. A ring request in progress is answered
+       accepted if the core acknowledged it, and *in reset* otherwise, in which
+       case nothing was done. The reset undoes an accepted write to a register,
+       and abandons a memory command that has not finished, so its SRAM access
+       is done in full or not at all. ``tap_coef`` and ``tap_update`` keep to
        their normal rules up to the second rising edge of ``core_clk`` after
        the fall. From the third edge ``tap_coef`` reads zero and ``tap_update``
        stays low.
@@ -214,7 +219,10 @@ before it clears the handshake.
        ``ring_rst_n`` falls, and the flits then inside the node are discarded.
        A request that the core acknowledged is carried out there, and its
        answer is lost with the packet unless its status flit had left. A lost
-       answer therefore does not show whether the access was done.
+       answer therefore does not show whether the access was done. After the
+       release the node drops flits until ``ring_in_valid`` has been low, as
+       given in Register ring, so packets that run on through the release
+       without a gap are neither answered nor forwarded.
 
 ``rpt_ready`` is low while the report domain is in reset, and falls within
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those
@@ -461,8 +469,15 @@ Register ring
 The ring carries packets of four consecutive valid flits. The node counts
 valid flits modulo 4, and a cycle without ``ring_in_valid`` restarts the count.
 Every flit leaves on ``ring_out_data`` exactly 8 ``ring_clk`` edges after it was
-taken from ``ring_in_data``, and ``ring_out_valid`` follows ``ring_in_valid``
-with the same delay.
+taken from ``ring_in_data``, with ``ring_out_valid`` high.
+
+Out of reset the node starts at a packet boundary. It takes no flit until it
+has sampled ``ring_in_valid`` low at a rising edge of ``ring_clk``, the second
+edge after ``ring_rst_n`` rises being the earliest that counts, and it takes
+the flits from the next edge on. A flit that arrives before that is dropped,
+so it is neither answered nor forwarded, and ``ring_out_valid`` stays low 8
+edges later. When the ring is idle across the release, the first flit is
+taken at the third edge after ``ring_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +513,10 @@ its status flit leaves. An access crosses to the core through a four-phase
 request and acknowledge, both idle at 0; its address and data stay stable while
 the request is high, and the read data while the acknowledge is high. A request
 arriving before the previous handshake has returned to idle is answered busy.
-Requests two packets apart or more are never busy.
+Requests two packets apart or more are never busy. *In reset* takes
+precedence over busy. While the node answers in reset (section Resets), no
+request is answered busy, also while the handshake of an earlier access waits
+for the reset handshake to clear it.
 
 Registers
 ---------

@@ -786,16 +786,25 @@ ring edges from the one that takes a packet's header (edge 0):
    * - drop through two core stages, acknowledge dropped
      - at most 3 core cycles (2.7 ns), before edge 8
    * - acknowledge drop through two ring stages, handshake idle
-     - after edge 8 or 9
+     - after edge 8, 9 or 10
+
+Each crossing path adds up to 0.9 ns (section Constraints). The handshake can
+stay busy until edge 10 only when the request drops at edge 7 and the paths of
+the drop and of the acknowledge's return together take more than about 1.2 ns,
+so that the acknowledge's drop reaches the ring node after edge 8. In
+simulation of the RTL, without wire delay, it is idle after edge 8 or 9.
 
 A write lands in the gated registers at the core edge after the acknowledge.
 Flit 2 leaves at edge 10, three or four edges after its read data is taken, and
 the status flit leaves at edge 11. A later request is decided in the cycle after
-its data flit is taken, and it is answered busy while the handshake is not idle.
-A request whose header follows the previous header by 7 edges or more (three
-idle flits after a packet of four) is therefore never busy. At 4 or 5 edges (no
-idle flit or one) it is always busy, and at 6 edges the answer depends on the
-phase of ``core_clk`` against ``ring_clk``.
+its data flit is taken, and it is answered busy while the handshake is not idle,
+unless the node answers it *in reset*, which takes precedence. A request whose
+header follows the previous header by 8 edges or more (a packet between them)
+is therefore never busy, with the acknowledge's drop reaching the node about
+3.4 ns ahead of the edge that would make it busy. At 4 or 5 edges (no idle flit
+or one) it is always busy, and at 6 edges the answer depends on the phase of
+``core_clk`` against ``ring_clk``. At 7 edges it can be busy only through the
+crossing delays above, so simulation of the RTL never shows it.
 
 Constraints
 ~~~~~~~~~~~
@@ -817,8 +826,10 @@ Each domain has its own active-low reset (``core_rst_n``, ``rpt_rst_n``,
 ``ring_rst_n``), sampled by a two-stage reset synchronizer in the domain. The
 synchronizer has two outputs. The clocked reset rises at the second rising edge
 of its clock after the pin falls and falls at the second rising edge after the
-pin rises. Every register of the domain resets synchronously from it, and so do
-the chip enables of the SRAM wrappers and the regional gate enables, so that
+pin rises. Every register of the domain resets synchronously from it, apart
+from the handshake registers of the crossings and the read data of a ring
+access, which follow the reset handshake below. The chip enables of the SRAM
+wrappers and the regional gate enables take the clocked reset too, so that
 none of them changes between clock edges. An asynchronous assertion could cut
 an SRAM write inside the macro's 50 ps setup window, or leave a runt pulse on a
 gated clock.
@@ -866,11 +877,17 @@ the core's logic runs until its clocked reset acts and can still acknowledge the
 access in progress at the first two core edges. Two core edges after the last of
 them the core marks its block complete (``core_block_complete``), and the ring
 node clears its handshake and returns its acknowledge only on that mark. The
-acknowledge leaves 1.8 ns ahead of it and a crossing path takes at most 0.9 ns,
-so the ring node has always seen the acknowledge first. It answers accepted every access that the core
+acknowledge leaves 1.8 ns ahead of the mark and a crossing path takes at most
+0.9 ns, so the ring node's synchronizer passes the acknowledge no later than
+the mark, and at the same ring edge in some phases of the two clocks. The
+request is still high in the cycle after that edge, so the node takes the read
+data and marks the answer accepted there, and the mark clears the handshake at
+the next edge. The node answers accepted every access that the core
 acknowledged and *in reset* every other. The core writes nothing without its
-acknowledge and holds a raised acknowledge through its reset until the request
-falls.
+acknowledge. Its acknowledge and read data registers take no reset, and a
+raised acknowledge stays with its read data through the core's reset until the
+request falls or the handshake is cleared. An accepted read therefore returns
+the register's value from before the reset.
 
 With the ring as side ``A``, the ring node can still launch an access at the
 first two ring edges after ``ring_rst_n`` falls. The core sees the ring's block
@@ -895,7 +912,10 @@ completes the reports that it has already taken, and the core keeps running.
 A ring reset alone discards the flits in the node's pipeline at the third ring
 edge, when the clocked reset acts. A request that the core has acknowledged is
 carried out there once, and both halves of its handshake return to 0 in the
-reset handshake.
+reset handshake. After the release the node keeps dropping flits until it
+samples ``ring_in_valid`` low, the last edge of its reset included, so that it
+takes its first flit at a packet boundary. One register holds that state, and
+the input valid bit takes the flit only while it is set.
 
 With several resets asserted together, both sides of a crossing block at once,
 and each clears when it sees the other blocked, within three periods of its
