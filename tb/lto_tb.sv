@@ -13,6 +13,15 @@ module lto_tb;
   // a refinement writes its 32 words within this many cycles after the evaluation ends
   localparam int REFINEMENT_CYCLES = 300;
 
+  // from a lane's strobe to a cycle in which its refinement, with no evaluation beside it, holds a full queue
+  localparam int REFINEMENT_LEAD = 40;
+
+  // A refinement starts at its lane's strobe, and its 32 writes take 5 + 3 x 32 cycles and one more for each
+  // evaluation read that meets them (specification, Replica refinement). Beside the other lane of the SRAM, which
+  // reads once a group, about 14 reads fall in that span, and a ring command waits at most for the word in
+  // progress, so a replica write landing this long after the strobe follows the refinement's last word.
+  localparam int REFINEMENT_SPAN = 118;
+
   localparam int STATUS_ACCEPTED = 1;
   localparam int STATUS_BUSY = 2;
   localparam int STATUS_IN_RESET = 4;
@@ -232,6 +241,12 @@ module lto_tb;
   int ring_tag = 0;
   bit random_status_bits = 0;
   int ring_busy_answers = 0;
+
+  // words driven on ring_in_data, and ring edges since the node's clocked reset
+  logic [15:0] ring_driven [16];
+  int ring_reset_age = 1000;
+  bit ring_reset_watched = 0;
+  bit ring_shifted = 0;
 
   // memory commands
   bit memory_locked = 0;
@@ -1663,9 +1678,23 @@ module lto_tb;
     if (ring_armed)
       bench.ring_receive();
 
+    // Once the node's clocked reset has emptied it, a word that leaves without valid carries no answer. Only the
+    // request and hops bits of a header inside at the reset may be changed, and the word leaving at the reset edge
+    // may be answered.
+    if (ring_reset_watched && ring_reset_age >= 1 && ring_out_valid === 1'b0 &&
+        (ring_out_data & 16'h40ff) !== (ring_driven[(ring_edge - RING_DELAY) % 16] & 16'h40ff))
+      bench.fail($sformatf("word left without valid as %h %0d ring_clk edges after a ring reset, taken as %h",
+                           ring_out_data, ring_reset_age, ring_driven[(ring_edge - RING_DELAY) % 16]));
+    if (ring_reset_age < 1000)
+      ring_reset_age++;
+
     // the node's clocked reset empties it at the third edge
-    if (ring_assert_edges == 3)
+    if (ring_assert_edges == 3) begin
       bench.ring_discard();
+      ring_reset_watched = ring_armed && !ring_shifted;
+      ring_shifted = 0;
+      ring_reset_age = 0;
+    end
     if (!ring_armed && ring_assert_edges >= 3)
       ring_armed = 1;
     bench.ring_send();
@@ -1674,6 +1703,13 @@ module lto_tb;
     // assignment from a class method after the gates that read the pin
     ring_in_valid <= ring_next_valid;
     ring_in_data <= ring_next_data;
+    ring_driven[ring_edge % 16] = ring_next_data;
+  end
+
+  // scan_clk clocks the node in shift mode, so the words inside are known again only after the next ring reset
+  always @(posedge scan_mode) begin
+    ring_shifted = 1;
+    ring_reset_watched = 0;
   end
 
   initial begin : checkers

@@ -1313,6 +1313,49 @@
       restart_lane_one();
   endtask
 
+  // ring_rst_n falls with an answer's status flit at each stage of the node
+  task automatic ring_reset_across_answers();
+    ring_packet packet;
+    for (int delay = 0; delay < 8; delay++) begin
+      packet = post(0, ADDRESS_ID, 0);
+      while (packet.header_edge == 0 || ring_edge < packet.header_edge + delay)
+        @(posedge ring_clk);
+      set_resets(0, 0, 1, 1'b0);
+      repeat (6) @(posedge ring_clk);
+      set_resets(0, 0, 1, 1'b1);
+      wait_packet(packet);
+      repeat (12) @(posedge ring_clk);
+    end
+  endtask
+
+  // core_rst_n falls while a refinement of lane 6 holds entries of its SRAM's queue. The reset empties the queue,
+  // so lane 6 must go on refining and evaluating afterwards.
+  task automatic reset_during_refinement();
+    int base;
+    lane_mode[6] = LANE_FREE;
+    stream_start(STREAM_ROUND_ROBIN, '{6});
+    for (int trial = 0; trial < 3; trial++) begin
+      write_settings(1, 1, 0, 'h84);
+      register_write(ADDRESS_CONTROL, 'h140);
+      base = strobe_count[6];
+      wait_strobes(6, base + 2, 3000);
+      repeat (REFINEMENT_LEAD + trial) @(posedge core_clk);
+      set_resets(1, 0, 0, 1'b0);
+      #(20.0);
+      set_resets(1, 0, 0, 1'b1);
+      reset_shadows();
+      lane_mode[6] = LANE_FREE;
+      repeat (20) @(posedge core_clk);
+    end
+    write_settings(1, 1, 0, 'h84);
+    register_write(ADDRESS_CONTROL, 'h140);
+    base = strobe_count[6];
+    wait_strobes(6, base + 3, 3000);
+    stream_stop();
+    register_write(ADDRESS_CONTROL, 0);
+    wait_evaluations_idle();
+  endtask
+
   task automatic test_resets();
     real stagger [3];
     bit core;
@@ -1349,6 +1392,8 @@
                      100.0 + $urandom_range(400), stagger);
     end
     stop_lanes();
+    ring_reset_across_answers();
+    reset_during_refinement();
   endtask
 
   // resets in each cycle of a transfer between clocks
@@ -2124,6 +2169,7 @@
     hot_lane(3, 12, '{40, 90, 140, 230}, 8000);
     hot_lane(1, 40, '{20, 70, 160, 250}, 4000);
     shared_port_rate(4, 10000);
+    refinement_beside_reads(2);
   endtask
 
   // Every report goes to the other lane of the evaluated lane's SRAM. That lane is never evaluated, so its reports
@@ -2158,6 +2204,66 @@
       fail($sformatf("lane %0d took %0d reports in %0d cycles beside lane %0d, below %0d", other, taken, cycles,
                      evaluated, least));
     check_counters('{other});
+  endtask
+
+  // Lanes 4 and 5 share SRAM 2 and take turns, and only lane 4 takes reports, so lane 4's refinement runs beside
+  // lane 5's evaluation reads. A replica write of word 31 that lands once the refinement has written that word
+  // must stand unrefined.
+  task automatic refinement_beside_reads(int trials);
+    int samples [16];
+    longint period;
+    longint next;
+    realtime header;
+    ring_packet packet;
+    int mark;
+    int value;
+    bit found;
+    write_settings(2, 1, 0, 'h84);
+    lane_mode[4] = LANE_FREE;
+    lane_mode[5] = LANE_FREE;
+    calibrate_landing(2);
+    lock_memory();
+    for (int j = 0; j < 16; j++) begin
+      samples[j] = 1000 + 37 * j;
+      register_write(ADDRESS_STAGING + j, samples[j]);
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      stream_start(STREAM_ROUND_ROBIN, '{4});
+      register_write(ADDRESS_CONTROL, 'h130);
+      mark = strobe_history[4].size();
+      while (strobe_history[4].size() < mark + 2)
+        @(posedge core_clk);
+      period = strobe_history[4][mark + 1] - strobe_history[4][mark];
+      next = strobe_history[4][mark + 1] + period;
+
+      // the evaluation before the planned strobe takes the last report
+      while (core_cycle < next - period / 2)
+        @(posedge core_clk);
+      stream_stop();
+      header = header_for(next + REFINEMENT_SPAN, $realtime + 2.0 * ring_period);
+      post_at(header, 1, ADDRESS_MEMORY_COMMAND, (OPERATION_REPLICA_WRITE << 14) | (4 << 11) | 31, packet);
+      if (packet.status != STATUS_ACCEPTED || landing_cycle(header) < next + REFINEMENT_SPAN - 3 ||
+          landing_cycle(header) > next + REFINEMENT_SPAN + 3)
+        fail($sformatf("replica write landed at cycle %0d, answered %0d, planned for %0d", landing_cycle(header),
+                       packet.status, next + REFINEMENT_SPAN));
+      wait_memory_idle();
+      found = 0;
+      foreach (strobe_history[4][k])
+        if (strobe_history[4][k] == next)
+          found = 1;
+      if (!found)
+        fail($sformatf("lane 4 did not strobe at cycle %0d", next));
+      register_write(ADDRESS_CONTROL, 0);
+      wait_evaluations_idle();
+      memory_command(OPERATION_REPLICA_READ, 4, 31);
+      for (int j = 0; j < 16; j++) begin
+        register_read(ADDRESS_STAGING + j, value);
+        if (value != samples[j])
+          fail($sformatf("word 31 of lane 4 written %0d cycles after the strobe: sample %0d reads %0d, written %0d",
+                         landing_cycle(header) - next, j, value, samples[j]));
+      end
+    end
+    memory_locked = 0;
   endtask
 
   // The replica of a lane loaded exactly, its taps fixed by convergence, and reports that carry the slicer error of
