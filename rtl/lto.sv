@@ -358,6 +358,7 @@ module lto #(
   // reports in
   report_receiver u_report_receiver (
     .rpt_clk           (rpt_clock),
+    .rpt_reset_n       (rpt_rst_n),
     .rpt_reset         (rpt_reset),
     .rpt_reset_clocked (rpt_reset_clocked),
     .rpt_data          (rpt_data[25:0]),

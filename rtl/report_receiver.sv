@@ -1,5 +1,6 @@
 module report_receiver (
   input  logic        rpt_clk,
+  input  logic        rpt_reset_n,
   input  logic        rpt_reset,
   input  logic        rpt_reset_clocked,
   input  logic [25:0] rpt_data,
@@ -147,8 +148,10 @@ module report_receiver (
     end
   end
 
-  // falls at once with the report reset, and with the core request seen
-  assign rpt_ready = ready && !rpt_reset && !core_request_seen;
+  // Falls at once with the report reset pin, and with the core request seen.
+  // The pin gates it directly, since that path has 90 ps, and ready stays low
+  // from the clocked reset until the handshake ends.
+  assign rpt_ready = ready && rpt_reset_n && !core_request_seen;
 
   // reset handshake, core side
   synchronizer u_rpt_request_sync (
