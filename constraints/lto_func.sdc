@@ -78,7 +78,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Resets, asynchronous to every clock. Each pin reaches the first stage of its
 # own reset synchronizer and, through the synchronizer's asynchronous output,
-# rpt_ready and the block requests of the crossings. The virtual clock only
+# the block requests of the crossings, and rpt_rst_n also gates rpt_ready. The virtual clock only
 # gives the pins an arrival, and every path from them is bounded below one core
 # period instead of timed against it.
 create_clock -name reset_pins -period 903.5

@@ -186,12 +186,14 @@ and released in any order.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 64 ns
-     - ``ring_out_valid`` falls at the third ``ring_clk`` edge
+     - ``ring_out_valid`` falls at the third ``ring_clk`` edge; after the
+       release the node takes flits only once ``ring_in_valid`` has been low,
+       so the ring must give it an idle cycle
 
 The 64 ns are 16 periods of ``ring_clk``, the slowest functional clock. Inside
 the block each reset pin reaches the first stage of its own synchronizer and,
-through the synchronizer's asynchronous output, ``rpt_ready`` and the block
-requests of the crossings. These paths are bounded to 0.9 ns with no hold
+through the synchronizer's asynchronous output, the block requests of the
+crossings, and ``rpt_rst_n`` also gates ``rpt_ready``. These paths are bounded to 0.9 ns with no hold
 check, and every register takes the synchronizer's clocked output, so a reset
 needs no timing at the top level beyond its low time. In shift mode the tester
 holds every reset high. The outcome of each reset at the ports is given in the

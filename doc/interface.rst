@@ -219,10 +219,11 @@ accepted read returns the value that the register held before the reset.
        ``ring_rst_n`` falls, and the flits then inside the node are discarded.
        A request that the core acknowledged is carried out there, and its
        answer is lost with the packet unless its status flit had left. A lost
-       answer therefore does not show whether the access was done. After the
-       release the node drops flits until ``ring_in_valid`` has been low, as
-       given in Register ring, so packets that run on through the release
-       without a gap are neither answered nor forwarded.
+       answer therefore does not show whether the access was done. The
+       discarded flits leave with ``ring_out_valid`` low and carry no answer.
+       After the release the node drops flits until ``ring_in_valid`` has
+       been low, as given in Register ring, so packets that run on through the
+       release without a gap are neither answered nor forwarded.
 
 ``rpt_ready`` is low while the report domain is in reset, and falls within
 three ``rpt_clk`` edges after ``core_rst_n`` falls. A report taken in those

@@ -835,9 +835,10 @@ an SRAM write inside the macro's 50 ps setup window, or leave a runt pulse on a
 gated clock.
 
 The asynchronous reset is the pin OR-ed with the clocked reset, so it rises at
-once and falls at the same edge as the clocked reset. It reaches only
-``rpt_ready`` and the block requests of the two crossings, which must act at
-once. While the clocked core reset is high, all regional gates are open and
+once and falls at the same edge as the clocked reset. It reaches only the
+block requests of the two crossings, which must act at once. ``rpt_rst_n``
+itself gates ``rpt_ready``, so that its path to the port is one gate between
+the port buffers. While the clocked core reset is high, all regional gates are open and
 each SRAM wrapper holds its chip enable low.
 
 Each crossing also carries the reset state of each side into the other domain

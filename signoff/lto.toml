@@ -47,7 +47,7 @@ output_ns = [0.0, 0.2]
 scheme = "reset"
 from = ["core_rst_n", "rpt_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches the first stage of its own reset synchronizer and the synchronizer's asynchronous output, which reaches only rpt_ready and the block requests of the crossings, while every register takes the clocked output"
+reason = "each reset pin reaches the first stage of its own reset synchronizer and the synchronizer's asynchronous output, which reaches only the block requests of the crossings, rpt_rst_n also gates rpt_ready, and every register takes the clocked output"
 
 [[crossing]]
 scheme = "reset"
