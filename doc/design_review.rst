@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by working concrete cases
 through it: the data flow and pipeline, area against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, resets and
 crossings, and the design's own hazards. Findings R1 to R10 come from the first
-review and S1 to S6 from the second. The fixes are carried by the specification
+review and S1 to S6 from the second, and V1 to V11 from the review of the
+repairs below. The fixes are carried by the specification
 and the interface document, and S1, S3 and S4 now rest on the refinement
 against the predicted error (P1 to P5).
 
@@ -249,6 +250,145 @@ findings P1 to P5 were recorded.
        clamped to -128 to 127 like the error, and an equal pair does not step.
      - model test of the comparison at the byte edges, ``phases`` (fixed
        channel)
+
+Review of the repairs
+---------------------
+
+The refinement against the predicted error, the clocked resets and the ring
+answer rule were then reviewed against the requirements, the specification and
+the interface alone, with a one-phase model of the refinement for the cases
+below. Findings V1 to V11 are that review's. It also worked through and found
+sound the prediction's widths, the level timing, the job length and queue
+depth, the port load, the sweep and tap loop figures, the reset edge counts,
+the gate enables at the clocked reset, the minimum reset length, shift mode
+and its exit, and the status flit against the 8-edge latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The prediction leaves out the cursor UI, but the step moved the cursor
+       sample too, with no restoring term. A replica exact but for a cursor of
+       1,500 against 2,000 never stepped, the update drove the main tap to
+       511 and the true cursor overshot ``CURSOR_TARGET`` by about 28%, and
+       an exact replica disturbed by 1 LSB at UI 100 lost 27% of its cursor
+       over about 160,000 evaluations.
+     - high
+     - The cursor sample is never stepped and keeps the value written over the
+       ring. The far end's slicer reference tracks the cursor, so its error
+       has no cursor term.
+     - model test of the cursor, ``phases`` (disturbed cursor samples read
+       back as loaded)
+   * - V2
+     - A whole-phase step moves all 128 samples, so the next prediction
+       carries about ``10 R`` error bytes of noise and the difference is
+       almost never 0 again. At ``R = 4`` on a fixed channel the replica
+       wandered by 29 to 47 LSB rms, ``r[k]`` crossed the convergence
+       threshold and ``tap_update`` kept strobing.
+     - high
+     - A dead band ``D`` (``CONVERGE_CONFIG[15:8]``, reset value 40): a
+       report whose difference is at most ``D`` error bytes does not step.
+       About ``40 R`` holds a replica that is within the noise of one step.
+     - model tests of the dead band at ``R = 1`` and ``R = 4`` (replica error
+       and ``r[k]`` noise against the threshold, a far sample brought back),
+       ``phases`` (differences at and just past ``D``)
+   * - V3
+     - The far end also sees ``y`` at UIs -3 to -1 and 128 to 131, which the
+       prediction leaves out. At cursor UI 123 those terms reach 48 error
+       bytes, and an exact replica stepped on half of the reports.
+     - medium
+     - None in the design. The interface states the condition: the response
+       must be negligible at UIs 0 to 2 and 124 to 127, so that the edge
+       terms stay inside the dead band, and the cursor UI must be placed
+       accordingly.
+     - interface, Replica and refinement
+   * - V4
+     - The first report after an update was measured with the old taps (the
+       block's own latency is 4 to 6 edges, the far end's much more), and a
+       report left waiting across a ``TAP`` write likewise. One tap step moves
+       the prediction by 2 to 6 error bytes, so the replica learned the step.
+     - medium
+     - Every ``tap_update`` pulse of a lane empties its slot and starts a
+       hold-off of ``128 (H + 1)`` cycles (``STEP[15:12]``, reset value 1) in
+       which reports are only counted. ``APPLIED_AT_UPDATE`` is taken at its
+       end.
+     - model test of the hold-off, ``phases`` (a report across a ``TAP``
+       write and one inside the hold-off move nothing), ``ppm_fast`` and
+       ``ppm_slow``
+   * - V5
+     - A refinement write moved twice by evaluation reads could merge the
+       evaluation's word instead of its own.
+     - medium
+     - None needed. The merged word is registered at the edge after the
+       refinement's own read and held with its address until written, so a
+       moved write keeps it. The specification's area table now lists that
+       register.
+     - two assertions in ``replica_port``, in every run
+   * - V6
+     - An acknowledge given at the second core edge of a reset, with the read
+       data reset at the third edge before the ring node takes it, would
+       answer accepted with the reset value.
+     - medium
+     - None needed. The read data register has no reset and loads only when
+       the acknowledge rises, so it stays with a raised acknowledge. The
+       interface now says that an accepted read returns the register's value
+       from before the reset.
+     - ``reset_cycles`` (reads of 0x0588 across a core reset, every accepted
+       answer carries it)
+   * - V7
+     - After its reset ends in gap-free traffic, the node counted a body flit
+       as a header, answered or changed later packets and passed the wrong
+       framing downstream, in three releases out of four.
+     - medium
+     - Out of reset the node takes no flit until it has seen
+       ``ring_in_valid`` low, so it starts at a packet boundary.
+     - ``resets`` (``ring_rst_n`` released on each flit of gap-free traffic)
+   * - V8
+     - ``rpt_ready`` falls up to two ``rpt_clk`` edges after the core's
+       registers take the core reset, so reports are taken while the core is
+       in reset.
+     - medium
+     - None. The reports go to the FIFO's write side, which is in the report
+       domain and not in reset, and are discarded as the interface states.
+       Gating ``rpt_ready`` from ``core_rst_n`` would add a path of about
+       150 um from the south edge into a port with 90 ps for it.
+     - ``resets`` and ``reset_cycles`` (``rpt_ready`` low within three edges,
+       reports across a core reset)
+   * - V9
+     - A request dropped at ring edge 7 leaves the handshake busy until edge
+       10, so a request 7 edges behind can be busy, which the specification's
+       table denied.
+     - low
+     - The specification's table gives idle after edge 8, 9 or 10. Requests
+       two packets apart (8 edges) are never busy, as the interface says.
+     - ``ring`` (busy counted at each spacing from 4 to 12 edges)
+   * - V10
+     - The acknowledge and block complete leave 1.8 ns apart and can be seen
+       at the same ring edge, so "the ring node has always seen the
+       acknowledge first" was false.
+     - low
+     - The documents say no later than, and the ring node answers accepted
+       when both arrive at one edge.
+     - ``reset_cycles`` (``core_rst_n`` swept across accesses in 0.5 ns
+       steps)
+   * - V11
+     - Outcomes left unstated: the error byte's rounding, a report taken in
+       the cycle that completes an update, the edge at which ``R`` and ``D``
+       are taken, a refinement cut by a core reset, busy against in reset
+       while the handshake waits, the histogram's bins at a core reset, and
+       the compare when no lane follows.
+     - low
+     - Each is now stated: floor, counted and not waiting, the edge that
+       loads the new taps, the phase left part stepped with each word whole,
+       in reset ahead of busy, bins kept, and the compare made by the last
+       group's drain with no lane following.
+     - interface and specification; ``phases`` (single-lane rounds)
 
 Clock tree budget
 -----------------
