@@ -159,3 +159,11 @@ held from run 13 after its ECO stages.
      - 0
      - 0 router markers after 7 passes and, in the ECO stage, 7; drc passes
      - 14,189.9 final (56.0%)
+   * - 16
+     - the repaired RTL (d140cb1) to placement, stopped in the tree stage's repair
+     - -120.7 at placement, ideal clocks (error predictor's group sum); -212.6 at the start of the tree's repair (a gate enable)
+     - -5,195.5 at placement
+     - +8.6 at placement
+     - -
+     - -
+     - 13,165.4 at placement (51.9%)
