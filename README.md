@@ -2,7 +2,7 @@
 
 `lto` is the link-training TX equalizer optimizer for one octal of 106.25 Gb/s
 PAM4 lanes. Far-end training reports refine a replica of each lane's pulse
-response, a 16-column MAC array convolves the replica with the lane's taps to
+response against the error that the replica predicts, a 16-column MAC array convolves the replica with the lane's taps to
 predict the eye and the residual ISI, and a sign-sign tap update drives eight
 10-bit taps per lane to the DACs on the south edge. Slicer-error histograms
 and all control registers are reached over the register ring. The block is one
@@ -11,7 +11,8 @@ regionally gated clock.
 
 ![routed lto](doc/lto_routed.png)
 
-The routed block of run 15, release 1.1's closure run, drawn from its GDS by
+The routed block of run 15, release 1.1's closure run, on the RTL before the
+repairs below, drawn from its GDS by
 `flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
 east edges, histogram SRAMs along the north edge) and the wiring on M5
 (purple), M6 (ochre) and M7 (blue), power straps on those layers included.
@@ -19,7 +20,14 @@ The layers below M5 are left out, since at this size they cover the core.
 
 ## Targets
 
-The figures are those of run 15, release 1.1's closure run, after its second
+The repaired RTL of this commit (section Repairs after release 1.1) has not
+yet been routed and signed off. Its layout run, run 17, had reached the stage
+given in `runs/r17_repairs.rst` when this commit was made, and its figures
+replace run 15's once it is signed off. Figures marked *repaired* come from
+the repaired RTL: the bench, coverage and mutants of the sign-off command at
+commit b13686e, and synthesis in run 17.
+
+The layout figures are those of run 15, release 1.1's closure run, after its second
 ECO pass (the flow of commit 84b149a; later commits change only records and
 documents; `runs/r15_outline_1_1.rst`), unless the source names another run, with
 release 1.0's release run (run 14, commit cabc9b3) in brackets where they
@@ -46,12 +54,12 @@ final database.
 | slew | <= 320 ps | no violator at SS, TT or FF | run 15, signoff |
 | static IR drop | <= 3% per rail | 0.57% (VDD), 1.07% (VSS) (1.0: 0.75%, 0.66%) | run 15, signoff |
 | power on the workload, SS | - | 58.8 mW (1.0: 58.6 mW) | run 15, signoff |
-| gate-level bench | passes on both netlists | 24 of 24 | run 15, signoff |
-| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | run 15, signoff bench workload run |
-| tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches | run 15, signoff |
+| gate-level bench | passes on both netlists | 24 of 24; *repaired*: not run yet | run 15, signoff |
+| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768, also *repaired* | run 15, signoff bench workload run |
+| tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run, also *repaired* | bench |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; *repaired*: 99.2% and 98.2% | run 15, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | run 15, signoff; the equivalence proofs are those of the bench of 3771b91 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database | run 15, signoff and `check-targets` |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database; *repaired*: 88,792 at synthesis (11,700.3 um2 against 11,659.0) | run 15, signoff and `check-targets`; run 17 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, lock among them; 5 not applicable (frozen, antenna, rebuilt, levels, record) |  run 15, signoff |
 
 ## Releases
@@ -59,7 +67,8 @@ final database.
 | Release | Commit | Release run | Verdict | Open items |
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
-| 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run yet; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself |
+| 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself; its RTL is replaced by the repairs below |
+| repaired RTL | this commit (RTL, constraints and flow of b13686e) | not run; run 17, its layout run, is in progress (`runs/r17_repairs.rst`) | - | layout, sign-off and the project's own checks of the repaired RTL |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
@@ -69,6 +78,41 @@ manual, Pin moves from release 1.0). Run 15 is its closure run
 (`runs/r15_outline_1_1.rst`); its ECO stage also puts a hold buffer at each
 endpoint whose path hold repair left untouched, which takes FF hold from
 +4.4 ps (1.0's stage on 1.1's outline) to +6.9 ps.
+
+### Repairs after release 1.1
+
+The RTL of releases 1.0 and 1.1 (51f8bce) has since been repaired, with a
+test in the bench or the model for each defect, each seen to fail on the
+earlier RTL:
+
+* In shift mode both SRAM wrappers hold their chip enables low, so shifting
+  writes no SRAM.
+* Each reset synchronizer gives a clocked reset, which every register, SRAM
+  pin and regional gate enable takes, so none of them changes between clock
+  edges. Only the block requests of the crossings follow a reset pin at once,
+  and `rpt_rst_n` also gates `rpt_ready`. The constraints give the reset pins
+  a virtual clock and a bound, and the sign-off crossing entry states what the
+  pins reach.
+* The ring node answers an access accepted exactly when the core acknowledged
+  it. The core acknowledges only while its clocked reset is low, holds the
+  acknowledge and the read data through its reset, and marks its block
+  complete two edges after its last possible acknowledge. An access answered
+  in reset has changed nothing. Out of its own reset the node starts at a
+  packet boundary.
+* A tap update steps from the taps that the array latched at the start of
+  the evaluation, and takes every setting once, in the cycle after the last
+  replica read.
+* The replica is refined against the error that the replica and the current
+  taps predict: one report per lane waits for the lane's next evaluation, an
+  error predictor sums its prediction from the array's output, and the job
+  steps the report's phase by the sign of the difference, outside a dead
+  band, leaving the cursor sample as loaded. A hold-off after every tap pulse
+  keeps reports measured with earlier taps out. The architecture change was
+  reviewed like the plan (design review, Review of the repairs).
+
+These changes need a new layout and sign-off. Scripts and ECO stages of
+releases 1.0 and 1.1 stay as they are and run on the repaired RTL as stages
+of the flow; none is left that only an earlier layout needs.
 
 A top that keeps release 1.0 builds it from its own commit, in a working
 tree of its own beside this one, with its own empty build folder:
@@ -154,10 +198,18 @@ Closed in release 1.1's closure run, run 15 (not yet by a release run):
   integration manual) and the hand-off views and trunk report rebuilt from
   run 15's final database.
 
-Open: release 1.1's release run (`make signoff` from a clean checkout with an
-empty build cache, about 6 h at run 15's stage times, longer than a
-working session leaves for it), and the replica drift. While a row stays in
-`signoff/pending`, `signoff run --release` is not run.
+Closed by the repairs after release 1.1, shown by the bench and model tests
+of the repaired RTL (commit b13686e): the replica drift (`refinement_drift`
+is no longer listed), shift-mode writes to the SRAMs, the asynchronous reset
+into SRAM pins, gate enables and synchronous resets, answers in reset after
+an SRAM change, read data in an answer in reset, mixed settings and moved base
+taps in a tap update, and ring framing after a ring reset.
+
+Open: the layout and sign-off of the repaired RTL (run 17, in progress), and
+with it every layout figure above. Release 1.1's release run was not made, and
+its RTL is replaced by the repaired one. `signoff/pending` lists nothing,
+since no check has failed on the repaired RTL; `signoff run --release` waits
+for a whole run on it.
 
 ## Building and testing
 
