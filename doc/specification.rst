@@ -516,7 +516,10 @@ lane's last group has settled in step 3 and been added in step 4. The previous
 lane is compared in the same step 5: ``floor(P / 1024)`` is bits 36 to 10 of
 ``P``, clamped to the error byte and compared within the dead band, and the job
 register takes the report's lane, phase, position, cursor UI, direction and
-``R`` at that edge.
+``R`` at that edge. The compare forms ``e - x - D - 1`` and ``x - e - D - 1``
+in 10 bits for the byte as it stands (bits 17 to 10) and for both clamped ends,
+and the clamp, found from bits 36 to 17, only selects among them, so the
+compare is one short adder deep behind the prediction register.
 
 A job issues one word a cycle while its SRAM's queue has fewer than eight
 entries reserved (from the issue to the write). The port writes one word every

@@ -78,10 +78,16 @@ module error_predictor #(
   (* keep *) logic [PREDICTION_BITS-1:0] merge_carry;
   (* keep *) logic [PREDICTION_BITS-1:0] generate_bits [7];
   (* keep *) logic [PREDICTION_BITS-1:0] propagate_bits [6];
-  logic [26:0]                expected;
-  logic [7:0]                 expected_byte;
-  logic [8:0]                 difference;
-  logic [8:0]                 distance;
+  logic [9:0]                 error_wide;
+  logic [9:0]                 expected_wide;
+  logic [9:0]                 band_wide;
+  logic                       clamped;
+  logic [9:0]                 rise_margin;
+  logic [9:0]                 fall_margin;
+  logic [9:0]                 rise_margin_floor;
+  logic [9:0]                 fall_margin_ceiling;
+  logic                       step_up;
+  logic                       step_down;
 
   // The array's first group of a lane takes the lane's waiting report once
   // the previous lane has been compared, and each group asks for its symbol
@@ -230,26 +236,36 @@ module error_predictor #(
     end
   end
 
-  // the prediction in error bytes, clamped to the byte like the error
-  assign expected = prediction[PREDICTION_BITS-1:10];
+  // The prediction in error bytes, clamped to the byte like the error, is
+  // compared with the error outside the dead band. Each side's margin is
+  // formed for the byte as it stands and for both clamped ends at once, and
+  // the clamp only selects, so that the compare is one short adder deep.
+  assign error_wide = {{2{context_error[7]}}, context_error};
+  assign expected_wide = {{2{prediction[17]}}, prediction[17:10]};
+  assign band_wide = {2'b00, dead_band};
+  assign clamped = prediction[PREDICTION_BITS-1:17] != {(PREDICTION_BITS-17){prediction[PREDICTION_BITS-1]}};
+
+  // e - x - D - 1 and x - e - D - 1, and the same at x = -128 and x = 127
+  assign rise_margin = error_wide + ~expected_wide + ~band_wide + 10'd1;
+  assign fall_margin = expected_wide + ~error_wide + ~band_wide + 10'd1;
+  assign rise_margin_floor = error_wide + 10'd128 + ~band_wide;
+  assign fall_margin_ceiling = 10'd128 + ~error_wide + ~band_wide;
 
   always_comb begin
-    expected_byte = expected[7:0];
-    if (expected[26:7] != {20{expected[26]}}) begin
-      expected_byte = expected[26] ? 8'h80 : 8'h7f;
+    step_up = !rise_margin[9];
+    step_down = !fall_margin[9];
+    if (clamped) begin
+      step_up = prediction[PREDICTION_BITS-1] && !rise_margin_floor[9];
+      step_down = !prediction[PREDICTION_BITS-1] && !fall_margin_ceiling[9];
     end
   end
-
-  // differences within the dead band do not step
-  assign difference = {context_error[7], context_error} - {expected_byte[7], expected_byte};
-  assign distance = difference[8] ? -difference : difference;
 
   assign finish = closing && context_valid;
   assign finish_lane = context_lane;
   assign finish_phase = context_phase;
   assign finish_position = context_position;
   assign finish_cursor = context_cursor;
-  assign finish_down = difference[8];
-  assign finish_step = distance > {1'b0, dead_band};
+  assign finish_down = step_down;
+  assign finish_step = step_up || step_down;
 
 endmodule
