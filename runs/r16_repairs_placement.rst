@@ -53,7 +53,7 @@ load), passes an ``INVx13`` and three placement buffers of the reset's
 fanout tree (110 to 126 ps each, slews of 100 to 150 ps), the enable's ``OR2``
 and five repeaters to the gate, 945 ps after a launch at 305 ps, against a
 gate clock at 1,129.7 ps. The run was stopped before that repair ended, so
-whether it closes is judged in run 17.
+whether it closes is judged in the next run that reaches the tree.
 
 Not run
 -------

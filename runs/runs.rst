@@ -167,3 +167,11 @@ held from run 13 after its ECO stages.
      - -
      - -
      - 13,165.4 at placement (51.9%)
+   * - 17
+     - the reviewed repairs (b13686e) to placement, stopped to take the parallel dead-band compare
+     - -44.9 at placement, ideal clocks (dead-band compare into the job register)
+     - -1,491.6 at placement
+     - +9.1 at placement
+     - -
+     - -
+     - 13,209.3 at placement (52.1%)
