@@ -21,11 +21,11 @@ The layers below M5 are left out, since at this size they cover the core.
 ## Targets
 
 The repaired RTL of this commit (section Repairs after release 1.1) has not
-yet been routed and signed off. Its layout run, run 17, had reached the stage
-given in `runs/r17_repairs.rst` when this commit was made, and its figures
+yet been routed and signed off. Its layout run, run 18, had reached the stage
+given in `runs/r18_repairs.rst` when this commit was made, and its figures
 replace run 15's once it is signed off. Figures marked *repaired* come from
-the repaired RTL: the bench, coverage and mutants of the sign-off command at
-commit b13686e, and synthesis in run 17.
+the repaired RTL: the bench, coverage and mutants of the sign-off command on
+the RTL of commit 5a957eb, and synthesis in run 18.
 
 The layout figures are those of run 15, release 1.1's closure run, after its second
 ECO pass (the flow of commit 84b149a; later commits change only records and
@@ -59,7 +59,7 @@ final database.
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run, also *repaired* | bench |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; *repaired*: 99.2% and 98.2% | run 15, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions (`runs/mutants.rst`) | run 15, signoff; the equivalence proofs are those of the bench of 3771b91 |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database; *repaired*: 88,792 at synthesis (11,700.3 um2 against 11,659.0) | run 15, signoff and `check-targets`; run 17 |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database; *repaired*: 89,022 at synthesis (11,715.8 um2 against 11,659.0) | run 15, signoff and `check-targets`; run 18 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, lock among them; 5 not applicable (frozen, antenna, rebuilt, levels, record) |  run 15, signoff |
 
 ## Releases
@@ -68,7 +68,7 @@ final database.
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
 | 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself; its RTL is replaced by the repairs below |
-| repaired RTL | this commit (RTL, constraints and flow of b13686e) | not run; run 17, its layout run, is in progress (`runs/r17_repairs.rst`) | - | layout, sign-off and the project's own checks of the repaired RTL |
+| repaired RTL | this commit (RTL, constraints and flow of 5a957eb) | not run; run 18, its layout run, is in progress (`runs/r18_repairs.rst`) | - | layout, sign-off and the project's own checks of the repaired RTL |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
@@ -145,8 +145,8 @@ stays listed:
   for a netlist that still carried dead logic and a buffer on every scan hop.
   Release 1.1 changes the outline for it.
 * The replica drift (`refinement_drift`): a replica sample beyond the taps'
-  reach drifts from 100 to 146 under the refinement rule (an expected failure
-  of the model tests; specification, section Known limitations). No fix yet.
+  reach drifts from 100 to 146 under release 1.0's refinement rule. The
+  repairs after release 1.1 replace that rule.
 
 Since items stayed pending, `signoff run signoff/lto.toml --release` was not
 run. Hold at FF has 4.2 ps of slack in the block alone; the top should time
@@ -199,13 +199,13 @@ Closed in release 1.1's closure run, run 15 (not yet by a release run):
   run 15's final database.
 
 Closed by the repairs after release 1.1, shown by the bench and model tests
-of the repaired RTL (commit b13686e): the replica drift (`refinement_drift`
+of the repaired RTL (commit 5a957eb): the replica drift (`refinement_drift`
 is no longer listed), shift-mode writes to the SRAMs, the asynchronous reset
 into SRAM pins, gate enables and synchronous resets, answers in reset after
 an SRAM change, read data in an answer in reset, mixed settings and moved base
 taps in a tap update, and ring framing after a ring reset.
 
-Open: the layout and sign-off of the repaired RTL (run 17, in progress), and
+Open: the layout and sign-off of the repaired RTL (run 18, in progress), and
 with it every layout figure above. Release 1.1's release run was not made, and
 its RTL is replaced by the repaired one. `signoff/pending` lists nothing,
 since no check has failed on the repaired RTL; `signoff run --release` waits
