@@ -1329,7 +1329,9 @@
   endtask
 
   // core_rst_n falls while a refinement of lane 6 holds entries of its SRAM's queue. The reset empties the queue,
-  // so lane 6 must go on refining and evaluating afterwards.
+  // so lane 6 must go on refining and evaluating afterwards. Only the first evaluation after the lane is enabled
+  // refines, with the report that waited while the lane was stopped. Each later one loads its context within the
+  // hold-off of the strobe before it and finds no report waiting, so the reset follows the first strobe.
   task automatic reset_during_refinement();
     int base;
     lane_mode[6] = LANE_FREE;
@@ -1338,7 +1340,7 @@
       write_settings(1, 1, 0, 'h84);
       register_write(ADDRESS_CONTROL, 'h140);
       base = strobe_count[6];
-      wait_strobes(6, base + 2, 3000);
+      wait_strobes(6, base + 1, 3000);
       repeat (REFINEMENT_LEAD + trial) @(posedge core_clk);
       set_resets(1, 0, 0, 1'b0);
       #(20.0);
