@@ -58,7 +58,7 @@ final database.
 | throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768, also *repaired* | run 15, signoff bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run, also *repaired* | bench |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches; *repaired*: 99.2% and 98.2% | run 15, signoff |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions; *repaired*: 27 of 30, 19 of 20, survivors 3 and 23 proved equivalent, 20 and 95 argued (`runs/mutants.rst`) | run 15, signoff; *repaired*: the whole mutant check of `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 2 and 22 proved equivalent at the outputs, 20 and 92 only under stated assumptions; *repaired*: 27 of 30, 19 of 20, survivors 3 and 23 proved equivalent, 20 only under stated assumptions, 95 argued without a proof (`runs/mutants.rst`) | run 15, signoff; *repaired*: the whole mutant check of `runs/mutants.rst` |
 | cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 88,438 at synthesis; 101,732 logic cells in the final database; *repaired*: 89,022 at synthesis (11,715.8 um2 against 11,659.0) | run 15, signoff and `check-targets`; run 18 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, lock among them; 5 not applicable (frozen, antenna, rebuilt, levels, record) |  run 15, signoff |
 
