@@ -10,6 +10,27 @@ Synthesis: 89,022 cells, 12,775 flip-flops, 11,715.8 um2 of standard cells
 (run 15's RTL: 88,438 cells and 11,659.0 um2), and the 12 SRAMs at 9,033.4
 um2.
 
+At placement
+------------
+
+``build/lto/place/timing.txt``, ideal clocks at SS:
+
+.. code-block:: text
+
+   worst setup slack -3.6 ps
+   total negative slack -5.6 ps
+   failing endpoints 3
+   worst hold slack 8.5 ps
+   tap loop, update                  -3.6 ps  u_tap_update.step_size[1]_reg/QN -> u_tap_update.down_cost[1][8]_reg/D
+   inputs                             2.8 ps  rpt_rst_n -> rpt_ready
+   standard cells 98127, 13220.1 um2; macros 9033.4 um2; core 34390.1 um2
+   utilization 52.1%
+
+Neither the error predictor nor the dead-band compare is among the worst
+paths any more, and the tap update's path is the worst, as in run 15, where
+the same point gave -78.8 ps. Utilization at placement is 52.1% against run
+15's 51.9%, which ended at 56.0% on the final database.
+
 Stages
 ------
 
