@@ -34,6 +34,11 @@ no refinement, and it now resets the core during one. The run's ``mutants.csv`` 
      - 19 of 20
      - 3, 20, 23, 95
 
+The same check in a rehearsal of CI on a clean clone of commit a7454df (the
+parallel dead-band compare merged, the bench of 4f92233) caught 27 of 30 and
+19 of 20, with 99.2% of lines and 98.1% of branches. Its survivors are the
+same four; the lane 6 gate mutant is number 94 in that draw.
+
 The twelve runs took 25.5 s together before the retuned check and 25.7 s with
 it, run one after another on the shared machine. The ``resets`` run ends at
 70 us of simulated time instead of 71 us.
