@@ -78,13 +78,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Resets, asynchronous to every clock. Each pin reaches the first stage of its
 # own reset synchronizer and, through the synchronizer's asynchronous output,
-# the block requests of the crossings, and rpt_rst_n also gates rpt_ready. The virtual clock only
-# gives the pins an arrival, and every path from them is bounded below one core
-# period instead of timed against it.
+# the block requests of the crossings, and rpt_rst_n also gates rpt_ready. The
+# virtual clock only gives the pins an arrival.
 create_clock -name reset_pins -period 903.5
 set resets [get_ports {core_rst_n rpt_rst_n ring_rst_n}]
 set_input_delay 0 -clock reset_pins $resets
+# every path from a reset pin is bounded below one core period instead of
+# timed against a clock, since the pins are asynchronous to all of them
 set_max_delay 900 -ignore_clock_latency -from $resets
+# no hold check from a reset pin: its release reaches registers only through
+# the synchronizers' two stages, and its assertion needs no hold time
 set_false_path -hold -from $resets
 
 # scan ports, idle in this mode: the ends of each chain are timed on the clock
