@@ -4,7 +4,13 @@ Run 18: the repaired RTL's layout run
 Run 18 takes commit 5a957eb, the repaired RTL with the review's fixes and the
 three timing changes of runs 16 and 17, through the whole flow (``make
 final``) in ``build/lto`` at the flow's thread counts (8, and 12 for the
-router). It started at 12:51 UTC from an empty build folder.
+router). It started at 12:51 UTC from an empty build folder. After its tree
+stage, the CI rehearsal of the same RTL failed the early sign-off run on two
+exceptions of ``constraints/lto_func.sdc`` whose reasons did not stand right
+above them. Commit 41e2cdd moved the reasons there and changed nothing else, so
+the run was started again at global placement (13:34 UTC), the first stage
+that reads the constraints. Its placement repeated the first pass exactly.
+The figures below from the tree stage are the first pass's.
 
 Synthesis: 89,022 cells, 12,775 flip-flops, 11,715.8 um2 of standard cells
 (run 15's RTL: 88,438 cells and 11,659.0 um2), and the 12 SRAMs at 9,033.4
@@ -30,6 +36,24 @@ Neither the error predictor nor the dead-band compare is among the worst
 paths any more, and the tap update's path is the worst, as in run 15, where
 the same point gave -78.8 ps. Utilization at placement is 52.1% against run
 15's 51.9%, which ended at 56.0% on the final database.
+
+At the tree
+-----------
+
+The tree stage's setup repair started from -173.2 ps at a gate enable
+(``u_gate_array_west.u_cell_clone_37/ENA``, the path from the clocked core
+reset that run 16 stopped on) and ended at +0.8 ps with 56 resized cells and
+no failing endpoint. Hold repair put in 5,768 buffers (+1.9% area). After the
+stage, on placement estimates (``cts/4_repair.log``):
+
+.. code-block:: text
+
+   SS worst setup slack 1.7 ps
+   SS worst hold slack 23.3 ps
+   FF worst setup slack 47.7 ps
+   FF worst hold slack 7.8 ps
+
+Run 15 gave -1.1 ps of setup and +7.4 ps of hold at FF at the same point.
 
 Stages
 ------
