@@ -37,6 +37,16 @@ paths any more, and the tap update's path is the worst, as in run 15, where
 the same point gave -78.8 ps. Utilization at placement is 52.1% against run
 15's 51.9%, which ended at 56.0% on the final database.
 
+The sign-off command's logic checks that need a database were run on the
+placement database in place of the final one (``signoff run signoff/lto.toml
+--only crossings,structure,size -D run=r18p``, with the placement database as
+``final/lto.odb``): crossings 11 of 11, structure 7 of 7 (38 listed unread
+inputs), size 2 of 2 (88,989 cells). The crossings check finds each reset pin
+reaching only its synchronizer's first stage, its asynchronous output and,
+for ``rpt_rst_n``, ``rpt_ready``, as the first reset entry of
+``signoff/lto.toml`` states. The final netlist adds the tree and hold
+buffers, so these checks are run again on the final database.
+
 At the tree
 -----------
 
