@@ -41,11 +41,11 @@ The sign-off command's logic checks that need a database were run on the
 placement database in place of the final one (``signoff run signoff/lto.toml
 --only crossings,structure,size -D run=r18p``, with the placement database as
 ``final/lto.odb``): crossings 11 of 11, structure 7 of 7 (38 listed unread
-inputs), size 2 of 2 (88,989 cells). The crossings check finds each reset pin
-reaching only its synchronizer's first stage, its asynchronous output and,
-for ``rpt_rst_n``, ``rpt_ready``, as the first reset entry of
-``signoff/lto.toml`` states. The final netlist adds the tree and hold
-buffers, so these checks are run again on the final database.
+inputs), size 2 of 2 (88,989 cells). The crossings check passes with the
+reset entries of ``signoff/lto.toml`` as they now stand, so no reset pin
+reaches an SRAM pin, a gate enable or a register's synchronous reset without
+a synchronizer. The final netlist adds the tree and hold buffers, so these
+checks are run again on the final database.
 
 At the tree
 -----------
