@@ -177,6 +177,24 @@ foreach inst [$block getInsts] {
     dict set existing [$inst getName] [$inst getLocation]
 }
 
+# repeaters every 100 um from the port buffer to the net's far end
+proc repeat_from_port {net far prefix} {
+    lassign $far far_x far_y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [lrange [point $iterm] 1 2] port_x port_y
+        }
+    }
+    set repeater_distance 100
+    set repeaters [expr {int(ceil((abs($far_x - $port_x) + abs($far_y - $port_y)) / $repeater_distance)) - 1}]
+    for {set step $repeaters} {$step > 0} {incr step -1} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set location [list [expr {$port_x + ($far_x - $port_x) * $fraction}] [expr {$port_y + ($far_y - $port_y) * $fraction}]]
+        buffer [lindex $::buffers end] $net [load_points $net] $location $prefix
+    }
+    return $repeaters
+}
+
 # scan_mode tree, each level over clusters twice as wide
 set buffers $::env(CTS_BUFFERS)
 set cluster_size 16
@@ -198,6 +216,10 @@ while {[llength $points] > 1} {
     set points [load_points $mode_net]
     set cluster_span [expr {2 * $cluster_span}]
 }
+# The root stands at the centre of the loads, and with the SRAM wrappers'
+# chip enables among them it is far enough from the pin to need repeaters.
+set repeaters [repeat_from_port $mode_net [centre $points] scan_mode_repeater_]
+puts "scan_mode: $repeaters repeaters from the port buffer to the root"
 
 # scan_clk tree, one stage count to every mux
 foreach point [load_points $clock_net] {
@@ -207,18 +229,7 @@ set points [load_points $clock_net]
 lassign [centre $points] hub_x hub_y
 buffer [lindex $buffers end] $clock_net $points [list $hub_x $hub_y] scan_clk_hub_
 
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        lassign [lrange [point $iterm] 1 2] port_x port_y
-    }
-}
-set repeater_distance 100
-set repeaters [expr {int(ceil((abs($hub_x - $port_x) + abs($hub_y - $port_y)) / $repeater_distance)) - 1}]
-for {set step $repeaters} {$step > 0} {incr step -1} {
-    set fraction [expr {double($step) / ($repeaters + 1)}]
-    set location [list [expr {$port_x + ($hub_x - $port_x) * $fraction}] [expr {$port_y + ($hub_y - $port_y) * $fraction}]]
-    buffer [lindex $buffers end] $clock_net [load_points $clock_net] $location scan_clk_repeater_
-}
+set repeaters [repeat_from_port $clock_net [list $hub_x $hub_y] scan_clk_repeater_]
 puts "scan_clk: [llength $points] leaves, a hub and $repeaters repeaters"
 
 # marked as clock nets, these go to the router's clock layers like the trees
