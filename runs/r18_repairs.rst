@@ -65,6 +65,19 @@ stage, on placement estimates (``cts/4_repair.log``):
 
 Run 15 gave -1.1 ps of setup and +7.4 ps of hold at FF at the same point.
 
+The stage then stopped in ``flow/scan_nets.tcl``::
+
+   func scan_mode: 26 buffers, fanout at most 16, worst SS slew 219.7 ps at scan_mode_tree_3_18952/A, worst SS load 49.4 fF on scan_mode_tree_3_18952/Y
+   [ERROR FLW-0053] scan nets: worst slew 219.7 ps is over 160 ps
+
+``scan_mode`` now also reaches the chip enables of the 12 SRAM wrappers, and
+its tree took a third level whose root stands at the centre of the loads, far
+from the pin, with only the port buffer to drive the wire to it. The script
+now puts repeaters every 100 um from the port buffer to the root, as it does
+for ``scan_clk`` (commit 5862a79). Run on the stage's repaired database, it
+gives one repeater and 116.8 ps, with the ``scan_clk`` tree and the slack
+unchanged. The tree stage was started again on that commit (14:32 UTC).
+
 Stages
 ------
 

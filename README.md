@@ -68,7 +68,7 @@ final database.
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
 | 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself; its RTL is replaced by the repairs below |
-| repaired RTL | this commit (RTL of 5a957eb, constraints and flow of 41e2cdd) | not run; run 18, its layout run, is in progress (`runs/r18_repairs.rst`) | - | layout, sign-off and the project's own checks of the repaired RTL |
+| repaired RTL | this commit (RTL of 5a957eb, constraints of 41e2cdd, flow of 5862a79) | not run; run 18, its layout run, is in progress (`runs/r18_repairs.rst`) | - | layout, sign-off and the project's own checks of the repaired RTL |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
