@@ -76,7 +76,9 @@ from the pin, with only the port buffer to drive the wire to it. The script
 now puts repeaters every 100 um from the port buffer to the root, as it does
 for ``scan_clk`` (commit 5862a79). Run on the stage's repaired database, it
 gives one repeater and 116.8 ps, with the ``scan_clk`` tree and the slack
-unchanged. The tree stage was started again on that commit (14:32 UTC).
+unchanged. The tree stage was started again on that commit (14:32 UTC),
+repeated the figures above exactly, and passed its scan-net checks with one
+repeater and 116.8 ps of slew on ``scan_mode`` (1,271 s).
 
 Stages
 ------
