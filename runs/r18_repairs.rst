@@ -80,8 +80,55 @@ unchanged. The tree stage was started again on that commit (14:32 UTC),
 repeated the figures above exactly, and passed its scan-net checks with one
 repeater and 116.8 ps of slew on ``scan_mode`` (1,271 s).
 
+At global route
+---------------
+
+No overflow on any layer (``route/1_global.log``: total usage 35.0%, M2 60.2%,
+M4 55.7%), 1,112,551 um of global-route wire. The stage's repair then took
+setup at SS to +0.2 ps on its own estimate with 231 resized cells, and put in
+293 hold buffers. ``route/global_timing.txt``:
+
+.. code-block:: text
+
+   SS worst setup slack -11.3 ps
+   SS total negative slack -239.8 ps
+   SS worst hold slack 25.8 ps
+   FF worst setup slack 53.0 ps
+   FF worst hold slack 9.3 ps
+
+The worst paths are the tap update's (``u_tap_update.cost[59]_reg`` to
+``new_taps[58]_reg``), as in run 15, which gave -3.1 ps and +7.7 ps at FF
+here and reached +6.3 ps after its threshold-voltage and ECO stages.
+``rpt_rst_n`` to ``rpt_ready`` has +22.1 ps. Detailed routing was judged worth
+starting and started at 15:12 UTC.
+
 Stages
 ------
 
-The run was still in progress when this record was written; the table below
-gives the stages that it had finished.
+The run was still in detailed routing when this record was written; the
+table gives the stages that it had finished, in seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Commit of its inputs
+   * - synthesis
+     - 226
+     - 5a957eb
+   * - floorplan, power grid
+     - 26, 133
+     - 5a957eb
+   * - global placement
+     - 682 (528 in the first pass, which ran without the CI rehearsal beside it)
+     - 41e2cdd
+   * - placement
+     - 167
+     - 41e2cdd
+   * - tree
+     - 1,271
+     - 5862a79
+   * - global route
+     - 868
+     - 5862a79

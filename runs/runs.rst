@@ -175,3 +175,11 @@ held from run 13 after its ECO stages.
      - -
      - -
      - 13,209.3 at placement (52.1%)
+   * - 18
+     - the repaired RTL (5a957eb; constraints of 41e2cdd, flow of 5862a79) through global route, detailed routing started
+     - -11.3 at global route (-3.6 at placement, +1.7 after the tree)
+     - -239.8 at global route
+     - +9.3 at FF at global route
+     - 0
+     - -
+     - 13,220.1 at placement (52.1%)
