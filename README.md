@@ -110,6 +110,11 @@ earlier RTL:
   keeps reports measured with earlier taps out. The architecture change was
   reviewed like the plan (design review, Review of the repairs).
 
+In the flow, the `scan_mode` net, which now also reaches the SRAM wrappers'
+chip enables, gets repeaters from its port buffer to the root of its tree
+(`flow/scan_nets.tcl`), and the reset pins' exceptions carry their reasons
+(`constraints/lto_func.sdc`).
+
 These changes need a new layout and sign-off. Scripts and ECO stages of
 releases 1.0 and 1.1 stay as they are and run on the repaired RTL as stages
 of the flow; none is left that only an earlier layout needs.
