@@ -74,6 +74,38 @@ if {$step eq "plan"} {
     set_dont_use $::env(PLACE_DONT_USE)
     unset_dont_use $::env(PLACE_SETUP_ONLY)
     repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence "vt_swap"
+    # repair_timing's last phase also resizes (run 18: NOR2x1 to NOR2x2 and
+    # three more in the register file), which a swap without routing cannot
+    # carry. Each resized cell keeps its size and takes only the new
+    # threshold voltage; a second repair, without that phase, then uses what
+    # swaps can still give. The apply step still rejects any size change.
+    for {set round 1} {$round <= 3} {incr round} {
+        set reverted 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set old [dict get $before $name]
+            set new [[$inst getMaster] getName]
+            set old_base [regsub {_ASAP7_75t_(L|R|SL)$} $old {}]
+            if {$old_base eq [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]} {
+                continue
+            }
+            regexp {_ASAP7_75t_(L|R|SL)$} $new -> flavor
+            set keep ${old_base}_ASAP7_75t_$flavor
+            if {[[ord::get_db] findMaster $keep] eq "NULL"} {
+                set keep $old
+            }
+            replace_cell [get_cells $name] $keep
+            puts "eco_vt: round $round: $name resized to $new, kept at $keep"
+            incr reverted
+        }
+        if {$reverted == 0} {
+            break
+        }
+        if {$round == 3} {
+            utl::error FLW 25 "repair_timing still resizes cells after $round rounds"
+        }
+        repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp
+    }
     summary $out/timing_planned.txt
 
     set handle [open $out/swaps.txt w]
