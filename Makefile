@@ -403,6 +403,7 @@ handoff-cases:
 	@for entry in "supply_on_m8 VDD is POWER with 44 shapes on M8" "missing_hold ring_in_valid has setup" \
 	    "shifted_gds lto.gds: bounding box" "no_fast_model lto_FF.lib: missing or empty" \
 	    "crashed_read read liberty_SS ended with 139" \
+	    "reset_arcs_before_repairs core_rst_n has setup from core_clk;" \
 	    "slow_tree_in_fast_model max clock tree arc of core_clk 378.27185 ps, measured 266.2 ps"; do \
 	  read case says <<< "$$entry"; \
 	  rm -rf $(HANDOFF_CASES)/$$case; mkdir -p $(HANDOFF_CASES)/$$case; \

@@ -15,6 +15,19 @@ CORNERS = {"SS": 0.63, "FF": 0.77}
 CLOCKS = ["core_clk", "ring_clk", "rpt_clk"]
 STATIC = ["scan_clk", "scan_mode", "scan_en"]
 RESETS = ["core_rst_n", "rpt_rst_n", "ring_rst_n"]
+# Each reset pin reaches the first stage of its own synchronizer and, through
+# the synchronizer's asynchronous output, the block requests of the crossings
+# that its domain takes part in (specification, Resets), so the models give
+# it a setup arc from each of these clocks. rpt_rst_n also gates rpt_ready,
+# the one arc from a port that is not a clock.
+RESET_CLOCKS = {
+    "core_rst_n": ["core_clk", "ring_clk", "rpt_clk"],
+    "ring_rst_n": ["core_clk", "ring_clk"],
+    "rpt_rst_n": ["core_clk", "rpt_clk"],
+}
+THROUGH = {("rpt_rst_n", "rpt_ready"): "combinational"}
+# the func constraints give the reset pins a virtual clock for their arrival
+FUNC_SDC_CLOCKS = sorted(CLOCKS + ["reset_pins"])
 SHIFT_FREE = CLOCKS + STATIC + RESETS
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TOLERANCE_UM = 0.0005
@@ -478,7 +491,7 @@ class Judge:
         roles = {}
         for arc in arcs:
             roles.setdefault(arc["to"], []).append((arc["from"], arc["role"]))
-            if arc["from"] not in CLOCKS + ["-"]:
+            if arc["from"] not in CLOCKS + ["-"] and THROUGH.get((arc["from"], arc["to"])) != arc["role"]:
                 problems.append(f"arc from {arc['from']} to {arc['to']}, not from a clock")
         inputs = {name for name, direction in self.netlist_ports.items() if direction == "input"}
         outputs = {name for name, direction in self.netlist_ports.items() if direction == "output"}
@@ -489,11 +502,15 @@ class Judge:
             if name in CLOCKS:
                 want = ["max clock tree path", "min clock tree path"]
             elif name in outputs:
-                want = ["Reg Clk to Q"]
+                want = sorted(["Reg Clk to Q"] + [role for (_, to), role in THROUGH.items() if to == name])
             elif name in timed:
-                want = ["setup"] if name in RESETS else ["hold", "setup"]
+                want = ["hold", "setup"]
             else:
                 want = []
+            if name in RESETS and name in timed:
+                # a reset's arcs are judged with the clock that each comes from
+                have = sorted(f"{role} from {origin}" for origin, role in roles.get(name, []))
+                want = sorted(f"setup from {clock}" for clock in RESET_CLOCKS[name])
             if have != want:
                 wrong.append(f"{name} has {', '.join(have) or 'no arc'}")
         if wrong:
@@ -570,7 +587,7 @@ class Judge:
                     if row["step"] == "read_sdc"]
         if warnings:
             problems.append(f"{len(warnings)} warnings reading it ({warnings[0]['message'][:120]})")
-        clocks = ",".join(CLOCKS) if mode == "func" else "scan_clk"
+        clocks = ",".join(FUNC_SDC_CLOCKS) if mode == "func" else "scan_clk"
         if facts["clocks"] != clocks:
             problems.append(f"clocks {facts['clocks']}, not {clocks}")
         delays = {row["port"]: set(row["delays"].split(","))
