@@ -176,10 +176,10 @@ held from run 13 after its ECO stages.
      - -
      - 13,209.3 at placement (52.1%)
    * - 18
-     - the repaired RTL (5a957eb; constraints of 41e2cdd, flow of 5862a79) through global route, detailed routing started
-     - -11.3 at global route (-3.6 at placement, +1.7 after the tree)
-     - -239.8 at global route
-     - +9.3 at FF at global route
+     - the repaired RTL (5a957eb; constraints of 41e2cdd, flow of ef1e0b4) to sign-off: SIGNOFF FAIL on two slew pins at SS; FF hold margin missed
+     - +3.2 extracted (+5.0 after the swaps, -72.4 routed, -11.3 at global route)
      - 0
-     - -
-     - 13,220.1 at placement (52.1%)
+     - +4.2 at FF in func mode (under the 6 ps margin), +10.0 in shift mode
+     - 0
+     - 0 router markers after 8 passes and, in the ECO stage, 7; drc passes
+     - 14,229.9 final (56.1%)
