@@ -212,9 +212,14 @@ histogram SRAMs that the repairs changed:
   cannot time).
 * **Slew over the 320 ps limit at two pins** (326.1 and 321.9 ps), in the
   register file's read mux (AO22 inputs driven by the placement buffers
-  ``place9828`` and ``place9765``, BUFx5 RVT). The stage's repair step found
-  and mended 33 other nets on the threshold-voltage stage's extraction; why
-  these two are over the limit after its routing was not analysed.
+  ``place9828`` and ``place9765``, BUFx5 RVT). They were over before the
+  stage: a scratch session on the threshold-voltage database with the
+  stage's own extraction (``eco/0_from.spef``, func constraints) read 15 pins
+  over at SS, these two at 327.2 and 322.1 ps with 150.7 and 152.9 ps at
+  their drivers, the slew growing along nets of about 42 fF, whose
+  capacitance the stage left as it was (42.2 and 42.9 fF in both
+  extractions). The stage's ``repair_design`` mended the other 13 and not
+  these two; why was not found.
 
 Final stage
 -----------
@@ -278,8 +283,9 @@ The project's own checks on the final database:
 Open
 ----
 
-* The two slew pins (``signoff/pending``): repair in the ECO stage, or find
-  why these nets rose over the limit after its routing.
+* The two slew pins (``signoff/pending``): find why the ECO stage's
+  ``repair_design`` leaves them, and repair them there (a buffer near the
+  far loads, or a stronger driver).
 * Func hold at FF, +4.2 ps against 6 ps (``signoff/pending``, hold_margin):
   the ECO stage repairs hold in shift mode only, and the SRAM chip enables are
   constant there since the repairs. The ECO stage needs a func-mode hold
