@@ -22,8 +22,7 @@ The layers below M5 are left out, since at this size they cover the core.
 The figures come from run 18, the layout run of the repaired RTL (section
 Repairs after release 1.1): RTL of commit 5a957eb, constraints of 41e2cdd,
 flow of ef1e0b4, `make signoff` in one build folder (`runs/r18_repairs.rst`).
-`signoff` marks the sign-off command's report of run 18 (`make signoff`, then
-`--record`, so `runs/signoff.csv` holds its figures), `check-targets` and
+`signoff` marks the sign-off command's report of run 18 (`make signoff`; `runs/signoff.csv` still holds run 15's figures, since the `--record` run was stopped before it ended), `check-targets` and
 `trunk-report` the project's own checks on its final database. Run 15's
 figures, on the RTL before the repairs, stand in brackets where they differ.
 
@@ -56,7 +55,7 @@ that the specification keeps in the block. Both are listed in
 | coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | run 18, signoff |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 3 and 23 proved equivalent, 20 only under stated assumptions, the lane 6 gate mutant (94 in this draw, 95 in that of `runs/mutants.rst`) argued without a proof | run 18, signoff; the whole mutant check of `runs/mutants.rst` |
 | cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 89,022 at synthesis (11,715.8 um2); 102,315 logic cells in the final database | run 18, signoff and `check-targets` |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, lock among them; electrical fails on the two slew pins, and record on the figures that the repairs moved (renewed by `--record`); 4 not applicable (frozen, antenna, rebuilt, levels) | run 18, signoff |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, lock among them; electrical fails on the two slew pins, and record on the figures that the repairs moved (listed in `signoff/pending`; not yet recorded); 4 not applicable (frozen, antenna, rebuilt, levels) | run 18, signoff |
 
 ## Releases
 
