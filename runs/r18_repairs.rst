@@ -247,7 +247,7 @@ about 35 minutes). The sign-off command:
    fail power_mw: 55.271, recorded as 58.786 (within 1.18)
 
 The record check compares with run 15's figures, which the repairs moved
-(the reset pins' exceptions, the power of the new refinement); a second run of the command with ``--record``, started to renew ``runs/signoff.csv`` from run 18, was stopped before it ended (at its IR check), so the two record items are listed in ``signoff/pending``.
+(the reset pins' exceptions, and the power, whose fall was not analysed); a second run of the command with ``--record``, started to renew ``runs/signoff.csv`` from run 18, was stopped before it ended (at its IR check), so the two record items are listed in ``signoff/pending``.
 Among the passing checks: setup +3.2 ps at SS (``u_tap_update.cost[82]`` to
 ``new_taps[22]``), hold +4.2 ps at FF in func mode and +10.0 ps in shift mode,
 +15.5 ps at TT in both; crossings 11 of 11 and structure 7 of 7 on the final
