@@ -318,8 +318,10 @@ group. An update that does not strobe (a converged lane) changes neither the
 slot nor ``APPLIED_AT_UPDATE``. The hold-off must cover the far end's report
 latency, from the taps' arrival at the pins to the report's arrival at
 ``rpt_data``, so that the report that waits was measured with the lane's
-current taps. A hold-off longer than the time between a lane's evaluations
-leaves that lane unrefined while its taps are being stepped.
+current taps. A lane whose taps are being stepped is refined only if
+``128 (H + 1)`` is less than the time from its strobe to its next strobe less
+``8 * ceil(512 / C) + 1`` cycles, so not when it is evaluated alone, and at
+``C = 16`` with the reset ``H`` only when at least three lanes are evaluated.
 
 After the evaluation that took it, the report (phase ``p``, position ``m``,
 error byte ``e``) refines the replica against that evaluation's equalized pulse

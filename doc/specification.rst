@@ -325,14 +325,16 @@ an old-tap report. Every ``tap_update`` pulse, whether from an update or from a
 ``128 (H + 1)`` cycles, in which the lane's reports are only counted.
 
 ``H`` is 4 bits, so the hold-off runs from 128 cycles (116 ns) to 2,048 cycles
-(1.85 us). The far end's report latency must fit in it. The upper end equals
-one sweep of eight lanes at ``C = 16``, the longest time between evaluations of
-a lane that still steps its taps. A hold-off longer than a lane's evaluation
-period leaves no report to wait when the lane's next evaluation starts, so the
-lane is not refined while its taps are being stepped, and only updates that do
-not strobe (a converged lane on its revisits) let it refine. A lane evaluated
-alone back to back has a period of about 370 cycles, which allows ``H`` up to
-1. The reset value ``H = 1`` (256 cycles, 231 ns) covers a far-end report
+(1.85 us). The far end's report latency must fit in it. The array takes a
+lane's waiting report ``8G + 1`` cycles before the strobe of that evaluation
+(257 at ``C = 16``), so a lane whose taps are being stepped is refined only if
+its hold-off has ended by then (interface, Replica and refinement); otherwise
+only updates that do not strobe (a converged lane on its revisits) let it
+refine. With eight lanes at ``C = 16`` a lane strobes every 2,048 cycles and
+takes its report 1,791 cycles after its strobe, so ``H`` up to 12 lets it be
+refined and 13 to 15 do not. A lane evaluated alone back to back takes its next
+report 23 cycles after its strobe (at ``C = 16``), within any hold-off, so it
+is refined only on updates that do not strobe. The reset value ``H = 1`` (256 cycles, 231 ns) covers a far-end report
 latency of up to about 220 ns, since the report FIFO and the dispatcher add
 about 10 cycles.
 
