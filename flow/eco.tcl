@@ -1,6 +1,7 @@
 # ECO on the database of the threshold-voltage stage (flow/eco_vt.tcl), which
-# has met func setup by swaps alone: shift-mode hold and the slew and
-# capacitance limits, which need new or larger cells, and so routing.
+# has met func setup by swaps alone: shift-mode hold, func hold where shift
+# mode has no path, and the slew and capacitance limits, which need new or
+# larger cells, and so routing.
 # Steps, each a session of its own (ECO_STEP): before (extract and report),
 # repair, route (one attempt a session), check (one mode a session).
 set out $::env(BUILD)/eco
@@ -98,6 +99,68 @@ proc instance_states {block} {
     return $states
 }
 
+# the net and master at each pin of a path
+proc path_state {path} {
+    set state {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        lappend state [list [get_full_name $pin] [expr {$net eq "" ? "" : [get_full_name $net]}] \
+            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]]
+    }
+    return $state
+}
+
+# whether every pin of a path state still has its net and master
+proc path_unchanged {state} {
+    foreach point $state {
+        lassign $point pin_name net_name master
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        if {$pin eq ""} {
+            return 0
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[expr {$net eq "" ? "" : [get_full_name $net]}] ne $net_name ||
+            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}] ne $master} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# FF hold endpoints under the margin in the mode read, each with its slack
+# and the state of its worst path, and the paths whose pins could not be read
+# (left to repair alone, and counted)
+proc weak_hold_endpoints {} {
+    set weak {}
+    set unread {}
+    foreach path [find_timing_paths -path_delay min -corner FF -slack_max $::env(ECO_HOLD_MARGIN) \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[catch {list [get_full_name [get_property $path endpoint]] [get_property $path slack] [path_state $path]} entry]} {
+            lappend unread $entry
+            continue
+        }
+        lappend weak $entry
+    }
+    return [list $weak $unread]
+}
+
+# a hold buffer driving one endpoint pin, placed at the driver of its net
+proc hold_buffer {name driver index} {
+    set block [ord::get_db_block]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    lassign [$driver_inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+}
+
 # func timing of the database from which the repair starts
 if {$step eq "before"} {
     read_db $from
@@ -107,6 +170,22 @@ if {$step eq "before"} {
     check_annotation [ord::get_db_block]
     read_constraints constraints/lto_func.sdc
     write_summary $out/timing_before.txt func
+    # the repair step times shift mode only, and some func paths have no
+    # shift-mode counterpart: scan_mode holds the SRAM chip enables, so the
+    # chip enable path of histogram lane 5 kept +4.2 ps of func FF hold on
+    # run 18. Its func endpoints under the margin, with their SS setup slack,
+    # go to the repair step.
+    lassign [weak_hold_endpoints] weak unread
+    if {[llength $unread]} {
+        utl::error FLW 26 "[llength $unread] func FF hold paths under $::env(ECO_HOLD_MARGIN) ps could not be read, first: [lindex $unread 0]"
+    }
+    set file [open $out/func_hold.tcl w]
+    foreach entry $weak {
+        set setup [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins -quiet [lindex $entry 0]]] 0]
+        puts $file [list {*}$entry [expr {$setup eq "" ? "none" : [get_property $setup slack]}]]
+    }
+    close $file
+    puts "eco: [llength $weak] func FF hold endpoints under $::env(ECO_HOLD_MARGIN) ps"
     exit
 }
 
@@ -258,6 +337,140 @@ report_worst_slack -min
 # (RSZ-0074 on run 13), so it runs first.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
+# repair_design judges a load pin's slew by its own wire estimate, which on
+# run 18 gave 152 and 148 ps at two register-file pins where the extraction
+# gives 327 and 322 ps against the 320 ps limit (nets of 42 fF running about
+# 120 um), so it left their nets as they were. On a net that repair_design
+# left alone, any pin over the limit less ECO_SLEW_MARGIN on the extracted
+# parasitics gets a buffer halfway from the driver to the farthest such
+# load (the farthest load, if only the driver is over), which drives every
+# load beyond that point: the driver's own cell if that is a buffer, since
+# the loads it takes over were that buffer's, and ECO_SLEW_CELL otherwise.
+proc pin_point {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc slew_report {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    set lines 0
+    foreach line [split $text \n] {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        incr lines
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin limit slew slack]} {
+            utl::error FLW 29 "slew report line not understood: $line"
+        }
+        lappend pins $pin
+    }
+    if {$lines != [llength $pins]} {
+        utl::error FLW 30 "slew report: [llength $pins] of $lines violations read"
+    }
+    return $pins
+}
+set limit_before [slew_report]
+# the library's limit, read from the worst pin of the full report
+with_output_to_variable text {
+    report_check_types -max_slew
+}
+if {![regexp -line {^\s*\S+\s+([0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+( \(VIOLATED\)|\s*\(MET\))?\s*$} $text -> limit]} {
+    utl::error FLW 31 "slew limit not found in the report:\n$text"
+}
+set_max_transition [expr {$limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}] [current_design]
+set over [slew_report]
+set_max_transition $limit [current_design]
+set designed [instance_states $block]
+set touched {}
+dict for {name state} $designed {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach net [lindex $state 3] {
+            dict set touched $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 3] {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+set by_net {}
+foreach name $over {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "eco: slew at port $name over [format %.1f [expr {$limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]], left"
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $touched $net]} {
+        continue
+    }
+    dict lappend by_net $net $pin
+}
+set split 0
+dict for {net pins} $by_net {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction==input"]
+    if {[llength $driver] != 1 || [get_ports -quiet -of_objects [get_nets $net]] ne "" ||
+        [[sta::sta_to_db_net [get_nets $net]] getSigType] eq "CLOCK"} {
+        utl::error FLW 32 "net $net over the slew limit less the margin has no single cell driver or is a clock net"
+    }
+    set origin [pin_point $driver]
+    set far {}
+    set far_distance -1
+    set candidates {}
+    foreach pin $pins {
+        if {[get_property $pin direction] eq "input"} {
+            lappend candidates $pin
+        }
+    }
+    if {![llength $candidates]} {
+        set candidates $loads
+    }
+    foreach pin $candidates {
+        set d [distance $origin [pin_point $pin]]
+        if {$d > $far_distance} {
+            set far $pin
+            set far_distance $d
+        }
+    }
+    set target [pin_point $far]
+    set location [list [expr {([lindex $origin 0] + [lindex $target 0]) / 2}] [expr {([lindex $origin 1] + [lindex $target 1]) / 2}]]
+    set beyond {}
+    foreach pin $loads {
+        if {[distance $origin [pin_point $pin]] > $far_distance / 2} {
+            lappend beyond $pin
+        }
+    }
+    # a buffer driving a net keeps its size for the loads it hands on
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+    set cell $::env(ECO_SLEW_CELL)
+    if {[string match BUF* $driver_master]} {
+        set cell $driver_master
+    }
+    incr split
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -load_pins $beyond \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts [format "eco: slew buffer %s on %s, driven by %s, driving %d of %d loads from %.1f um on (%s over the limit less the margin)" \
+              $cell $net $driver_master [llength $beyond] [llength $loads] \
+              [expr {$far_distance / 2.0 / $dbu}] [join [lmap pin $pins {get_full_name $pin}]]]
+}
+puts "eco: [llength $limit_before] pins over the slew limit after repair_design, [llength $over] over it less\
+    $::env(ECO_SLEW_MARGIN)%, $split nets left alone by it split"
+# the new buffers' nets are estimated, like those repair_design made, and it
+# looks at them again with its margin
+if {$split} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+
 # the first threshold-voltage stage's swaps by repair_timing, in a session
 # that had set the router's layers without starting it, ended in a
 # segmentation fault (GRouteDbCbk::instItermsDirty); repair_design's resize
@@ -270,30 +483,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
 }
 global_route -start_incremental
 
-# FF hold endpoints under the margin before hold repair, with the net and
-# master at each pin of their worst path, on extracted parasitics
-proc path_state {path} {
-    set state {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set net [get_nets -quiet -of_objects $pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        lappend state [list [get_full_name $pin] [expr {$net eq "" ? "" : [get_full_name $net]}] \
-            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]]
-    }
-    return $state
-}
-set weak {}
-set unread {}
-foreach path [find_timing_paths -path_delay min -corner FF -slack_max $::env(ECO_HOLD_MARGIN) \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    # a path whose pins cannot be read is left to repair alone, and counted
-    if {[catch {list [get_full_name [get_property $path endpoint]] [get_property $path slack] [path_state $path]} entry]} {
-        lappend unread $entry
-        continue
-    }
-    lappend weak $entry
-}
+# shift-mode FF hold endpoints under the margin before hold repair
+lassign [weak_hold_endpoints] weak unread
 puts "eco: [llength $weak] FF hold endpoints under $::env(ECO_HOLD_MARGIN) ps before hold repair,\
     [llength $unread] more whose paths could not be read[expr {[llength $unread] ? " (first: [lindex $unread 0])" : ""}]"
 
@@ -311,36 +502,45 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set patched 0
 foreach endpoint $weak {
     lassign $endpoint name slack state
-    set same 1
-    foreach point $state {
-        lassign $point pin_name net_name master
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $pin_name]
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$pin eq "" || [expr {$net eq "" ? "" : [get_full_name $net]}] ne $net_name ||
-            [expr {$cell eq "" ? "" : [get_property $cell ref_name]}] ne $master} {
-            set same 0
-            break
-        }
-    }
-    if {!$same || [get_ports -quiet $name] ne ""} {
+    if {![path_unchanged $state] || [get_ports -quiet $name] ne ""} {
         continue
     }
-    set driver [lindex $state end-1 0]
-    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
-    lassign [$driver_inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     incr patched
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+    hold_buffer $name [lindex $state end-1 0] $patched
     puts [format "eco: hold buffer driving %s (net %s), %.1f ps before repair, path untouched by it" \
               $name [get_full_name [get_nets -of_objects [get_pins $name]]] $slack]
 }
 puts "eco: $patched hold buffers at endpoints whose paths repair left as they were"
+
+# the func FF hold endpoints under the margin that the before step found get
+# the same buffer where shift repair left their paths as they were; a
+# buffer adds about 20 ps at SS, so an endpoint needs ECO_HOLD_SETUP ps of
+# func setup slack for it, and one without is an error
+set file [open $out/func_hold.tcl]
+set func_weak [split [string trim [read $file]] \n]
+close $file
+set func_patched 0
+foreach endpoint $func_weak {
+    lassign $endpoint name slack state setup
+    if {![path_unchanged $state]} {
+        puts [format "eco: func hold endpoint %s, %.1f ps, path changed by shift repair" $name $slack]
+        continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+        utl::error FLW 27 "func hold endpoint $name is a port, which takes no hold buffer"
+    }
+    if {$setup ne "none" && $setup < $::env(ECO_HOLD_SETUP)} {
+        utl::error FLW 28 [format "func hold endpoint %s keeps %.1f ps of SS setup, under the %s ps a hold buffer needs" \
+                               $name $setup $::env(ECO_HOLD_SETUP)]
+    }
+    incr patched
+    incr func_patched
+    hold_buffer $name [lindex $state end-1 0] $patched
+    puts [format "eco: hold buffer driving %s (net %s), %.1f ps of func FF hold before repair, SS setup %s ps" \
+              $name [get_full_name [get_nets -of_objects [get_pins $name]]] $slack \
+              [expr {$setup eq "none" ? "unconstrained" : [format %.1f $setup]}]]
+}
+puts "eco: $func_patched hold buffers at func endpoints of [llength $func_weak] under the margin"
 write_summary $out/timing_repaired.txt shift
 # legalize only new and changed cells
 set changed {}

@@ -101,6 +101,13 @@ export ECO_HOLD_MARGIN ?= 10
 # hold repair left untouched (flow/eco.tcl); repair itself chose it for all
 # 6,197 hold buffers of run 15
 export ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+# func setup slack at SS (ps) that a func endpoint needs for a hold buffer
+# in the ECO stage; one ECO_HOLD_CELL adds about 20 ps there
+export ECO_HOLD_SETUP ?= 50
+# buffer that splits a net with a gate driver which repair_design left over
+# the slew limit less ECO_SLEW_MARGIN (%) on extracted parasitics; a buffer
+# driver's net gets a copy of that buffer (flow/eco.tcl)
+export ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_R
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 
