@@ -395,14 +395,12 @@ Known limitations
 Run 15 gives SIGNOFF PASS, and every target of the project's own checks
 passes on its final database, utilization among them (56.0%). The layout
 figures in this manual are run 15's, on the RTL of release 1.1 (commit
-51f8bce), unless run 18 is named. The RTL has since been repaired (resets,
-shift mode, ring answers, tap update, replica refinement). Run 18, the
-repaired RTL's layout run (``runs/r18_repairs.rst``), gives SIGNOFF FAIL: two
-pins of the register file's read mux are over the slew limit at SS (326.1
-and 321.9 ps against 320 ps), and func hold at FF keeps +4.2 ps at the chip
-enable of histogram lane 5's SRAM, under the 6 ps below. Its other sign-off
-checks, the project's targets, the scan flush and the hand-off views pass
-(utilization 56.1%, setup +3.2 ps at SS, shift hold +10.0 ps at FF).
+51f8bce), unless run 19 is named. The RTL has since been repaired (resets,
+shift mode, ring answers, tap update, replica refinement). Run 19, the
+repaired RTL's layout run (``runs/r19_eco_repairs.rst``), gives SIGNOFF PASS,
+and the project's targets, the scan flush and the hand-off views pass on its
+final database (utilization 56.1%, setup +2.9 ps at SS, hold at FF +6.6 ps
+in func mode and +10.0 ps in shift mode).
 
 Hold at FF has +6.9 ps of slack in func mode and +9.9 ps in shift mode in
 the block alone (run 15), at least the 6 ps that the specification keeps in
@@ -411,8 +409,9 @@ this kit report hold inside a block 4 to 6 ps worse in flat timing at a top
 than in the block alone. Release 1.0 kept only 4.2 ps in both modes, so a top
 that keeps release 1.0 must time the block's hold flat at FF, with ``lto.v``
 and ``lto.spef``, rather than through the FF model alone. These figures are
-run 15's; release 1.1's release run has not been made. Run 18 keeps +4.2 ps
-in func mode and +10.0 ps in shift mode, and does not yet meet the 6 ps.
+run 15's; release 1.1's release run has not been made. Run 19 keeps +6.6 ps
+in func mode (the chip enable of histogram lane 5's SRAM) and +10.0 ps in
+shift mode.
 * The SRAMs' Liberty has no supply pins, so a top that reads the LVS netlist
   with it sees the SRAMs' VDD and VSS as unknown pins.
 * The models cover func mode at SS and FF only. Shift mode and the typical
@@ -496,7 +495,6 @@ trunk at SS from the final database and its SPEF.
        and need it to be read
 
 All thirteen views of run 15 were read back without a failure
-(``make handoff``, HANDOFF PASS). Run 18's views were read back by ``make
-handoff`` too; the check then failed on the reset pins' arcs and the
-``reset_pins`` clock that the repaired constraints give, and, once it expected
-them, passed on the same read-back tables (HANDOFF PASS, ``--judge-only``).
+(``make handoff``, HANDOFF PASS), and so were run 19's, with the repaired
+constraints' arcs at the reset pins and their ``reset_pins`` clock (HANDOFF
+PASS).

@@ -1154,8 +1154,8 @@ The upper replica SRAMs stand on the SRAMs' 2.16 um pin grid at y = 99.36 um,
 49.68 um tall (180 rows under the halo), against 196 rows in release 1.0.
 
 Run 15, release 1.1's closure run, reached 56.0% at its final database
-(14,079.5 um2 of logic and 110.4 um2 of taps), and run 18, on the repaired
-RTL, 56.1% (14,119.5 um2 and 110.4 um2).
+(14,079.5 um2 of logic and 110.4 um2 of taps), and run 19, on the repaired
+RTL, 56.1% (14,120.7 um2 and 110.4 um2).
 
 Macros
 ~~~~~~

@@ -6,8 +6,8 @@ the SRAMs, with clocks ideal until a tree exists. Timing after the tree is at
 SS for setup and at FF for hold, on placement or global-route estimates unless
 the stage says extracted. Each run has a record of its own under its number.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run with
-``--record``, written by ``signoff run signoff/lto.toml --record`` on run 15
-after its second ECO pass. Run 14, release 1.0's release run, is ``make
+``--record``, written by ``signoff run signoff/lto.toml --record`` on run 19's
+final database. Run 14, release 1.0's release run, is ``make
 signoff`` from a clean checkout, which does not record; its figures are read
 from its own report (``runs/r14_release.rst``) and equal those that the CSV
 held from run 13 after its ECO stages.
@@ -183,3 +183,11 @@ held from run 13 after its ECO stages.
      - 0
      - 0 router markers after 8 passes and, in the ECO stage, 7; drc passes
      - 14,229.9 final (56.1%)
+   * - 19
+     - run 18's build folder with the ECO stage of 08f2e8b (func hold where shift mode has no path, slew on nets that repair_design misjudges) to sign-off: SIGNOFF PASS with ``--record``
+     - +2.9 extracted (+5.0 after the swaps)
+     - 0
+     - +6.6 at FF in func mode, +10.0 in shift mode
+     - 0
+     - 0 router markers after the ECO stage's 7 passes; drc passes
+     - 14,231.1 final (56.1%)

@@ -11,7 +11,7 @@ regionally gated clock.
 
 ![routed lto](doc/lto_routed.png)
 
-The routed block of run 18, the repaired RTL's layout run, drawn from its GDS by
+The routed block of run 19, the repaired RTL's layout run, drawn from its GDS by
 `flow/routed_image.py`: SRAM outlines in grey (replica stacks on the west and
 east edges, histogram SRAMs along the north edge) and the wiring on M5
 (purple), M6 (ochre) and M7 (blue), power straps on those layers included.
@@ -19,43 +19,42 @@ The layers below M5 are left out, since at this size they cover the core.
 
 ## Targets
 
-The figures come from run 18, the layout run of the repaired RTL (section
+The figures come from run 19, the layout run of the repaired RTL (section
 Repairs after release 1.1): RTL of commit 5a957eb, constraints of 41e2cdd,
-flow of ef1e0b4, `make signoff` in one build folder (`runs/r18_repairs.rst`).
-`signoff` marks the sign-off command's report of run 18 (`make signoff`; `runs/signoff.csv` still holds run 15's figures, since the `--record` run was stopped before it ended), `check-targets` and
-`trunk-report` the project's own checks on its final database. Run 15's
-figures, on the RTL before the repairs, stand in brackets where they differ.
-
-**Run 18 is not signed off: SIGNOFF FAIL.** Two pins of the register file are
-over the slew limit at SS, and func hold at FF keeps 4.2 ps, under the 6 ps
-that the specification keeps in the block. Both are listed in
-`signoff/pending` with their figures and are open.
+flow of 08f2e8b. Run 19 is run 18 (`runs/r18_repairs.rst`) with the ECO
+stage of 08f2e8b, which repairs func hold and slew that run 18 left: `make
+signoff` in run 18's build folder, from the threshold-voltage database on
+(`runs/r19_eco_repairs.rst`). `signoff` marks the sign-off command's run
+with `--record` on run 19's final database, which wrote `runs/signoff.csv`;
+`check-targets` and `trunk-report` are the project's own checks on that
+database. Run 15's figures, on the RTL before the repairs, stand in brackets
+where they differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS, with OCV | slack >= 0 | +3.2 ps (run 15: +6.3 ps); -72.4 ps routed, before the threshold-voltage and ECO stages | run 18, signoff |
-| hold at FF | slack >= 0, and 6 ps kept in the block alone (specification, Timing budgets) | **+4.2 ps in func mode, a miss of the 6 ps** (SRAM chip enable of histogram lane 5; run 15: +6.9 ps) | run 18, signoff |
-| hold in shift | slack >= 0, 6 ps at FF as above | +25.8 ps at SS, +15.5 ps at TT, +10.0 ps at FF (run 15: +22.6, +15.3, +9.9 ps) | run 18, signoff |
-| core_clk insertion delay | <= 350 ps | 333.0 ps, latest at `u_replica_update.applied_at_update[80]_reg/CLK` (run 15: 325.4 ps) | run 18, `check-targets` and `trunk-report`, extracted at SS |
-| core_clk skew, whole domain | <= 80 ps | 69.7 ps (run 15: 69.6 ps) | run 18, `check-targets` and `trunk-report`, extracted at SS |
-| core_clk flip-flops behind regional gates | >= 85% | 94.7% (11,402 of 12,045; run 15: 93.0%) | run 18, `check-targets` |
-| gate enable slack at trunk positions | >= 0 | +9.2 ps worst (`u_gate_array_west.u_cell_clone_32`; run 15: +19.4 ps) | run 18, `check-targets`, extracted |
-| utilization | 56% within half a point | 56.1% (14,119.5 um2 of logic and 110.4 um2 of taps; run 15: 56.0%) | run 18, `check-targets` |
-| outline | die at 1.599 to 1.601:1 and at most 36,057.7 um2, long side south | die 240.192 x 150.120 um (36,057.6 um2, 1.600:1), as run 15 | run 18, signoff goals |
-| SLVT share | <= 28% of cells | 0.3% (305 of 102,315) | run 18, `check-targets` |
-| routing layers | signals M1 to M7, power M8 and M9 | no net above M7, no supply above M9 | run 18, signoff |
-| router markers, DRC, LVS | none | 0 after detailed routing (8 passes) and after the ECO stage's routing (7 passes); drc and lvs pass | run 18, signoff |
-| clock slew | <= 60 ps at TT | 52.2 ps (run 15: 42.4 ps) | run 18, signoff |
-| slew | <= 320 ps | **2 pins over at SS in both modes**: `u_register_file.cell_1313/B2` 326.1 ps, `u_register_file.cell_1072/B2` 321.9 ps; none at TT or FF | run 18, signoff |
-| static IR drop | <= 3% per rail | 0.64% (VDD), 0.69% (VSS) (run 15: 0.57%, 1.07%) | run 18, signoff |
-| power on the workload, SS | - | 55.3 mW (run 15: 58.8 mW) | run 18, signoff |
-| gate-level bench | passes on both netlists | 24 of 24 (12 runs on the synthesized and 12 on the final netlist, 4 seeds each) | run 18, signoff |
-| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | run 18, signoff bench workload run |
+| core_clk setup at SS, with OCV | slack >= 0 | +2.9 ps (run 15: +6.3 ps); -72.4 ps routed, before the threshold-voltage and ECO stages | run 19, signoff |
+| hold at FF | slack >= 0, and 6 ps kept in the block alone (specification, Timing budgets) | +6.6 ps in func mode (SRAM chip enable of histogram lane 5; run 15: +6.9 ps) | run 19, signoff |
+| hold in shift | slack >= 0, 6 ps at FF as above | +25.8 ps at SS, +15.5 ps at TT, +10.0 ps at FF (run 15: +22.6, +15.3, +9.9 ps) | run 19, signoff |
+| core_clk insertion delay | <= 350 ps | 332.9 ps, latest at `u_replica_update.applied_at_update[80]_reg/CLK` (run 15: 325.4 ps) | run 19, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk skew, whole domain | <= 80 ps | 69.7 ps (run 15: 69.6 ps) | run 19, `check-targets` and `trunk-report`, extracted at SS |
+| core_clk flip-flops behind regional gates | >= 85% | 94.7% (11,402 of 12,045; run 15: 93.0%) | run 19, `check-targets` |
+| gate enable slack at trunk positions | >= 0 | +9.3 ps worst (`u_gate_array_west.u_cell_clone_32`; run 15: +19.4 ps) | run 19, `check-targets`, extracted |
+| utilization | 56% within half a point | 56.1% (14,120.7 um2 of logic and 110.4 um2 of taps; run 15: 56.0%) | run 19, `check-targets` |
+| outline | die at 1.599 to 1.601:1 and at most 36,057.7 um2, long side south | die 240.192 x 150.120 um (36,057.6 um2, 1.600:1), as run 15 | run 19, signoff goals |
+| SLVT share | <= 28% of cells | 0.3% (305 of 102,323) | run 19, `check-targets` |
+| routing layers | signals M1 to M7, power M8 and M9 | no net above M7, no supply above M9 | run 19, signoff |
+| router markers, DRC, LVS | none | 0 after detailed routing (8 passes, run 18) and after the ECO stage's routing (7 passes); drc and lvs pass | run 19, signoff |
+| clock slew | <= 60 ps at TT | 52.2 ps (run 15: 42.4 ps) | run 19, signoff |
+| slew | <= 320 ps | none over; worst 287.5 ps at SS (`u_register_file.cell_933/B1`), both modes | run 19, signoff |
+| static IR drop | <= 3% per rail | 0.64% (VDD), 0.69% (VSS) (run 15: 0.57%, 1.07%) | run 19, signoff |
+| power on the workload, SS | - | 55.3 mW (run 15: 58.8 mW) | run 19, signoff |
+| gate-level bench | passes on both netlists | 24 of 24 (12 runs on the synthesized and 12 on the final netlist, 4 seeds each) | run 19, signoff |
+| throughput, sweep_cycles x columns | <= 33,600 | 2,048 x 16 = 32,768 | run 19, signoff bench workload run |
 | tap loop | <= 11 edges | 10 edges at 16 columns, asserted in every bench run | bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | run 18, signoff |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 3 and 23 proved equivalent, 20 only under stated assumptions, the lane 6 gate mutant (94 in this draw, 95 in that of `runs/mutants.rst`) argued without a proof | run 18, signoff; the whole mutant check of `runs/mutants.rst` |
-| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 89,022 at synthesis (11,715.8 um2); 102,315 logic cells in the final database | run 18, signoff and `check-targets` |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, lock among them; electrical fails on the two slew pins, and record on the figures that the repairs moved (listed in `signoff/pending`; not yet recorded); 4 not applicable (frozen, antenna, rebuilt, levels) | run 18, signoff |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | run 19, signoff |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; survivors 3 and 23 proved equivalent, 20 only under stated assumptions, the lane 6 gate mutant (94 in this draw, 95 in that of `runs/mutants.rst`) argued without a proof | run 19, signoff; the whole mutant check of `runs/mutants.rst` |
+| cells | at most 200,000; the requirements estimate about 50,000 instances, and the plan is corrected to about 100,000 at synthesis (specification, Area by unit) | 89,022 at synthesis (11,715.8 um2); 102,323 logic cells in the final database | run 19, signoff and `check-targets` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, lock among them; 5 not applicable (frozen, antenna, rebuilt, levels, and record, which this run wrote); nothing pending | run 19, signoff with `--record` |
 
 ## Releases
 
@@ -63,7 +62,7 @@ that the specification keeps in the block. Both are listed in
 |---|---|---|---|---|
 | 1.0 | cabc9b3 (figures); 86bdef3 holds its record | run 14: `make signoff` from a clean checkout with an empty build cache, 5 h 7 min (`runs/r14_release.rst`) | SIGNOFF PASS; not signed off, since the project's cell check fails on utilization (54.1% against 56%) | utilization, refinement_drift |
 | 1.1 | not released; its closure run, run 15, used the flow of 84b149a | not run; run 15 gives SIGNOFF PASS with the new goals met, and every own check passes (`runs/r15_outline_1_1.rst`) | - | refinement_drift; the release run itself; its RTL is replaced by the repairs below |
-| repaired RTL | this commit (RTL of 5a957eb, constraints of 41e2cdd, flow of ef1e0b4) | not a release run: run 18, its layout run, `make signoff` in one build folder across two sessions (`runs/r18_repairs.rst`) | SIGNOFF FAIL (electrical: two slew pins at SS); the own checks pass (targets, scan flush, four-state, hand-off views judged again by the check as now committed) except the 6 ps hold margin at FF (+4.2 ps) | slew at two pins, FF hold margin (`signoff/pending`); the release run |
+| repaired RTL | this commit (RTL of 5a957eb, constraints of 41e2cdd, flow of 08f2e8b) | not a release run: run 19, its layout run, `make signoff` in run 18's build folder from the threshold-voltage database on, then the sign-off command with `--record` (`runs/r19_eco_repairs.rst`) | SIGNOFF PASS; the own checks pass (targets, scan flush, four-state, hand-off views) | the release run |
 
 Release 1.1 is a derivative of 1.0: the same frozen RTL (51f8bce), flow and
 ECO stages on the outline that 56% utilization gives at 1.0's measured cell
@@ -110,7 +109,7 @@ chip enables, gets repeaters from its port buffer to the root of its tree
 (`flow/scan_nets.tcl`), and the reset pins' exceptions carry their reasons
 (`constraints/lto_func.sdc`).
 
-Run 18 lays out and signs off the repaired RTL (section Targets). Scripts and ECO stages of
+Runs 18 and 19 lay out and sign off the repaired RTL (section Targets). Scripts and ECO stages of
 releases 1.0 and 1.1 stay as they are and run on the repaired RTL as stages
 of the flow; none is left that only an earlier layout needs.
 
@@ -205,18 +204,22 @@ into SRAM pins, gate enables and synchronous resets, answers in reset after
 an SRAM change, read data in an answer in reset, mixed settings and moved base
 taps in a tap update, and ring framing after a ring reset.
 
-Open after run 18, the repaired RTL's layout run (`signoff/pending`):
+Closed by run 19, the repaired RTL's layout run with the ECO stage of
+08f2e8b (`runs/r19_eco_repairs.rst`):
 
-* Slew at two pins of the register file's read mux, 326.1 and 321.9 ps at
-  SS against 320 ps, in both modes (sign-off electrical check).
-* Func hold at FF keeps +4.2 ps, under the specification's 6 ps, at the chip
-  enable of histogram lane 5's SRAM: the ECO stage repairs hold in shift mode
-  alone, and since the repairs `scan_mode` holds the chip enables, so shift
-  mode has no path to them.
+* Slew: run 18 left two pins of the register file's read mux at 326.1 and
+  321.9 ps against 320 ps, on nets that `repair_design` judged by its own
+  wire estimate (about half the extracted slew). The ECO stage now buffers
+  every net that `repair_design` left with a pin over 288 ps on the
+  extraction (7 nets); no pin is over in run 19.
+* Func hold at FF: run 18 kept +4.2 ps at the chip enable of histogram lane
+  5's SRAM, which shift mode, where the ECO stage repairs hold, cannot time.
+  The stage now buffers the func endpoints under its margin whose paths
+  shift repair left alone; run 19 keeps +6.6 ps there, above the
+  specification's 6 ps and under the stage's own 10 ps margin.
 
-Both need a change of the ECO stage and a new ECO, final and sign-off run
-(about 2 hours from the threshold-voltage database). Release 1.1's release
-run was not made, and its RTL is replaced by the repaired one.
+Open: release 1.1's release run was not made, and its RTL is replaced by the
+repaired one; the repaired RTL has had no release run from a clean checkout.
 
 ## Building and testing
 
